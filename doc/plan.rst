@@ -1,0 +1,752 @@
+The bandwidth manager
+=====================
+
+``bwm`` is the only bandwidth manager of a nodal microwave backhaul chip. It serves three radio
+directions and a local drop/insert port. For each of the four directions it switches up to 16 E1
+(512 timeslots a frame) through a slot crossbar, and it queues and shapes the Ethernet packets that
+share the radios with those E1. Packets themselves stay in the switch block next door. We see only
+their descriptors (flow, length and buffer handle), hold them in per-flow queues, and hand them back on
+the release port when the flow's token bucket, its class, and its direction's radio allow.
+
+The block is one flat sky130hd design of about 38,000 cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (512 words of 32 bits, one read/write and one read port).
+It has one functional clock pin, ``clk_core`` at 81.92 MHz (40 x 2.048 MHz), and divides it by two and
+four on the block for the crossbar and the TDM ports. It sustains one enqueue and one release every core
+cycle and switches all 2,048 slots of every 125 us frame. The ports and registers are specified in
+*Interface of the bandwidth manager*, and the signals between units in *Units and their connections*
+(the unit connections).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 50 20
+
+   * - Unit
+     - Clock
+     - Function
+     - Planned cells, 48 flows
+   * - ``bwm_clocks``
+     - core
+     - dividers, clock muxes, reset synchronizers
+     - 200
+   * - ``bwm_tdm_rx``, ``bwm_tdm_tx``
+     - quarter
+     - ingress capture, egress drive, frame timer
+     - 1,200
+   * - ``bwm_xbar``
+     - half
+     - data pages, map lookups, page swap, map copy, connected-slot counts
+     - 1,300
+   * - ``bwm_queue``
+     - core
+     - linked lists over 512 descriptors, free bitmap, descriptor limits, enqueue and release pipelines
+     - 6,900
+   * - ``bwm_bucket`` (one per flow)
+     - core
+     - token bucket and configuration of one flow
+     - 15,800
+   * - ``bwm_picker`` (one per direction)
+     - core
+     - DWRR over eight classes, round robin inside a class
+     - 3,000
+   * - ``bwm_port_shaper`` (one per direction)
+     - core
+     - framer credits and capacity bucket of one direction
+     - 600
+   * - ``bwm_release``
+     - core
+     - one release a cycle among four directions, release FIFO
+     - 600
+   * - ``bwm_counters``
+     - core
+     - per-flow counters, core register reads
+     - 5,600
+   * - ``bwm_axi``
+     - half
+     - AXI4-Lite slave, register decode, requests into the core domain
+     - 2,500
+   * - total
+     -
+     -
+     - about 37,700
+
+``NUM_FLOWS`` sizes the buckets, flow state, counters and picker masks. A bucket whose one-cycle loop
+closes at the slow corner is a carry-save add of tokens, rate and debit, one prefix adder and a
+saturation against a precomputed burst less rate. That is about 330 cells, and with its share of queue
+state, counters and picker masks a flow costs about 550. The full 64 flows would come to about 46,500
+cells, which is (46,500 - 38,000) / 550 = 15.5 flows more than the planned size allows. ``NUM_FLOWS``
+therefore starts at 48 (about 37,700 cells). The first synthesis, counted by unit, sets the final value between 40 and 64. The flow field stays 6
+bits wide at any ``NUM_FLOWS``.
+
+TDM and crossbar
+----------------
+
+A frame is 125 us, which is 2,560 clk_quarter, 5,120 clk_half or 10,240 clk_core cycles. Each direction
+carries 512 slots, and slot p occupies quarter cycles 5p to 5p+4 of the frame. The framer raises the
+strobe in the one cycle of the window that carries the byte. A window without a strobe stores the idle
+fill 0xFF, so every byte of a page is rewritten in every frame.
+
+The ingress frame timer T counts 0 to 2,559 in clk_quarter and is loaded with 0 by the frame sync of the
+reference direction (``TDM_CTRL.ref``). The other directions' frame syncs are only checked against it.
+At the end of each slot window the four bytes form one word, byte lane d from direction d, and the
+crossbar writes it into data page XD0 or XD1 at address p through port 0. Frame k writes the page of
+parity k. The word carries that parity with it, because slot 511's word reaches the crossbar after T has
+wrapped and would otherwise land in the next frame's page.
+
+Egress frame k+1 reads the page that ingress frame k wrote. The egress timer E equals T delayed by D
+quarter cycles. For each egress slot the crossbar reads the map entries of all four directions (one word
+from each SRAM of the active map pair at the slot address, through port 1), then one data word per
+connected direction (port 1 of the data page, at most four reads). A connected entry gives source direction a and slot b,
+and the egress byte is lane a of word b. An unconnected entry gives its own idle code.
+
+Egress delay and the page races
+...............................
+
+Both data pages are in use around every frame boundary, and the egress delay D keeps the two sides from
+meeting on one word. We count in quarter cycles at the pins. The word of ingress slot p is written w
+cycles after its window ends, and the first data read of egress slot q is made L cycles before that
+slot's window begins on the pins. Because the crossbar runs on clk_half, L and w move in steps of half a
+quarter cycle.
+
+Take ingress frame k. Its slot 511 window ends at T = 2,560, so the word is written at 2,560 + w. Egress
+slot 0 of frame k+1 begins at 2,560 + D and reads at 2,560 + D - L. A read on the same edge as the write
+returns undefined data, so we need
+
+   2,560 + w < 2,560 + D - L, that is D > L + w.
+
+At the other end, egress slot 511 of frame k+1 reads the same page at 2,560 + 2,555 + D - L. Ingress slot
+0 of frame k+2 overwrites that page when its window ends, at 5,120 + 5 + w. So we need 5,115 + D - L <
+5,125 + w, that is D - L < 10 + w. We hold to the stricter D - L < 10, which is then true for any write
+latency.
+
+The architecture allows at most 8 quarter cycles of egress lag beyond one frame, and we take all of it,
+D = 8, to leave the most room on the first inequality. With D = 8 the second one asks only for L > -2,
+which every pipeline meets, and the first asks for
+
+   L + w < 8, that is L + w <= 7.5 quarter cycles.
+
+The ingress side registers the pins and closes the word in the next cycle, so the crossbar sees a
+finished word two cycles after the window ends and writes it at w = 2 or w = 2.5. A map read followed
+by four data reads in consecutive half cycles puts the first data read about 3 cycles ahead of the
+egress window. Such a pipeline has L + w near 5.5, two quarter cycles inside the bound. The crossbar's
+RTL fixes L and w within L + w <= 7.5, and test=tdm_edges checks slot 511 to slot 0 and slot 0 to slot
+511 connections on every direction, frame by frame, at D = 8.
+
+Connection map
+..............
+
+Four SRAMs hold two map pages. XM0 and XM1 form page A, XM2 and XM3 page B. One word holds the 16-bit
+entries of one slot for two egress directions (directions 0 and 1 in the first SRAM of a pair,
+directions 2 and 3 in the second). Bit 15 of an entry marks it connected. Bits 10:9 and 8:0 are then the
+source direction and slot, and otherwise bits 7:0 are the idle code. Egress lookups read the active
+page. AXI writes the shadow page through port 0 of the shadow pair with half-word masks and reads it
+through port 1.
+
+A page swap runs in three steps.
+
+1. Count. The swap request (``XBAR_CTRL`` bit 0) starts a count of the connected entries of each egress
+   direction in the shadow page, through port 1 of the shadow pair, in 512 half cycles (12.5 us).
+2. Commit. At the first ingress frame wrap after the count ends, the shadow page becomes active. The
+   egress frame that starts D cycles later is the first to use it, so every egress frame uses one page.
+   The four 10-bit counts (``conn_count``) switch at that wrap, and the frame tick that the port shapers
+   see follows one quarter cycle later, so the capacity credited for that frame uses the new counts.
+3. Copy. The crossbar then copies the new active page into the new shadow page (port 0 of both pairs,
+   512 half cycles), so the shadow starts as a copy of what is live.
+
+Map accesses wait while a count or copy runs, since both use the ports that AXI needs. A swap requested
+during a copy waits for the copy to end. Between the end of the count and the commit a swap can wait up
+to one frame, and map writes are accepted in that time. Each such write restarts the count, and the
+commit waits for the new count (rule 2 below).
+
+Descriptor queues
+-----------------
+
+Two SRAMs hold the descriptors. DQ0 holds {length 14, handle 16} and DQ1 holds {arrival stamp 23, next
+9}, both at the descriptor's number. Each flow keeps head, tail, count (0 to 512) and the arrival stamp
+of its tail in flops. A 512-bit bitmap marks the free descriptors.
+
+An enqueue allocates a free descriptor n, writes DQ0[n], and, if the flow already holds descriptors that
+are not yet picked, writes the link of the old tail, DQ1[tail] = {tail stamp, n}. The new tail's own
+stamp waits in the flow's flops until the next enqueue writes its link word. So each SRAM takes at most
+one write and one read a cycle, and all 512 descriptors can hold packets.
+
+Each flow has a descriptor limit (``FLOW_CTRL`` bits 25:16). An enqueue to a flow that already holds its
+limit of unpicked descriptors is still accepted, then dropped and counted, so one backlogged flow cannot take the pool from the
+others. So is an enqueue to a flow at or above ``NUM_FLOWS``. ``enq_ready`` is low only in a core reset or
+while no descriptor is free. The enqueue pipeline is three cycles long, and a dropped enqueue leaves on
+``enq_drop`` with its handle exactly three cycles after the transfer (rule 1 below).
+
+Release pipeline
+................
+
+A release passes four stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - P
+     - Each direction's picker offers one eligible flow, the release stage grants one direction, and the
+       chosen flow's count and picker pointers update at the end of the cycle, so the next pick sees them.
+   * - D
+     - The head is read and both SRAMs are addressed with it.
+   * - L
+     - The words arrive in the half cycle after the falling edge. The next head is taken from DQ1 and the
+       length from DQ0.
+   * - O
+     - The length is registered and debited from the flow's bucket and its class and direction, and the
+       descriptor enters the release FIFO.
+
+A flow picked in consecutive cycles needs its new head in D of the second pick, one cycle after D of the
+first. That head comes straight from DQ1's output in the half cycle after the falling edge and
+addresses the next read, so one backlogged flow also releases every cycle. This half-cycle path is the
+tightest one behind the descriptor SRAMs.
+
+Release FIFO depth
+..................
+
+``rel_ready`` only pops the FIFO. P may pick only while the FIFO's free entries exceed the picks in
+flight, so a fall of ``rel_ready`` at any moment still leaves an entry for every descriptor already
+picked. The depth follows from how long a pick holds its entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - t
+     - t+1
+     - t+2
+     - t+3
+     - t+4
+     - t+5
+   * - Pick of cycle t
+     - P, entry taken
+     - D, in flight
+     - L, in flight
+     - O, in flight, written at the end
+     - on the port, popped at the end
+     - pop seen through ``rel_fire``
+
+So a pick holds its entry for the five cycles after it, and the entry is free for a pick again in
+t+6. At one pick a cycle, P in cycle c sees three picks in flight (c-1 to c-3) and two used entries
+(c-4 on the port, c-5 whose pop is still on its way through the registered ``rel_fire``). With N
+entries it picks when N - 2 > 3, so six entries is the smallest FIFO that picks every cycle. Five would
+stall one cycle in six (833 releases per 1,000 cycles). Every pick satisfies used + in flight + 1 <= N,
+so no descriptor ever finds the FIFO full.
+
+Queue hazards
+.............
+
+Three cases meet on one flow or one descriptor, and each has a fixed outcome.
+
+Enqueue and release of one flow in one cycle. Both take effect. The count takes both (+1 and -1), the
+enqueue moves the tail and the pick moves the head. If the pick takes the flow's last unpicked
+descriptor, the enqueued descriptor n becomes the new head directly, because the link word that would
+point to it is being written in this very cycle.
+
+Release of a flow's last descriptor while it is enqueued again. The last descriptor x has no link word
+yet, and its stamp is still in the flow's tail flops. Two orders are possible, and both must work. If
+the pick of x comes first, the flow is empty behind it, so the enqueue starts a new list (head = tail =
+n) and does not link x. The release then takes x's stamp from the tail flops, captured in P, never from
+DQ1. If the enqueue comes first, x now has a successor, but its link word DQ1[x] = {stamp, n} may be
+written in the same cycle that D reads it. The queue then forwards n and the stamp from the enqueue to
+the release, since a port 1 read of a word that port 0 writes in the same cycle is undefined.
+
+Reuse of a freed descriptor. A released descriptor returns to the free bitmap only after both its words
+have been read, so an enqueue that takes it at once cannot overwrite them before the release has its
+data. The bitmap merges one allocation and one free in a cycle, and a descriptor freed in a cycle can be
+allocated from the next.
+
+The queue protocol is model-checked in Murphi (``make model``) at the smallest size where requests
+collide, 2 flows and 4 descriptors. One model covers the messages between enqueue, pick and release, and
+treats an unexpected message as an error. The other runs the release and enqueue pipelines cycle by
+cycle with the bypasses above and no others. Both check that every descriptor belongs to exactly one
+list or to the free bitmap, that data and order hold per flow, and that nothing deadlocks.
+
+Shaper
+------
+
+Flow buckets
+............
+
+Each flow's bucket is updated every core cycle,
+
+   T <- min(T + r, B) - l,
+
+where r is ``FLOW_RATE``, B is ``FLOW_BURST`` and l is the length registered in O (0 when the flow has
+no debit in that cycle). A flow is eligible while it is enabled, holds an unpicked descriptor, and
+T >= 0. The eligibility bits of all flows fan out to the four pickers, and each picker takes the flows of
+its own direction (``FLOW_CTRL`` bits 5:4).
+
+The rate is 20 bits in units of 2^-16 byte per core cycle. One unit is 81.92 MHz x 8 / 65,536 =
+10 kbit/s, so rates run from 10 kbit/s to 10.49 Gbit/s in 10 kbit/s steps (a 2 Mbit/s flow has rate
+200). The burst is 16 bits, up to 65,535 bytes. A length is 14 bits, up to 16,383 bytes.
+
+The sign that P reads in cycle c is the token register itself, which already holds the debits of all
+picks up to c-4. The picks of c-3, c-2 and c-1 and the pick of c are not yet debited. So a flow that is
+eligible with T = 0 can still be charged four packets, and
+
+   T >= -4 x 16,383 = -65,532 bytes.
+
+The upper end is the burst, 65,535 bytes. The integer part of T therefore needs 17 bits in two's
+complement (-65,536 to 65,535), and with the 16 fraction bits of the rate the token register is 33 bits.
+In any window of n cycles a flow is debited at most B + n x r + 4 x 16,383 bytes, which test=rates
+checks with maximum-length packets. A write to the burst below the current T takes effect at the next
+update through the min, and a flow's tokens are kept through any configuration write.
+
+Pickers
+.......
+
+Each direction's picker serves its eight classes by deficit weighted round robin and the flows inside a
+class by round robin. A class is served while its deficit is positive, and it is charged each packet's
+length in O. When its deficit is spent, or it has no eligible flow, the picker moves to the next class
+and adds that class's quantum (``QUANTUM``, 16 bits, reset 1,536 bytes) to its deficit. A class that has
+no eligible flow when its turn comes keeps no positive deficit. Deficits therefore lie between
+-4 x 16,383 and 65,535, 17 bits like the tokens. Over a long backlog each class of a direction gets
+bytes in proportion to its quantum.
+
+Port shapers
+............
+
+A direction is eligible while its framer credits less its picks in flight are above zero and its
+capacity bucket is not negative. The release stage grants one of the eligible directions that offer a
+flow, in round robin.
+
+Framer credits count packets. The framer returns 0 to 15 credits per clk_quarter cycle on its four bits
+of ``cred_count``. The port shaper registers them in clk_quarter, adds each cycle's credits once in
+clk_core, and spends a credit when a descriptor of its direction leaves the release port. Picks in flight
+count from P until the descriptor leaves the port, at most six per direction. The counter is signed, 16
+bits wide. A quarter reset clears it while up to six descriptors of that direction are already picked,
+and those still leave afterwards, so the counter can fall to -6 before the framer's first new grants
+arrive. The descriptors already picked are thus charged against the new grants (rule 5 below).
+
+The capacity bucket limits a direction's packet bytes to what the radio can carry beside its TDM slots.
+With C = max(0, ``PORT_CAPACITY`` - connected slots) bytes per frame (one byte per slot per frame), each
+frame tick sets K <- min(K + C, C), and each descriptor of the direction is debited in O. A direction
+that was idle for a while therefore starts with one frame's credit, never more (rule 4 below). The sign
+lags the debit as for the flows, so K lies between -65,532 and 65,535, also 17 bits.
+
+Control and counters
+--------------------
+
+AXI4-Lite runs on clk_half with 16-bit byte addresses and 32-bit data. The AXI unit serves one access at
+a time. Crossbar registers and the map are served on the half-domain bus, and core registers through a
+one-cycle request into clk_core (``cb_req``), with data that has been stable for two core cycles. Core
+registers fan out from clk_core registers to the ``NUM_FLOWS`` flows, so no configuration path crosses a
+clock and fans out in the same cycle.
+
+Each flow counts released packets (32 bits, wrapping), released bytes (32 bits, wrapping), dropped
+enqueues (16 bits, saturating) and its longest sojourn (16 bits, saturating). A release is counted when
+its descriptor enters the release FIFO in O. A write to a counter clears it. A clear and an event in one
+cycle leave the counter holding that event, so no event is lost.
+
+Arrival stamps count frame ticks, 125 us each, in 23 bits, the spare bits of DQ1's word. The range is
+2^23 x 125 us = 1,048.6 s. The sojourn of a released packet is the current tick less its stamp, modulo
+2^23. A packet waits behind at most 511 others of its flow, so for a flow served at 64 kbit/s (one
+timeslot) or more even 512 maximum-length packets drain in 512 x 16,383 x 8 / 64,000 = 1,048.5 s, just inside the range. The
+longest-sojourn counter saturates at 65,535 ticks (8.2 s). A sojourn above 1,048.6 s is reported modulo
+the range. It needs a flow shaped below 64 kbit/s with long packets, a disabled flow that holds packets,
+or a direction without framer credits for that long, and the counter only reports it.
+
+Rules of the design
+-------------------
+
+These five rules settle cases found in the second review of this plan.
+
+1. Every dropped enqueue, at its flow's limit or for a flow at or above ``NUM_FLOWS``, is reported on
+   ``enq_drop`` with ``enq_drop_handle`` exactly three cycles after its transfer. The switch block frees
+   the buffer from that report, so no handle is lost.
+2. A map write accepted while a swap is pending (count done, waiting for the frame wrap) restarts the
+   connected-slot count, and the swap waits for the new count. The counts that the port shapers use then
+   always describe the page that is live.
+3. The shift-mode constraints leave ``scan_en`` free, so that both shift and capture paths are timed on
+   scan_clk. scan_clk reaches the divided-clock muxes with the delay that the dividers give the
+   functional clocks, so capture paths between domains see the functional skew.
+4. The capacity bucket of each direction saturates at one frame's credit, its capacity less its
+   connected slots.
+5. Framer credit counters are signed. The release output is held (``rel_valid`` low) while the quarter
+   domain is in reset, so descriptors picked before the reset leave after it and are charged against the
+   new grants.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Runs
+   * - clk_core
+     - pin
+     - 12.207 ns (81.92 MHz)
+     - queues, shaper, counters, descriptor SRAMs
+   * - clk_half
+     - clk_core / 2 on the block
+     - 24.414 ns
+     - crossbar, map, AXI4-Lite
+   * - clk_quarter
+     - clk_core / 4 on the block
+     - 48.828 ns
+     - TDM ports, frame timer, credit registers
+   * - scan_clk
+     - pin
+     - 50 ns
+     - every flop in scan, dividers bypassed
+
+Each clock root is a ``sky130_fd_sc_hd__mux2_2`` selected by ``test_mode``: ``u_core_mux`` ahead of
+everything, and ``u_half_mux`` and ``u_quarter_mux`` after the divider. The generated clocks are created
+on those mux outputs, so only the four clock names above exist in any SDC. The divider is a two-bit
+down-counter (3, 2, 1, 0) on an early tap of the core tree. The half clock is bit 0 and the quarter
+clock bit 1, so both rise on the core edge that enters state 3, and every divided edge falls on a core
+rising edge. The divider flops drive only the two muxes and have no reset, so they run through every
+domain reset.
+
+``div_sync`` is taken by an ordinary clk_core register on the main tree. A pulse sampled on core edge n
+makes edge n+1 a common rising edge of both divided clocks, and every fourth edge after it. If the
+divider is out of that phase, it finishes the current clk_quarter period and then holds both clocks low
+until the aligned edge. A resync only stretches, so no divided period is ever shorter than nominal.
+
+There are two timing modes. ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
+``test_mode`` at 1 with scan_clk as the only clock, and leaves ``scan_en`` free (rule 3).
+
+Resets
+......
+
+Each domain has its own reset pin. In functional mode both edges of each reset pass a two-flop
+synchronizer of its own clock, so a domain enters and leaves reset on its clock edge, two to three of
+its periods after the pin moves. A pulse must last at least two periods of its domain's clock. In test
+mode the synchronizers are bypassed. A domain in reset takes no transfer at its ports, and what crosses
+from it is ignored on the other side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Reset
+     - Minimum pulse
+     - Clears
+     - Keeps
+   * - ``rst_core_n``
+     - 24.4 ns
+     - Every queue (free bitmap all free), the release pipeline and FIFO, the flow configuration (rate,
+       burst, control, quanta, capacities to their reset values), tokens, deficits, capacity buckets,
+       all counters and ``DROP_INVALID``, and the stamp clock. ``enq_ready`` and ``rel_valid`` are low.
+       Core register accesses return SLVERR.
+     - The framer credit counters, the map and crossbar state, TDM timing. Descriptors lost in the
+       reset spend no credits and are not reported on ``enq_drop``.
+   * - ``rst_half_n``
+     - 48.8 ns
+     - The AXI state (its ready signals are low, and an access under way is abandoned), ``TDM_CTRL``,
+       ``XBAR_CTRL``, swap, count and copy state, the sticky status bits, and the connected-slot counts.
+       Both map pages are cleared to 0x00FF after the reset ends, and page A is active. Egress sends 0xFF
+       until the clear is done and a full ingress frame is in a page.
+     - All core-domain state. The port shapers keep the counts they hold until the half domain leaves
+       reset, and then take the cleared counts (zero) at the next frame tick.
+   * - ``rst_quarter_n``
+     - 97.7 ns
+     - The frame timers and TDM port registers (TDM outputs held at zero), and the framer credit counters.
+       ``rel_valid`` is held low, so P stops for lack of credits and the FIFO keeps its descriptors.
+       No frame ticks reach the core, so capacity is not credited and the stamp clock stops.
+     - The queues, flow state and counters, the map, and the AXI state. After the reset T runs from 0
+       until the reference frame sync aligns it, and egress sends idle codes until a full ingress frame
+       is in a page.
+
+The framers' credit interface is reset with ``rst_quarter_n`` too, and returns its initial credits after
+the reset. A core reset keeps the credits, because the framer keeps its own count across it.
+
+Crossings
+.........
+
+No clock is asynchronous in functional mode. Every path between the three clocks is timed at its edge
+relation, with the larger of the two setup uncertainties. The reset pins are the only asynchronous
+inputs, and the synchronizers take them. A multicycle path would need an enable that proves it, a
+written reason and a bench assertion, and none is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 14
+
+   * - From, to
+     - What crosses
+     - Setup window
+     - Uncertainty
+   * - half, core
+     - configuration writes and counter read requests (``cb_*``), connected-slot counts
+     - 12.207 ns
+     - 0.7 ns
+   * - core, half
+     - read data and error (``cb_rdata``, ``cb_err``), core reset state
+     - 12.207 ns
+     - 0.7 ns
+   * - quarter, core
+     - framer credits (registered, with a toggle per quarter cycle), frame tick (``frame_toggle``),
+       quarter reset state
+     - 12.207 ns
+     - 1.4 ns
+   * - core, quarter
+     - none
+     -
+     -
+   * - quarter, half
+     - ingress slot words with their parity, frame timer events, alignment status, quarter reset state
+     - 24.414 ns
+     - 1.4 ns
+   * - half, quarter
+     - egress slot words, ``TDM_CTRL`` reference direction
+     - 24.414 ns
+     - 1.4 ns
+
+The setup window is the shortest time from a launch edge to the next capture edge. Every divided edge
+is also a core edge. A core flop can launch one core period before a divided capture edge, and a divided
+flop launches one core period before the next core edge, so every crossing with clk_core gets 12.207 ns.
+Between clk_half and clk_quarter the shortest window is one half period.
+
+Clock tree
+----------
+
+The insertion targets are fixed by the neighbours: 3.5 ns pin to sink on clk_core and 4.0 ns on the
+divided clocks, held within 0.2 ns at the slow corner, with 0.6 ns of skew in each domain. The divided
+clocks start on the core tree, so their budget is split along the path. The figures below are slow-corner
+Liberty delays at light load, and the tree's own delay takes what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Segment (ss, 1.60 V, 100 C)
+     - clk_core
+     - clk_half, clk_quarter
+   * - pin and root mux ``u_core_mux``
+     - 0.4 ns
+     - 0.4 ns (shared)
+   * - core trunk to the divider tap
+     -
+     - 0.7 ns (tap at 1.1 ns)
+   * - divider flop clock to output
+     -
+     - 0.66 ns
+   * - divided-clock mux
+     -
+     - 0.39 ns
+   * - tree to the sinks, with root delay on clk_core
+     - 3.1 ns
+     - 1.85 ns
+   * - insertion
+     - 3.5 ns
+     - 4.0 ns
+   * - skew in the domain
+     - 0.6 ns
+     - 0.6 ns
+
+The divider flops are clock-generation flops. They sit near the clock pins on the early tap, are left
+out of the core domain's skew and of the port registers, and take nothing from ``div_sync`` directly.
+The ``div_sync`` register sits on the main tree at the core mean, like every other port register. The
+core tree gets root delay to reach 3.5 ns, since its natural depth is well below that.
+
+At the flops of every crossing, launch and capture must be within 0.7 ns of each other. The targets
+already place the divided sinks 0.5 ns after the core sinks, which leaves 0.2 ns, less than the 0.6 ns
+of skew allowed in a domain. So the crossing flops are grouped and their leaves balanced by hand after
+the tree. We hold core-side crossing flops between 3.45 and 3.65 ns and divided-side crossing flops
+between 3.85 and 4.05 ns at ss. Every core pair is then 0.2 to 0.6 ns apart, and half-quarter pairs at
+most 0.2 ns. The SRAMs' clock pins are balanced with the flops that they talk to. Our own scripts measure
+insertion, skew and crossing skew per clock at both corners.
+
+In shift mode scan_clk enters both ``u_core_mux`` and the divided-clock muxes. Its branch to the divided
+muxes gets the delay of the tap and divider flop, about 1.76 ns, so that the divided sinks again arrive
+0.5 ns after the core sinks and capture paths between domains keep the functional windows (rule 3).
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup uncertainty
+     - 0.35 / 0.7 / 1.4 ns (core / half / quarter), 1.0 ns on scan_clk, the larger one between clocks
+   * - hold uncertainty
+     - 50 ps
+   * - derate
+     - 5% on cells and nets, 10% on the SRAMs, whose view is typical only
+   * - logic behind a descriptor SRAM
+     - 6.1 ns half cycle less the SRAM's clock to output, about 5 ns (an estimate on the typical view)
+   * - target at placement
+     - slow-corner slack within 5% of the period with scan, clock gates, derates and uncertainty in
+
+Port budgets count from the mean clock arrival at the port registers. What the block has left is the
+period less the outside delay and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Left for the block
+   * - TDM and credit inputs, TDM outputs
+     - clk_quarter
+     - 24 ns
+     - 48.828 - 24 - 1.4 = 23.4 ns
+   * - descriptor inputs
+     - clk_core
+     - 4.9 ns
+     - 12.207 - 4.9 - 0.35 = 6.96 ns
+   * - descriptor outputs
+     - clk_core
+     - 5.5 ns
+     - 12.207 - 5.5 - 0.35 = 6.36 ns
+   * - AXI4-Lite
+     - clk_half
+     - 13 ns
+     - 24.414 - 13 - 0.7 = 10.7 ns
+   * - ``div_sync``
+     - clk_core
+     - 6.1 ns
+     - 12.207 - 6.1 - 0.35 = 5.76 ns
+
+Every output leaves a flop and every input is registered before use, so these budgets hold only a wire,
+a buffer and the register.
+
+Floorplan
+---------
+
+Each SRAM is 683.1 x 416.54 um (284,538 um2), so the eight take 2.276 mm2. The cells take about
+0.5 mm2 until the first synthesis gives the real figure (38,000 cells at about 13 um2 on average). At
+44% starting utilization the core needs
+
+   (2.276 + 0.5) / 0.44 = 6.31 mm2.
+
+With a 10 um margin around the core and a 1.6:1 die, (1.6h - 20)(h - 20) = 6.31 mm2 gives a die of
+about 3,203 x 2,002 um. Rounded to whole rows (2.72 um) and sites (0.46 um) the core is 6,920 sites by
+728 rows, 3,183.2 x 1,980.16 um, and the die 3,203.2 x 2,000.16 um. Macros and cells then fill 44.0% of
+the core.
+
+Signals route on met1 to met4, and met5 carries only power, so no signal crosses an SRAM. Each SRAM has
+signal pins on all four sides (port 0 on the south and west, port 1 on the north and east, with two port
+1 address bits on the south), so every SRAM keeps a channel of at least 60 um on every side, the core
+edge included. A single column of SRAMs would need 4 x 416.54 + 5 x 60 = 1,966 um of the 1,980 um core
+height and leave no room for the TDM strip, so we place them in two groups.
+
+* The six crossbar SRAMs form a 3 x 2 array in the north-east, 3 x 683.1 + 4 x 60 = 2,289.3 um wide and
+  2 x 416.54 + 3 x 60 = 1,013.1 um tall with its channels, under a 100 um strip for the TDM and credit
+  registers and the frame timer.
+* The two descriptor SRAMs sit side by side in the south-west, 2 x 683.1 + 3 x 60 = 1,546.2 um by
+  416.54 + 2 x 60 = 536.5 um. Their read ports (port 1, on the north side) face the queue manager above
+  them.
+
+That leaves 1,980.16 - 100 - 1,013.1 - 536.5 = 330.5 um of height for a band between the two groups,
+and 3,183.2 - 2,289.3 = 893.9 um of width west of the array.
+
+.. list-table:: Macro origins in core coordinates (R0, lower-left corner, before snapping to the grid)
+   :header-rows: 1
+
+   * - Macro
+     - x (um)
+     - y (um)
+   * - XD0, XD1, XM0 (upper row)
+     - 953.9, 1,697.0, 2,440.1
+     - 1,403.62
+   * - XM1, XM2, XM3 (lower row)
+     - 953.9, 1,697.0, 2,440.1
+     - 927.08
+   * - DQ0, DQ1
+     - 60.0, 803.1
+     - 60.0
+
+::
+
+   north: tdm_in_*, tdm_out_*, cred_count (96 pins)
+   +----------------------------------------------------------------------+
+   |  TDM and credit registers, frame timer (100 um strip)                |
+   |                   +--------------------------------------------------+
+   |  queue manager    |    [XD0]            [XD1]            [XM0]       |
+   |  release FIFO     |                                                  |
+   |  port registers   |    [XM1]            [XM2]            [XM3]       |
+   |                   |    crossbar controller in the channels           |
+   |                   +--------------------------------------------------+
+   |  band (330 um): buckets, pickers, port shapers                       |
+   +-----------------------------+                                        |
+   |   [DQ0]          [DQ1]      |   buckets, counters      AXI, clocks   |
+   +-----------------------------+----------------------------------------+
+   west edge, between the SRAM groups: enq_*, rel_* (95 pins)
+   south edge, east of the descriptor SRAMs: s_axi_*, clocks, resets, test (144 pins)
+
+The descriptor pins (95) sit on the west edge between the descriptor SRAMs and the top strip, next to
+the queue manager and the release FIFO. The TDM and credit pins (96) spread along the north edge over
+their strip. The AXI, clock, reset and test pins (144) sit on the south edge east of the descriptor
+SRAMs, about 11 um apart. Every bucket feeds all four pickers, so buckets and pickers form one cluster in
+the middle of the band and the south half, with the counters and AXI beside them toward the south pins.
+The clock pins sit near the middle of the south edge, where the divider tap is short. The crossbar
+controller and its half-domain registers use the channels of the array, and the AXI unit reaches it up
+the east side.
+
+Macros sit on the manufacturing grid. Soft keep-outs cover the channel mouths where the placer would
+crowd them, and the rows beside every macro keep their taps. The floorplan check script holds the placed
+design to these rules (utilization, 60 um channels on all four sides of every macro, pin sides, macro
+orientation, routing layers).
+
+Power grid
+----------
+
+Sign-off counts every SRAM at 6 mW, so the eight draw 48 mW. We estimate the logic at about 40 mW at the
+typical corner. About 4,000 flops are clocked every cycle (tokens, pipeline, free bitmap, pickers), at
+roughly 6 uW each with their share of the tree, which is 24 mW. The bucket adders switch every cycle for
+about 7 mW, and the rest of the logic and the divided domains add about 10 mW. Configuration and counter
+registers sit behind clock gates and add little. The workload run's power replaces this estimate. The
+total is about 88 mW, or 49 mA from 1.8 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch (one VDD and one VSS strap per pitch)
+   * - met1
+     - rails along every row
+     - 0.48 um
+     - 5.44 um
+   * - met4
+     - vertical straps, stopped at the SRAMs
+     - 1.6 um
+     - 54.28 um
+   * - met5
+     - horizontal straps over the whole die, crossing the SRAMs' met4 rings
+     - 1.6 um
+     - 27.2 um
+
+The grid is fed at the ends of the met5 straps on the east and west die edges, where a chip ring would
+join it. The limit is 3% of 1.8 V, 54 mV per rail. The met5 straps carry the current across the die,
+so they set the drop. Per rail they form a sheet of 0.0285 x 27.2 / 1.6 = 0.48 ohm per square along x.
+With 49 mA spread over the 3,203 x 2,000 um die, J = 7.6 nA/um2, and a sheet fed on both sides drops
+at its middle
+
+   J x R x W^2 / 8 = 7.6e-9 x 0.48 x 3,203^2 / 8 = 4.7 mV, or 0.26%.
+
+The SRAMs draw about 1.5 times the average density, and the bucket cluster perhaps three times. Even a
+strip at three times the average along the whole die drops 14 mV, 0.8%. The met1 rails between met4
+straps (0.125 x 1 / 0.48 = 0.26 ohm per um, 54 um apart) and the met4 straps between met5 straps add
+well under 0.1 mV. So the drop stays under a third of the limit, with room for a logic power up to three
+times the estimate, and the met4 pitch is set by routing instead. Each 1.6 um strap with its spacing
+blocks about 2.4 met4 tracks (0.92 um pitch), so a pair every 27.14 um, the platform's default, would
+take 16% of the tracks, and a pair every 54.28 um takes 8%. The current into each
+met5 strap end is about 0.3 mA, far below the layer's 16 mA for a 1.6 um strap. The SRAMs' rings take
+their 3.3 mA through about 30 VDD crossings each, about 0.1 mA per via4 array.
+
+The SRAMs' supply pins ``vccd1`` and ``vssd1`` join VDD and VSS through their met4 rings.
+
+Scan
+----
+
+Every flop is a scan flop. Eight chains, none of which crosses a clock domain, are stitched by location
+with lengths balanced inside each domain. Chains 0 to 5 hold clk_core flops, chain 6 clk_half and chain
+7 clk_quarter. Clock gates get ``test_mode`` or ``scan_en`` on their test enable. No chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains
+are stitched. A scan shift simulation flushes every chain.
