@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it step by step and recomputing its budgets. Only faults that a case could show were kept.
+R1 to R13 come from the first review, and S1 to S5 from a second review of the corrected plan. Each
+fix is now part of the specification. The last column names the bench run (``+test=NAME``) or the flow
+run that checks the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 26 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Release FIFO of four entries that picked while its free entries merely equalled the picks in
+       flight. At full rate, with 1 entry used, 3 in flight and 3 free, ``rel_ready`` fell and a fifth
+       descriptor arrived for four entries, so a handle was lost.
+     - high
+     - Pick only while free entries exceed picks in flight. Six entries, from the pick-to-free loop.
+     - test=fifo_stall, test=workload (``rel_per_kcycle`` 1,000)
+   * - R2
+     - scan_clk was muxed in only after the dividers, so in shift mode every clk_core flop, most of the
+       block, had no clock.
+     - high
+     - A ``test_mode`` mux at the clk_core root, ahead of the divider tap, counted in both insertion
+       budgets.
+     - scan shift simulation, sign-off timing in shift mode
+   * - R3
+     - Direction 1 with 8 credits out, 3 held and 4 in picks in flight. A core reset emptied the
+       pipeline and cleared the counter, the framer never returned those credits, and the direction ran
+       on 1 of 8. A quarter reset also dropped the credits returned during it.
+     - high
+     - A credit is spent when its descriptor leaves the port, and P picks on credits less picks in
+       flight. Only ``rst_quarter_n`` clears the counters, and it also resets the framers' credit
+       interface.
+     - test=credits, test=resets
+   * - R4
+     - Flow 7 shaped to 2 Mbit/s and offered 100 Mbit/s of 1,500-byte packets held all 512 descriptors
+       after about 63 ms. Every other flow's enqueue then waited for its releases, about 167 a second.
+     - high
+     - A descriptor limit per flow. An enqueue over it is accepted, dropped and counted, and
+       ``enq_ready`` is low only in reset or with no descriptor free.
+     - test=limits
+   * - R5
+     - A ``div_sync`` seen in divider state 2 loaded phase 0, giving the sequence 2, 0, 1, 2. clk_quarter
+       rose again after 36.6 ns instead of 48.8 ns, and TDM inputs had 11.2 ns instead of 23.4 ns.
+     - medium
+     - A resync that only stretches. The divider finishes the current quarter period and holds both
+       clocks low until the aligned edge.
+     - test=sync_phase
+   * - R6
+     - Asynchronous reset assertion. ``rst_half_n`` falling 0.2 ns before the core edge that takes a
+       configuration write cleared one data bit but not the request, and the core loaded a wrong rate.
+       ``rst_core_n`` falling just before an edge let the switch see ``enq_ready`` high while the input
+       register was cleared, and a packet was lost.
+     - medium
+     - In functional mode both edges of each reset pass a two-flop synchronizer of its own clock. The
+       pulse lasts at least two periods. Test mode bypasses the synchronizers.
+     - test=resets
+   * - R7
+     - A 2 Mbit/s flow with 64 packets of 1,500 bytes queued. The last waited 384 ms, exactly 12 x
+       65,536 ticks of 2.048 MHz, so a 16-bit stamp recorded a sojourn of 0.
+     - medium
+     - A 23-bit stamp in 125 us frame ticks (1,048.6 s of range) in DQ1's spare bits, and a saturating
+       longest-sojourn counter.
+     - test=stamp
+   * - R8
+     - Slot 511's byte, strobed in the last quarter cycle of frame k, was written after the timer had
+       wrapped, into frame k+1's page. Egress frame k+1 then read frame k-1's byte at address 511.
+     - medium
+     - Each slot word carries the parity of the frame in which its window lay.
+     - test=tdm_edges
+   * - R9
+     - For an overdraw bound of three packets, DQ0's length had to reach every bucket and be subtracted
+       in the half cycle after the falling edge. That is about 4.5 ns at ss for 0.7 mm of wire, a 14-bit
+       fan-out, a 17-bit subtract and a select.
+     - medium
+     - The length is registered in L and debited in O. The bound becomes four packets, and the token
+       count holds four maximum-length packets below zero.
+     - test=rates
+   * - R10
+     - A 200-cell ripple bucket has 17 to 27 full adders of carry at about 1.0 ns each and cannot close a
+       12.2 ns loop at ss. A loop that closes costs about 330 cells and a flow about 550, so 64 flows
+       come to about 47,000 cells.
+     - medium
+     - The cell budget is re-derived, and ``NUM_FLOWS`` starts at 48 and is set from the first
+       synthesis.
+     - first synthesis, cells counted by unit
+   * - R11
+     - Every SRAM has pins on all four sides and needs 60 um channels on each. The drawn column of four
+       SRAMs needed 4 x 416.54 + 5 x 60 = 1,966 um of a core about 1,980 um tall, leaving no north strip.
+     - medium
+     - The crossbar SRAMs form a 3 x 2 array in the north-east and the descriptor SRAMs a pair in the
+       south-west.
+     - floorplan check script
+   * - R12
+     - The divider tap sits near 1.1 ns against a core mean of 3.5 ns. With ``div_sync`` loading the
+       divider flops directly, its port register sat 2.4 ns from the mean where sign-off allows 0.5 ns,
+       and paths from those flops needed 2.4 ns of hold delay.
+     - medium
+     - ``div_sync`` is taken by an ordinary core register on the main tree. The divider flops drive only
+       the clock muxes and are named as clock-generation flops outside the domain's skew.
+     - sign-off timing (clock check on port registers), clock insertion and skew script
+   * - R13
+     - A swap added 512 connected slots to direction 1 at egress slot 0 of frame j, but the counts
+       changed only at the end of the copy, 12.5 us later. Frame j's capacity was credited 512 bytes
+       beyond the radio payload.
+     - low
+     - The shadow page is counted before the swap, and the counts switch with the map, before the frame
+       tick of the frame that uses it.
+     - test=swap
+   * - S1
+     - Dropped-packet handle leak. An enqueue over its flow's limit, or to a flow at or above
+       ``NUM_FLOWS``, was accepted and dropped, but nothing told the switch block. Its buffer stayed
+       allocated, and every drop lost one buffer for good.
+     - high
+     - Every drop is reported on ``enq_drop`` with its handle exactly three cycles after the transfer.
+     - test=limits, test=workload
+   * - S2
+     - Map write between count and swap. The count was done (100 connected slots on direction 2) and
+       the swap waited for the frame wrap. AXI connected 20 more slots in the shadow page, the page went
+       live with 120, and capacity was credited as for 100, 20 bytes a frame too many until the next
+       swap.
+     - medium
+     - A map write accepted while a swap is pending restarts the count, and the swap waits for the new
+       count.
+     - test=swap
+   * - S3
+     - Scan capture timing between domains. The shift constraints fixed ``scan_en`` at 1, so capture
+       cycles went untimed. scan_clk also reached the divided-clock muxes about 1.4 ns sooner than the
+       divider output does, so in capture the divided flops were clocked about 1 ns before the core
+       flops, and short paths from the divided domains into the core missed hold.
+     - medium
+     - ``scan_en`` stays free in the shift-mode constraints. scan_clk's branch to the divided muxes gets
+       the delay of the tap and divider flop.
+     - sign-off timing in shift mode, scan shift simulation
+   * - S4
+     - Capacity bucket without an upper limit. An idle direction at 1,500 bytes a frame collected
+       12 MB of credit in one second, more than the bucket can hold, and could then release far beyond
+       its radio payload.
+     - medium
+     - The capacity bucket saturates at one frame's credit, the capacity less the connected slots.
+     - test=rates
+   * - S5
+     - Quarter reset with releases in flight. The reset cleared direction 0's credits while six
+       descriptors were already picked for it. They left after the reset, and an unsigned counter
+       wrapped to its maximum, giving the direction unlimited credits. A counter stopped at 0 instead
+       never charged them, and the framer overflowed by six packets.
+     - high
+     - Signed credit counters, and ``rel_valid`` held low while the quarter domain is in reset, so the
+       descriptors already picked are charged against the new grants.
+     - test=credits, test=resets
+
+Some limits stand after the fixes, and the specification states them.
+
+* A sojourn longer than the stamp's range of 1,048.6 s is reported modulo that range. It takes a flow
+  served below 64 kbit/s with long packets, a disabled flow that holds packets, or a direction without
+  framer credits for that long. The longest-sojourn counter saturates at 8.2 s anyway.
+* Map writes that keep arriving while a swap is pending keep restarting the count, so a swap can wait as
+  long as software keeps writing. The count takes 12.5 us, and the swap commits at the first frame wrap
+  after a count that no write has followed.
