@@ -252,3 +252,91 @@ SLVERR and changes nothing.
      - RW (16-bit lanes)
      - shadow page entry of egress slot s, direction d: [15] connected; if set
        [10:9] source direction and [8:0] source slot, else [7:0] idle code
+
+Where requests meet
+-------------------
+
+Where two requests meet on one flow, counter, register or map page, the outcome is fixed as follows.
+Core-domain events are counted in core cycles, and a core register write lands on one clk_core edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Enqueue and release of one flow in one cycle
+     - Both take place. The release takes the flow's oldest descriptor, and the enqueued one joins
+       behind every earlier enqueue of the flow. This also holds when the release takes the flow's last
+       queued descriptor, and the new one can then be released next with no cycle lost.
+   * - Configuration write and the bucket update of that flow in one cycle
+     - The update that ends on the write's edge uses the old ``FLOW_RATE`` and ``FLOW_BURST``, and every
+       later update the new ones. The tokens are kept. A burst below the current tokens cuts them to the
+       new burst at the next update. A ``FLOW_CTRL`` write acts on picks and enqueues from the next core
+       cycle, and descriptors already picked keep the direction they were picked for. A lower descriptor
+       limit removes no descriptor, and enqueues are dropped until the flow is below it.
+   * - Counter read while the counter counts
+     - The read returns the counter as it stood in one core cycle during the access, with every event
+       before that cycle and none after it, never a mix of two values. ``REL_PKTS`` and ``REL_BYTES``
+       count a descriptor when it enters the release FIFO, up to six descriptors ahead of the release
+       port.
+   * - Counter clear (write) and an event in one cycle
+     - The counter holds that one event afterwards, so no event is lost.
+   * - ``STATUS`` write-1-to-clear and a new misaligned fsync in one cycle
+     - The bit stays set.
+   * - AXI map access during a count or a copy
+     - The access waits, with no response, until the count or copy ends (at most 512 clk_half cycles),
+       and then takes effect. Map reads and writes wait alike.
+   * - AXI map write while a swap is pending (count done, waiting for the frame wrap)
+     - The write is accepted at once and restarts the connected-slot count. The swap waits for the new
+       count, so the counts in ``CONN_COUNT`` always describe the page that is live.
+   * - Swap request during a copy
+     - The request waits for the copy to end, then the count runs and the swap follows.
+       ``XBAR_CTRL`` bit 0 reads 1 from the request until the swap. A request while one is pending, or
+       a write of 0, has no effect.
+   * - Swap timing
+     - The swap commits at the first ingress frame wrap (T = 0) after a count that no map write has
+       followed. The egress frame that starts 8 cycles later is the first on the new page, and
+       ``CONN_COUNT`` changes at that wrap.
+   * - Access to a core register while the core domain is in reset
+     - SLVERR, and the write changes nothing. So is an access during which the core domain enters
+       reset. Once ``STATUS`` bit 16 reads 0, core register accesses are served.
+   * - Access while the half domain is in reset
+     - No handshake takes place, since the AXI ready signals are low. An access under way when the
+       half reset starts is abandoned with no response. A core register write that had already been
+       passed to the core domain takes effect.
+
+Resets of one domain
+--------------------
+
+Each domain enters and leaves reset on its own clock, two to three of its periods after its reset pin
+moves, and each reset may be used alone. The first cycle after a domain leaves reset is an ordinary
+cycle for its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset
+     - At the ports during the reset
+     - Cleared
+     - Kept, and after the reset
+   * - core
+     - ``enq_ready``, ``rel_valid`` and ``enq_drop`` low. Core register accesses return SLVERR.
+     - Every queued descriptor, without a report on ``enq_drop``. The release FIFO. All flow, class
+       and port configuration, tokens, counters and ``DROP_INVALID``, to their reset values.
+     - ``CREDITS``, the map, ``CONN_COUNT`` and TDM traffic are kept. ``enq_ready`` is high from the
+       first cycle after the reset.
+   * - half
+     - The AXI ready signals low. Egress sends 0xFF in every slot.
+     - ``TDM_CTRL``, ``XBAR_CTRL``, ``STATUS`` bits 11:0, a pending swap, ``CONN_COUNT`` (to 0), and
+       both map pages, which are set to 0x00FF after the reset ends, with page A active.
+     - All core registers and counters are kept. Map accesses wait until the pages are cleared (512
+       clk_half cycles), and egress sends idle codes until a full ingress frame has been written.
+   * - quarter
+     - TDM outputs held at zero, TDM inputs and ``cred_count`` ignored, ``rel_valid`` low.
+     - The frame timers, and ``CREDITS`` (to 0). No frame ticks reach the shaper or the stamps.
+     - Queues, counters, configuration and the map are kept. T runs from 0 until the reference fsync
+       loads it. Egress sends idle codes until a full ingress frame has been written. Descriptors
+       picked before the reset leave after it, and ``CREDITS`` can fall to -6 until the framer's new
+       grants arrive.
