@@ -285,7 +285,7 @@ Core-domain events are counted in core cycles, and a core register write lands o
    * - ``STATUS`` write-1-to-clear and a new misaligned fsync in one cycle
      - The bit stays set.
    * - AXI map access during a count or a copy
-     - The access waits, with no response, until the count or copy ends (at most 512 clk_half cycles),
+     - The access waits, with no response, until the count or copy ends (about 512 clk_half cycles),
        and then takes effect. Map reads and writes wait alike.
    * - AXI map write while a swap is pending (count done, waiting for the frame wrap)
      - The write is accepted at once and restarts the connected-slot count. The swap waits for the new
@@ -331,12 +331,13 @@ cycle for its ports.
      - The AXI ready signals low. Egress sends 0xFF in every slot.
      - ``TDM_CTRL``, ``XBAR_CTRL``, ``STATUS`` bits 11:0, a pending swap, ``CONN_COUNT`` (to 0), and
        both map pages, which are set to 0x00FF after the reset ends, with page A active.
-     - All core registers and counters are kept. Map accesses wait until the pages are cleared (512
-       clk_half cycles), and egress sends idle codes until a full ingress frame has been written.
+     - All core registers and counters are kept. Map accesses wait until the pages are cleared (about
+       512 clk_half cycles). Connected slots send 0xFF until a full ingress frame has been written.
    * - quarter
      - TDM outputs held at zero, TDM inputs and ``cred_count`` ignored, ``rel_valid`` low.
      - The frame timers, and ``CREDITS`` (to 0). No frame ticks reach the shaper or the stamps.
      - Queues, counters, configuration and the map are kept. T runs from 0 until the reference fsync
-       loads it. Egress sends idle codes until a full ingress frame has been written. Descriptors
+       loads it. The first egress frame carries the bytes that its page held from before the reset, and
+       later frames the frame before, as usual. Descriptors
        picked before the reset leave after it, and ``CREDITS`` can fall to -6 until the framer's new
        grants arrive.

@@ -116,23 +116,24 @@ returns undefined data, so we need
 
    2,560 + w < 2,560 + D - L, that is D > L + w.
 
-At the other end, egress slot 511 of frame k+1 reads the same page at 2,560 + 2,555 + D - L. Ingress slot
-0 of frame k+2 overwrites that page when its window ends, at 5,120 + 5 + w. So we need 5,115 + D - L <
-5,125 + w, that is D - L < 10 + w. We hold to the stricter D - L < 10, which is then true for any write
-latency.
+At the other end, the last data read of egress slot 511 of frame k+1 comes at 2,560 + 2,555 + D - L',
+where L' <= L is the lead of a slot's last read. Ingress slot 0 of frame k+2 overwrites that page when
+its window ends, at 5,120 + 5 + w. So we need 5,115 + D - L' < 5,125 + w, that is D - L' < 10 + w. We
+hold to the stricter D - L' < 10, which is then true for any write latency.
 
 The architecture allows at most 8 quarter cycles of egress lag beyond one frame, and we take all of it,
-D = 8, to leave the most room on the first inequality. With D = 8 the second one asks only for L > -2,
+D = 8, to leave the most room on the first inequality. With D = 8 the second one asks only for L' > -2,
 which every pipeline meets, and the first asks for
 
    L + w < 8, that is L + w <= 7.5 quarter cycles.
 
 The ingress side registers the pins and closes the word in the next cycle, so the crossbar sees a
-finished word two cycles after the window ends and writes it at w = 2 or w = 2.5. A map read followed
-by four data reads in consecutive half cycles puts the first data read about 3 cycles ahead of the
-egress window. Such a pipeline has L + w near 5.5, two quarter cycles inside the bound. The crossbar's
-RTL fixes L and w within L + w <= 7.5, and test=tdm_edges checks slot 511 to slot 0 and slot 0 to slot
-511 connections on every direction, frame by frame, at D = 8.
+finished word two cycles after the window ends. It registers the write in the first half of that cycle
+and the SRAM takes it at the end, so w = 2. For each egress slot the crossbar reads the map 5 quarter
+cycles before the window, and then the data page for directions 0 to 3 in four consecutive half cycles,
+so L = 3.5 and L' = 2. That gives L + w = 5.5, 2.5 cycles inside the first bound, and D - L' = 6 for the
+second. test=tdm_edges checks connections from slot 511 to slot 0 and from slot 0 to slot 511 on every
+direction, frame by frame, at D = 8.
 
 Connection map
 ..............
@@ -150,8 +151,8 @@ A page swap runs in three steps.
    direction in the shadow page, through port 1 of the shadow pair, in 512 half cycles (12.5 us).
 2. Commit. At the first ingress frame wrap after the count ends, the shadow page becomes active. The
    egress frame that starts D cycles later is the first to use it, so every egress frame uses one page.
-   The four 10-bit counts (``conn_count``) switch at that wrap, and the frame tick that the port shapers
-   see follows one quarter cycle later, so the capacity credited for that frame uses the new counts.
+   The four 10-bit counts (``conn_count``) switch at that wrap, before the frame tick (``frame_toggle``)
+   changes, so the capacity credited for that frame uses the new counts.
 3. Copy. The crossbar then copies the new active page into the new shadow page (port 0 of both pairs,
    512 half cycles), so the shadow starts as a copy of what is live.
 
@@ -275,10 +276,11 @@ Flow buckets
 
 Each flow's bucket is updated every core cycle,
 
-   T <- min(T + r, B) - l,
+   T <- min(T + r - l, B),
 
 where r is ``FLOW_RATE``, B is ``FLOW_BURST`` and l is the length registered in O (0 when the flow has
-no debit in that cycle). A flow is eligible while it is enabled, holds an unpicked descriptor, and
+no debit in that cycle). The test against B runs beside the adder on a second carry-save row, so the loop
+holds one carry-save row and one prefix adder. A flow is eligible while it is enabled, holds an unpicked descriptor, and
 T >= 0. The eligibility bits of all flows fan out to the four pickers, and each picker takes the flows of
 its own direction (``FLOW_CTRL`` bits 5:4).
 
@@ -325,10 +327,12 @@ and those still leave afterwards, so the counter can fall to -6 before the frame
 arrive. The descriptors already picked are thus charged against the new grants (rule 5 below).
 
 The capacity bucket limits a direction's packet bytes to what the radio can carry beside its TDM slots.
-With C = max(0, ``PORT_CAPACITY`` - connected slots) bytes per frame (one byte per slot per frame), each
-frame tick sets K <- min(K + C, C), and each descriptor of the direction is debited in O. A direction
-that was idle for a while therefore starts with one frame's credit, never more (rule 4 below). The sign
-lags the debit as for the flows, so K lies between -65,532 and 65,535, also 17 bits.
+With C = max(0, ``PORT_CAPACITY`` - connected slots) bytes per frame (one byte per slot per frame),
+each frame tick sets K <- min(K + C, C), and each descriptor of the direction is debited in O. A
+direction that was idle for a while therefore starts with one frame's credit, never more (rule 4 below).
+A capacity at or below the connected slots gives C = 0, and the direction stops after at most four
+packets. The sign lags the debit as for the flows, so K lies between -65,532 and 65,535, also 17 bits.
+A core reset sets K to 0.
 
 Control and counters
 --------------------
@@ -445,17 +449,17 @@ from it is ignored on the other side.
      - The AXI state (its ready signals are low, and an access under way is abandoned), ``TDM_CTRL``,
        ``XBAR_CTRL``, swap, count and copy state, the sticky status bits, and the connected-slot counts.
        Both map pages are cleared to 0x00FF after the reset ends, and page A is active. Egress sends 0xFF
-       until the clear is done and a full ingress frame is in a page.
-     - All core-domain state. The port shapers keep the counts they hold until the half domain leaves
-       reset, and then take the cleared counts (zero) at the next frame tick.
+       until the clear is done, and connected slots send 0xFF until a full ingress frame is in a page.
+     - All core-domain state. The port shapers see the counts cleared to zero, which matches egress,
+       since no slot is connected while the map is cleared.
    * - ``rst_quarter_n``
      - 97.7 ns
      - The frame timers and TDM port registers (TDM outputs held at zero), and the framer credit counters.
        ``rel_valid`` is held low, so P stops for lack of credits and the FIFO keeps its descriptors.
        No frame ticks reach the core, so capacity is not credited and the stamp clock stops.
-     - The queues, flow state and counters, the map, and the AXI state. After the reset T runs from 0
-       until the reference frame sync aligns it, and egress sends idle codes until a full ingress frame
-       is in a page.
+     - The queues, flow state and counters, the map, the data pages and the AXI state. After the reset
+       T runs from 0 until the reference frame sync aligns it. The first egress frame carries the bytes
+       that its page held from before the reset, and later frames carry the frame before as usual.
 
 The framers' credit interface is reset with ``rst_quarter_n`` too, and returns its initial credits after
 the reset. A core reset keeps the credits, because the framer keeps its own count across it.
