@@ -173,11 +173,17 @@ are not yet picked, writes the link of the old tail, DQ1[tail] = {tail stamp, n}
 stamp waits in the flow's flops until the next enqueue writes its link word. So each SRAM takes at most
 one write and one read a cycle, and all 512 descriptors can hold packets.
 
-Each flow has a descriptor limit (``FLOW_CTRL`` bits 25:16). An enqueue to a flow that already holds its
-limit of unpicked descriptors is still accepted, then dropped and counted, so one backlogged flow cannot take the pool from the
-others. So is an enqueue to a flow at or above ``NUM_FLOWS``. ``enq_ready`` is low only in a core reset or
-while no descriptor is free. The enqueue pipeline is three cycles long, and a dropped enqueue leaves on
-``enq_drop`` with its handle exactly three cycles after the transfer (rule 1 below).
+Each flow has a descriptor limit (``FLOW_CTRL`` bits 25:16). An enqueue to a flow that already holds
+its limit of unpicked descriptors is still accepted, then dropped and counted, so one backlogged flow
+cannot take the pool from the others. So is an enqueue to a flow at or above ``NUM_FLOWS``.
+
+The enqueue side has two working stages. E0 holds the input register and checks the limit, counting an
+accepted enqueue of the same flow that is one stage ahead in E1. E1 allocates the descriptor chosen
+from the registered free bitmap, writes DQ0, and either links the old tail or, for a flow with no
+unpicked descriptor, makes the new one its head. Two more stages carry a drop to the port, so a dropped
+enqueue leaves on ``enq_drop`` with its handle exactly three cycles after the transfer (rule 1 below).
+The free count drops at each transfer and rises with each drop and each freed descriptor, and
+``enq_ready`` is low only in a core reset or while that count is zero.
 
 Release pipeline
 ................
@@ -242,30 +248,30 @@ so no descriptor ever finds the FIFO full.
 Queue hazards
 .............
 
-Three cases meet on one flow or one descriptor, and each has a fixed outcome.
+Three cases meet on one flow or one descriptor. None of them needs a forwarding path beyond the one for
+consecutive picks, because the enqueue writes a link word one cycle before any release can read it.
 
-Enqueue and release of one flow in one cycle. Both take effect. The count takes both (+1 and -1), the
-enqueue moves the tail and the pick moves the head. If the pick takes the flow's last unpicked
-descriptor, the enqueued descriptor n becomes the new head directly, because the link word that would
-point to it is being written in this very cycle.
+Enqueue and release of one flow in one cycle. Both take effect. P takes one from the flow's count and
+E1 adds one. E1 decides between linking the old tail and starting a new head from the count at the
+start of the cycle, so a pick of the flow's last descriptor x in that cycle still finds x linked to the
+new descriptor n. D reads x's link word in the next cycle, one cycle after it was written, and the
+release takes n as the new head in L.
 
-Release of a flow's last descriptor while it is enqueued again. The last descriptor x has no link word
-yet, and its stamp is still in the flow's tail flops. Two orders are possible, and both must work. If
-the pick of x comes first, the flow is empty behind it, so the enqueue starts a new list (head = tail =
-n) and does not link x. The release then takes x's stamp from the tail flops, captured in P, never from
-DQ1. If the enqueue comes first, x now has a successor, but its link word DQ1[x] = {stamp, n} may be
-written in the same cycle that D reads it. The queue then forwards n and the stamp from the enqueue to
-the release, since a port 1 read of a word that port 0 writes in the same cycle is undefined.
+Release of a flow's last descriptor while it is enqueued again. When the pick of x comes first, the flow
+has no unpicked descriptor behind it. D records that and copies the flow's tail stamp, which is still
+x's own. L then takes the stamp from that copy and leaves the head alone, and the enqueue, now seeing a
+count of zero, starts a new list with head = tail = n. When the enqueue comes first, the case above
+applies. The head is never written by the enqueue and the release in one cycle.
 
-Reuse of a freed descriptor. A released descriptor returns to the free bitmap only after both its words
-have been read, so an enqueue that takes it at once cannot overwrite them before the release has its
-data. The bitmap merges one allocation and one free in a cycle, and a descriptor freed in a cycle can be
-allocated from the next.
+Reuse of a freed descriptor. A released descriptor returns to the free bitmap in L, after both its words
+have been read, and E1 allocates only from the registered bitmap, one cycle later. So an enqueue that
+takes it cannot overwrite words that a release still needs, and E1 never writes a word that D reads in
+the same cycle. A port 1 read of a word that port 0 writes in the same cycle would be undefined.
 
 The queue protocol is model-checked in Murphi (``make model``) at the smallest size where requests
 collide, 2 flows and 4 descriptors. One model covers the messages between enqueue, pick and release, and
 treats an unexpected message as an error. The other runs the release and enqueue pipelines cycle by
-cycle with the bypasses above and no others. Both check that every descriptor belongs to exactly one
+cycle with the consecutive-pick path and the rules above and no others. Both check that every descriptor belongs to exactly one
 list or to the free bitmap, that data and order hold per flow, and that nothing deadlocks.
 
 Shaper
