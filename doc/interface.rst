@@ -280,6 +280,9 @@ Core-domain events are counted in core cycles, and a core register write lands o
        before that cycle and none after it, never a mix of two values. ``REL_PKTS`` and ``REL_BYTES``
        count a descriptor when it enters the release FIFO, up to six descriptors ahead of the release
        port.
+   * - AXI write and read offered in the same cycle
+     - The port serves one access at a time. A write is taken once both its address and its data are
+       offered, and a write offered together with a read goes first.
    * - Counter clear (write) and an event in one cycle
      - The counter holds that one event afterwards, so no event is lost.
    * - ``STATUS`` write-1-to-clear and a new misaligned fsync in one cycle
