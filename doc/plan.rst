@@ -73,12 +73,12 @@ Units
      - about 37,700
 
 ``NUM_FLOWS`` sizes the buckets, flow state, counters and picker masks. A bucket whose one-cycle loop
-closes at the slow corner is a carry-save add of tokens, rate and debit, one prefix adder and a
-saturation against a precomputed burst less rate. That is about 330 cells, and with its share of queue
-state, counters and picker masks a flow costs about 550. The full 64 flows would come to about 46,500
-cells, which is (46,500 - 38,000) / 550 = 15.5 flows more than the planned size allows. ``NUM_FLOWS``
-therefore starts at 48 (about 37,700 cells). The first synthesis, counted by unit, sets the final value between 40 and 64. The flow field stays 6
-bits wide at any ``NUM_FLOWS``.
+closes at the slow corner is a carry-save add of tokens, rate and debit and one prefix adder, with the
+test against the burst on a second carry-save row beside it. That is about 330 cells, and with its share
+of queue state, counters and picker masks a flow costs about 550. The full 64 flows would come to about
+46,500 cells, which is (46,500 - 38,000) / 550 = 15.5 flows more than the planned size allows.
+``NUM_FLOWS`` therefore starts at 48 (about 37,700 cells). The first synthesis, counted by unit, sets
+the final value between 40 and 64. The flow field stays 6 bits wide at any ``NUM_FLOWS``.
 
 TDM and crossbar
 ----------------
@@ -98,8 +98,9 @@ wrapped and would otherwise land in the next frame's page.
 Egress frame k+1 reads the page that ingress frame k wrote. The egress timer E equals T delayed by D
 quarter cycles. For each egress slot the crossbar reads the map entries of all four directions (one word
 from each SRAM of the active map pair at the slot address, through port 1), then one data word per
-connected direction (port 1 of the data page, at most four reads). A connected entry gives source direction a and slot b,
-and the egress byte is lane a of word b. An unconnected entry gives its own idle code.
+connected direction (port 1 of the data page, at most four reads). A connected entry gives source
+direction a and slot b, and the egress byte is lane a of word b. An unconnected entry gives its own idle
+code.
 
 Egress delay and the page races
 ...............................
@@ -121,17 +122,17 @@ where L' <= L is the lead of a slot's last read. Ingress slot 0 of frame k+2 ove
 its window ends, at 5,120 + 5 + w. So we need 5,115 + D - L' < 5,125 + w, that is D - L' < 10 + w. We
 hold to the stricter D - L' < 10, which is then true for any write latency.
 
-The architecture allows at most 8 quarter cycles of egress lag beyond one frame, and we take all of it,
-D = 8, to leave the most room on the first inequality. With D = 8 the second one asks only for L' > -2,
-which every pipeline meets, and the first asks for
+The requirements let egress frames lag ingress frames by one frame plus at most 8 quarter cycles, and we
+take all of it, D = 8, to leave the most room on the first inequality. With D = 8 the second one asks
+only for L' > -2, which every pipeline meets, and the first asks for
 
    L + w < 8, that is L + w <= 7.5 quarter cycles.
 
-The ingress side registers the pins and closes the word in the next cycle, so the crossbar sees a
-finished word two cycles after the window ends. It registers the write in the first half of that cycle
-and the SRAM takes it at the end, so w = 2. For each egress slot the crossbar reads the map 5 quarter
-cycles before the window, and then the data page for directions 0 to 3 in four consecutive half cycles,
-so L = 3.5 and L' = 2. That gives L + w = 5.5, 2.5 cycles inside the first bound, and D - L' = 6 for the
+The ingress side registers the pins, so a slot's word is complete one cycle after its window ends. The
+crossbar registers the write in the first half of the following cycle and the SRAM takes it at the end
+of that cycle, so w = 2. For each egress slot the crossbar reads the map 5 quarter cycles before the
+window, and then the data page for directions 0 to 3 in four consecutive half cycles, so L = 3.5 and
+L' = 2. That gives L + w = 5.5, 2.5 cycles inside the first bound, and D - L' = 6 for the
 second. test=tdm_edges checks connections from slot 511 to slot 0 and from slot 0 to slot 511 on every
 direction, frame by frame, at D = 8.
 
@@ -200,7 +201,8 @@ A release passes four stages.
      - Each direction's picker offers one eligible flow, the release stage grants one direction, and the
        chosen flow's count and picker pointers update at the end of the cycle, so the next pick sees them.
    * - D
-     - The head is read and both SRAMs are addressed with it.
+     - The head is read, or taken from DQ1's output for a flow picked in the cycle before, and both SRAMs
+       are addressed with it.
    * - L
      - The words arrive in the half cycle after the falling edge. The next head is taken from DQ1 and the
        length from DQ0.
@@ -271,8 +273,9 @@ the same cycle. A port 1 read of a word that port 0 writes in the same cycle wou
 The queue protocol is model-checked in Murphi (``make model``) at the smallest size where requests
 collide, 2 flows and 4 descriptors. One model covers the messages between enqueue, pick and release, and
 treats an unexpected message as an error. The other runs the release and enqueue pipelines cycle by
-cycle with the consecutive-pick path and the rules above and no others. Both check that every descriptor belongs to exactly one
-list or to the free bitmap, that data and order hold per flow, and that nothing deadlocks.
+cycle with the consecutive-pick path and the rules above and no others. Both check that every
+descriptor belongs to exactly one list or to the free bitmap, that data and order hold per flow, and
+that nothing deadlocks.
 
 Shaper
 ------
@@ -285,10 +288,10 @@ Each flow's bucket is updated every core cycle,
    T <- min(T + r - l, B),
 
 where r is ``FLOW_RATE``, B is ``FLOW_BURST`` and l is the length registered in O (0 when the flow has
-no debit in that cycle). The test against B runs beside the adder on a second carry-save row, so the loop
-holds one carry-save row and one prefix adder. A flow is eligible while it is enabled, holds an unpicked descriptor, and
-T >= 0. The eligibility bits of all flows fan out to the four pickers, and each picker takes the flows of
-its own direction (``FLOW_CTRL`` bits 5:4).
+no debit in that cycle). The test against B adds a second carry-save row beside the first, so the loop
+is two carry-save rows and one prefix adder deep. A flow is eligible while it is enabled, holds an
+unpicked descriptor, and T >= 0. The eligibility bits of all flows fan out to the four pickers, and each
+picker takes the flows of its own direction (``FLOW_CTRL`` bits 5:4).
 
 The rate is 20 bits in units of 2^-16 byte per core cycle. One unit is 81.92 MHz x 8 / 65,536 =
 10 kbit/s, so rates run from 10 kbit/s to 10.49 Gbit/s in 10 kbit/s steps (a 2 Mbit/s flow has rate
@@ -357,10 +360,11 @@ cycle leave the counter holding that event, so no event is lost.
 Arrival stamps count frame ticks, 125 us each, in 23 bits, the spare bits of DQ1's word. The range is
 2^23 x 125 us = 1,048.6 s. The sojourn of a released packet is the current tick less its stamp, modulo
 2^23. A packet waits behind at most 511 others of its flow, so for a flow served at 64 kbit/s (one
-timeslot) or more even 512 maximum-length packets drain in 512 x 16,383 x 8 / 64,000 = 1,048.5 s, just inside the range. The
-longest-sojourn counter saturates at 65,535 ticks (8.2 s). A sojourn above 1,048.6 s is reported modulo
-the range. It needs a flow shaped below 64 kbit/s with long packets, a disabled flow that holds packets,
-or a direction without framer credits for that long, and the counter only reports it.
+timeslot) or more even 512 maximum-length packets drain in 512 x 16,383 x 8 / 64,000 = 1,048.5 s, just
+inside the range. The longest-sojourn counter saturates at 65,535 ticks (8.2 s). A sojourn above 1,048.6
+s is reported modulo the range. It needs a flow shaped below 64 kbit/s with long packets, a disabled
+flow that holds packets, or a direction without framer credits for that long, and the counter only
+reports it.
 
 Rules of the design
 -------------------
@@ -621,8 +625,8 @@ period less the outside delay and the uncertainty.
      - 6.1 ns
      - 12.207 - 6.1 - 0.35 = 5.76 ns
 
-Every output leaves a flop and every input is registered before use, so these budgets hold only a wire,
-a buffer and the register.
+Every output leaves a flop, and every input reaches its first flop through little logic (``rel_ready``
+through the FIFO's pop select), so none of these budgets is tight.
 
 Floorplan
 ---------
@@ -746,9 +750,9 @@ straps (0.125 x 1 / 0.48 = 0.26 ohm per um, 54 um apart) and the met4 straps bet
 well under 0.1 mV. So the drop stays under a third of the limit, with room for a logic power up to three
 times the estimate, and the met4 pitch is set by routing instead. Each 1.6 um strap with its spacing
 blocks about 2.4 met4 tracks (0.92 um pitch), so a pair every 27.14 um, the platform's default, would
-take 16% of the tracks, and a pair every 54.28 um takes 8%. The current into each
-met5 strap end is about 0.3 mA, far below the layer's 16 mA for a 1.6 um strap. The SRAMs' rings take
-their 3.3 mA through about 30 VDD crossings each, about 0.1 mA per via4 array.
+take 16% of the tracks, and a pair every 54.28 um takes 8%. The current into each met5 strap end is
+about 0.3 mA, far below the layer's 16 mA for a 1.6 um strap. The SRAMs' rings take their 3.3 mA through
+about 30 VDD crossings each, about 0.1 mA per via4 array.
 
 The SRAMs' supply pins ``vccd1`` and ``vssd1`` join VDD and VSS through their met4 rings.
 
