@@ -176,6 +176,9 @@ Crossings into the core domain
 wrap of the ingress frame timer. Core units detect a change to count frame
 ticks. ``conn_count[39:0]`` (half, registered in ``bwm_xbar``) holds the four
 connected-slot counts of the page that is live, 10 bits each, and changes only
-at the egress frame boundary of a swap. The port shapers capture
+at the ingress frame wrap that commits a swap, before ``frame_toggle`` changes.
+``quarter_rst_n`` is sampled by the port shapers, which clear their credit
+counters while it is low, and by ``bwm_release``, which holds ``rel_valid`` low
+while it is low. The port shapers capture
 ``cred_count`` in a clk_quarter register of their own and move it into the
 core domain with a toggle.
