@@ -2,15 +2,15 @@
 // We serve one access at a time, and a write is taken once both its address and its data are offered, so a
 // write offered together with a read goes first. ID, NUM_FLOWS and unmapped addresses are answered here,
 // crossbar registers go out on the xb bus, and core registers go to the core domain as a one-cycle cb_req
-// whose read data we sample two half cycles later. A core access fails with SLVERR when STATUS shows the
-// core domain in reset as it is decoded, or when the core domain enters reset before its data is sampled.
+// whose read data we sample two half cycles later. A core access returns SLVERR unless the core domain takes
+// its request and stays out of reset until we sample the answer.
 module bwm_axi #(
   parameter NUM_FLOWS = 48
 ) (
   input  wire        half_clk,
   input  wire        half_rst_n,
   input  wire        core_clk,
-  // core_rst_n is also sampled as data, for STATUS and the core access check
+  // core_rst_n is also sampled as data, for STATUS
   // verilator lint_off SYNCASYNCNET
   input  wire        core_rst_n,
   // verilator lint_on SYNCASYNCNET
@@ -190,7 +190,7 @@ module bwm_axi #(
           if (crossbar_hit) begin
             xb_req_reg <= 1'b1;
             state <= STATE_CROSSBAR;
-          end else if (core_hit && !core_in_reset) begin
+          end else if (core_hit) begin
             cb_start <= 1'b1;
             state <= STATE_CORE;
           end else begin
@@ -243,7 +243,7 @@ module bwm_axi #(
 
   // Write data
   always @(posedge half_clk) begin
-    if (state == STATE_ACCEPT && access_write) begin
+    if (state == STATE_ACCEPT) begin
       access_wdata <= s_axi_wdata;
       access_wstrb <= s_axi_wstrb;
     end
