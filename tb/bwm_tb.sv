@@ -1,0 +1,2147 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of bwm, one run per +test=NAME.
+// Every port is driven and sampled a tenth of a core period after the core edge, in one ordered tick, so
+// the models of the framers, the switch block and the AXI master never race the design.
+module bwm_tb;
+
+  import bwm_ref_pkg::*;
+
+  // Ports
+
+  logic clk_core = 1'b0;
+  logic scan_clk = 1'b0;
+  logic div_sync = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_half_n = 1'b0;
+  logic rst_quarter_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  wire [7:0] scan_out;
+
+  logic [31:0] tdm_in_data = 32'd0;
+  logic [3:0] tdm_in_strobe = 4'd0;
+  logic [3:0] tdm_in_fsync = 4'd0;
+  wire [31:0] tdm_out_data;
+  wire [3:0] tdm_out_strobe;
+  wire [3:0] tdm_out_fsync;
+  logic [15:0] cred_count = 16'd0;
+
+  logic enq_valid = 1'b0;
+  wire enq_ready;
+  logic [35:0] enq_data = 36'd0;
+  wire enq_drop;
+  wire [15:0] enq_drop_handle;
+  wire rel_valid;
+  logic rel_ready = 1'b0;
+  wire [37:0] rel_data;
+
+  logic [15:0] s_axi_awaddr = 16'd0;
+  logic [2:0] s_axi_awprot = 3'd0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata = 32'd0;
+  logic [3:0] s_axi_wstrb = 4'd0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
+  logic [15:0] s_axi_araddr = 16'd0;
+  logic [2:0] s_axi_arprot = 3'd0;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
+
+  bwm dut (
+    .clk_core(clk_core),
+    .scan_clk(scan_clk),
+    .div_sync(div_sync),
+    .rst_core_n(rst_core_n),
+    .rst_half_n(rst_half_n),
+    .rst_quarter_n(rst_quarter_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tdm_in_data(tdm_in_data),
+    .tdm_in_strobe(tdm_in_strobe),
+    .tdm_in_fsync(tdm_in_fsync),
+    .tdm_out_data(tdm_out_data),
+    .tdm_out_strobe(tdm_out_strobe),
+    .tdm_out_fsync(tdm_out_fsync),
+    .cred_count(cred_count),
+    .enq_valid(enq_valid),
+    .enq_ready(enq_ready),
+    .enq_data(enq_data),
+    .enq_drop(enq_drop),
+    .enq_drop_handle(enq_drop_handle),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_data(rel_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready)
+  );
+
+  // Register map
+
+  localparam int REG_ID = 16'h0000;
+  localparam int REG_TDM_CTRL = 16'h0004;
+  localparam int REG_XBAR_CTRL = 16'h0008;
+  localparam int REG_STATUS = 16'h000C;
+  localparam int REG_NUM_FLOWS = 16'h0010;
+  localparam int REG_DROP_INVALID = 16'h0014;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_SLVERR = 2;
+  localparam int RESP_ABANDONED = -1;
+
+  localparam int CORE = 0;
+  localparam int HALF = 1;
+  localparam int QUARTER = 2;
+
+  function automatic int port_capacity_addr(int d);
+    return 16'h0020 + 4 * d;
+  endfunction
+
+  function automatic int conn_count_addr(int d);
+    return 16'h0030 + 4 * d;
+  endfunction
+
+  function automatic int credits_addr(int d);
+    return 16'h0040 + 4 * d;
+  endfunction
+
+  function automatic int quantum_addr(int d, int c);
+    return 16'h0100 + 32 * d + 4 * c;
+  endfunction
+
+  function automatic int flow_addr(int f, int word);
+    return 16'h1000 + 16 * f + 4 * word;
+  endfunction
+
+  function automatic int counter_addr(int f, int word);
+    return 16'h2000 + 16 * f + 4 * word;
+  endfunction
+
+  function automatic int map_addr(int slot, int pair);
+    return 16'h8000 + 8 * slot + 4 * pair;
+  endfunction
+
+  // Run selection and clock
+
+  string test_name = "workload";
+  real period_ns = 12.207;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // Scoreboard
+
+  bwm_ref_queues queues = new();
+  bwm_ref_buckets buckets = new();
+  bwm_ref_credits credits = new();
+  bwm_ref_capacity capacity = new();
+  bwm_ref_xbar xbar = new();
+
+  event ev_core;
+  event ev_half;
+  event ev_quarter;
+
+  longint edge_count = 0;
+  int num_flows = 48;
+  bit checks_on = 1'b0;
+  bit reset_checks_on = 1'b0;
+
+  function automatic void fail(string text);
+    model_error(text);
+  endfunction
+
+  // Divided clocks as the framers see them: div_sync on core edge n makes n+1 a common rising edge,
+  // and a resync finishes the current quarter period, then holds both clocks low until that phase.
+
+  longint quarter_next = 4;
+  longint half_next = 2;
+  longint quarter_last = -100;
+  longint half_last = -100;
+  bit quarter_edge = 1'b0;
+  bit half_edge = 1'b0;
+  longint quarter_ticks = 0;
+  int resyncs = 0;
+  int stretch_total = 0;
+  longint sync_at = -1;
+  bit sync_every_frame = 1'b1;
+
+  // Reset synchronizers as the specification gives them: two flops of the domain's clock
+
+  bit sync1 [3] = '{1'b0, 1'b0, 1'b0};
+  bit sync2 [3] = '{1'b0, 1'b0, 1'b0};
+  bit sync3 [3] = '{1'b0, 1'b0, 1'b0};
+  bit in_reset [3] = '{1'b1, 1'b1, 1'b1};
+  longint entry_edge [3] = '{0, 0, 0};
+  longint exit_edge [3] = '{0, 0, 0};
+  longint pin_activity [3] = '{0, 0, 0};
+
+  function automatic bit pin_level(int domain);
+    if (domain == CORE)
+      return rst_core_n;
+    if (domain == HALF)
+      return rst_half_n;
+    return rst_quarter_n;
+  endfunction
+
+  // a domain is out of reset for its ports once its synchronizer has been high for one full cycle
+  function automatic bit port_ready(int domain);
+    return sync2[domain] && sync3[domain];
+  endfunction
+
+  function automatic void reset_edge(int domain);
+    bit was;
+    was = in_reset[domain];
+    sync3[domain] = sync2[domain];
+    sync2[domain] = sync1[domain];
+    sync1[domain] = pin_level(domain);
+    in_reset[domain] = !sync2[domain];
+    if (!pin_level(domain) || in_reset[domain])
+      pin_activity[domain] = edge_count;
+    if (in_reset[domain] && !was) begin
+      entry_edge[domain] = edge_count;
+      domain_entry(domain);
+    end
+    if (!in_reset[domain] && was)
+      exit_edge[domain] = edge_count;
+  endfunction
+
+  function automatic void clock_edge();
+    longint aligned;
+    longint target;
+    quarter_edge = (edge_count == quarter_next);
+    half_edge = quarter_edge || (edge_count == half_next);
+    if (quarter_edge) begin
+      if (checks_on && edge_count - quarter_last < 4)
+        fail($sformatf("framer clock period of %0d core cycles", edge_count - quarter_last));
+      quarter_last = edge_count;
+      quarter_next = edge_count + 4;
+      half_next = edge_count + 2;
+      quarter_ticks++;
+    end
+    if (half_edge)
+      half_last = edge_count;
+    if (div_sync) begin
+      aligned = edge_count + 1;
+      target = quarter_next;
+      while ((target - aligned) % 4 != 0)
+        target++;
+      if (target != quarter_next) begin
+        resyncs++;
+        stretch_total += int'(target - quarter_next);
+      end
+      quarter_next = target;
+    end
+    reset_edge(CORE);
+    if (half_edge)
+      reset_edge(HALF);
+    if (quarter_edge)
+      reset_edge(QUARTER);
+  endfunction
+
+  // Domain entries change what the scoreboard expects
+
+  function automatic void domain_entry(int domain);
+    if (domain == CORE) begin
+      queues.core_reset();
+      for (int f = 0; f < FLOWS_MAX; f++) begin
+        flow_class[f] = 0;
+        flow_enabled[f] = 0;
+        buckets.configure(f, 0, 0);
+      end
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        capacity.capacity[d] = 65535;
+        capacity.reset_bucket(d);
+        for (int c = 0; c < CLASSES; c++)
+          quantum[d][c] = 1536;
+      end
+      core_resets++;
+    end
+    if (domain == HALF) begin
+      xbar.clear();
+      for (int d = 0; d < DIRECTIONS; d++)
+        capacity.conn[d] = 0;
+      axi_half_reset();
+      tdm_ref = 0;
+      half_entry_tick = quarter_ticks;
+    end
+    if (domain == QUARTER) begin
+      credits.quarter_reset();
+      aligned = 0;
+    end
+  endfunction
+
+  // Configuration mirrors
+
+  int flow_class [FLOWS_MAX];
+  bit flow_enabled [FLOWS_MAX];
+  int quantum [DIRECTIONS][CLASSES];
+  int tdm_ref = 0;
+  int core_resets = 0;
+
+  initial begin
+    for (int f = 0; f < FLOWS_MAX; f++) begin
+      flow_class[f] = 0;
+      flow_enabled[f] = 0;
+    end
+    for (int d = 0; d < DIRECTIONS; d++)
+      for (int c = 0; c < CLASSES; c++)
+        quantum[d][c] = 1536;
+  end
+
+  // Edge and tick
+
+  always @(posedge clk_core) begin
+    edge_count = edge_count + 1;
+    bwm_ref_log::now = edge_count;
+    clock_edge();
+    #(period_ns * 0.1);
+    tick();
+  end
+
+  function automatic void tick();
+    check_port_edges();
+    core_tick();
+    if (half_edge)
+      half_tick();
+    if (quarter_edge)
+      quarter_tick();
+    -> ev_core;
+    if (half_edge)
+      -> ev_half;
+    if (quarter_edge)
+      -> ev_quarter;
+  endfunction
+
+  // Divided-clock outputs move only on the edges of their clock, so a short divided period shows here
+
+  logic [39:0] last_quarter_outputs = 40'd0;
+  logic [38:0] last_half_outputs = 39'd0;
+
+  function automatic void check_port_edges();
+    logic [39:0] quarter_outputs;
+    logic [38:0] half_outputs;
+    quarter_outputs = {tdm_out_data, tdm_out_strobe, tdm_out_fsync};
+    half_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+    if (checks_on && quarter_outputs != last_quarter_outputs && !quarter_edge)
+      fail("a TDM output moved on a core edge that is no clk_quarter edge");
+    if (checks_on && half_outputs != last_half_outputs && !half_edge)
+      fail("an AXI output moved on a core edge that is no clk_half edge");
+    last_quarter_outputs = quarter_outputs;
+    last_half_outputs = half_outputs;
+  endfunction
+
+  // Switch block: enqueue driver, release consumer, enq_drop monitor
+
+  typedef struct {
+    int flow;
+    int length;
+  } item_t;
+
+  item_t enq_script[$];
+  bit gen_on = 1'b0;
+  int gen_flows[$];
+  int gen_position = 0;
+  int gen_length_min = 64;
+  int gen_length_max = 64;
+  int gen_held_limit = 512;
+  int gen_flow_cap = 1024;
+  int gen_count = 0;
+
+  bit enq_have = 1'b0;
+  bit enq_fire = 1'b0;
+  int enq_flow = 0;
+  int enq_length = 0;
+  int enq_handle = 0;
+  int next_handle = 0;
+  longint enq_transfers = 0;
+  longint enq_last_edge = 0;
+  longint drops_seen = 0;
+
+  bit rel_ready_next = 1'b1;
+  bit rel_fire = 1'b0;
+  bit rel_prev_valid = 1'b0;
+  bit rel_prev_fire = 1'b0;
+  logic [37:0] rel_prev_data = 38'd0;
+  longint rel_transfers = 0;
+  longint dir_releases [DIRECTIONS];
+  longint dir_bytes [DIRECTIONS];
+  longint flow_releases [FLOWS_MAX];
+  longint flow_bytes [FLOWS_MAX];
+  longint class_bytes [DIRECTIONS][CLASSES];
+  longint flow_last_release [FLOWS_MAX];
+  longint last_release_edge = 0;
+
+  // measurement window
+  bit measuring = 1'b0;
+  longint measure_cycles = 0;
+  longint measure_enq = 0;
+  longint measure_rel = 0;
+  longint measure_ready = 0;
+  longint measure_ready_idle = 0;
+
+  initial begin
+    for (int f = 0; f < FLOWS_MAX; f++) begin
+      flow_releases[f] = 0;
+      flow_bytes[f] = 0;
+      flow_last_release[f] = 0;
+    end
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      dir_releases[d] = 0;
+      dir_bytes[d] = 0;
+      for (int c = 0; c < CLASSES; c++)
+        class_bytes[d][c] = 0;
+    end
+  end
+
+  function automatic int alloc_handle();
+    for (int i = 0; i < 65536; i++) begin
+      next_handle = (next_handle + 1) & 16'hFFFF;
+      if (queues.handle_free(next_handle) && !queues.lost[next_handle])
+        return next_handle;
+    end
+    fail("no free buffer handle");
+    return 0;
+  endfunction
+
+  function automatic bit next_item();
+    item_t item;
+    int tries;
+    if (enq_script.size() > 0) begin
+      item = enq_script.pop_front();
+    end else if (gen_on && gen_flows.size() > 0 && queues.held < gen_held_limit) begin
+      tries = 0;
+      do begin
+        item.flow = gen_flows[gen_position];
+        gen_position = (gen_position + 1) % gen_flows.size();
+        tries++;
+      end while (item.flow < FLOWS_MAX && queues.flow_held(item.flow) >= gen_flow_cap && tries <= gen_flows.size());
+      if (tries > gen_flows.size())
+        return 0;
+      item.length = gen_length_min + int'(mix3(gen_count, 5, 9) % (gen_length_max - gen_length_min + 1));
+      gen_count++;
+    end else begin
+      return 0;
+    end
+    enq_flow = item.flow;
+    enq_length = item.length;
+    enq_handle = alloc_handle();
+    return 1;
+  endfunction
+
+  function automatic void record_release(longint at_edge, logic [37:0] data);
+    int dir;
+    int flow;
+    int length;
+    int handle;
+    dir = data[37:36];
+    flow = data[35:30];
+    length = data[29:16];
+    handle = data[15:0];
+    queues.release_packet(at_edge, dir, flow, length, handle);
+    credits.spend(dir);
+    framer_buffer[dir]++;
+    buckets.debit(flow, length, at_edge);
+    capacity.debit(dir, length);
+    rel_transfers++;
+    dir_releases[dir]++;
+    dir_bytes[dir] += length;
+    flow_releases[flow]++;
+    flow_bytes[flow] += length;
+    class_bytes[dir][flow_class[flow]] += length;
+    flow_last_release[flow] = at_edge;
+    last_release_edge = at_edge;
+    window_bytes[dir] += length;
+  endfunction
+
+  function automatic void core_tick();
+    // reset state at the ports
+    if (reset_checks_on) begin
+      if (in_reset[CORE] && enq_ready)
+        fail("enq_ready high while the core domain is in reset");
+      if (in_reset[CORE] && rel_valid)
+        fail("rel_valid high while the core domain is in reset");
+      if (in_reset[CORE] && enq_drop)
+        fail("enq_drop high while the core domain is in reset");
+      if (in_reset[QUARTER] && edge_count > entry_edge[QUARTER] && rel_valid)
+        fail("rel_valid high while the quarter domain is in reset");
+    end
+    if (checks_on && !in_reset[CORE] && edge_count > exit_edge[CORE] + 1)
+      queues.check_pool(1'b0, enq_ready);
+    if (checks_on && !in_reset[CORE] && exit_edge[CORE] == edge_count - 1 && !enq_ready && queues.held < DESCRIPTORS - 2)
+      fail("enq_ready low in the first cycle after the core reset");
+
+    // drops three cycles after the transfer
+    if (reset_checks_on) begin
+      queues.drop_report(edge_count, enq_drop, enq_drop_handle);
+      if (enq_drop)
+        drops_seen++;
+    end
+
+    // the release output holds until it is taken
+    if (reset_checks_on && rel_prev_valid && !rel_prev_fire && !in_reset[CORE] && !in_reset[QUARTER] && !rel_reset_window())
+      if (!rel_valid || rel_data != rel_prev_data)
+        fail($sformatf("rel_valid or rel_data changed before the transfer (was handle %0d)", rel_prev_data[15:0]));
+
+    // enqueue driver
+    if (enq_fire)
+      enq_have = 0;
+    enq_fire = 0;
+    if (!enq_have)
+      enq_have = next_item();
+    enq_valid = enq_have;
+    enq_data = {6'(enq_flow), 14'(enq_length), 16'(enq_handle)};
+    if (enq_valid && enq_ready) begin
+      enq_fire = 1;
+      queues.enqueue(edge_count + 1, enq_flow, enq_length, enq_handle);
+      enq_transfers++;
+      enq_last_edge = edge_count + 1;
+      if (measuring)
+        measure_enq++;
+    end
+
+    // release consumer
+    rel_ready = rel_ready_next;
+    rel_fire = rel_valid && rel_ready;
+    if (rel_fire) begin
+      record_release(edge_count + 1, rel_data);
+      if (measuring)
+        measure_rel++;
+    end
+    if (measuring) begin
+      measure_cycles++;
+      if (rel_ready) begin
+        measure_ready++;
+        if (!rel_valid)
+          measure_ready_idle++;
+      end
+    end
+    rel_prev_valid = rel_valid;
+    rel_prev_data = rel_data;
+    rel_prev_fire = rel_fire;
+
+    // chip-wide divider sync
+    div_sync = (sync_at == edge_count + 1);
+  endfunction
+
+  function automatic bit rel_reset_window();
+    return edge_count <= entry_edge[QUARTER] + 1 || edge_count <= entry_edge[CORE] + 1;
+  endfunction
+
+  // AXI4-Lite master, one access at a time, on clk_half
+
+  typedef struct {
+    bit write;
+    int addr;
+    int data;
+    bit [3:0] strobe;
+  } axi_request_t;
+
+  axi_request_t axi_queue[$];
+  int axi_next_id = 0;
+  int axi_serving_id = 0;
+  int axi_result_resp[int];
+  int axi_result_data[int];
+  longint axi_accept_edge[int];
+  bit axi_busy = 1'b0;
+  bit axi_write = 1'b0;
+  bit aw_done = 1'b0;
+  bit w_done = 1'b0;
+  bit ar_done = 1'b0;
+  bit aw_fire = 1'b0;
+  bit w_fire = 1'b0;
+  bit ar_fire = 1'b0;
+  bit b_fire = 1'b0;
+  bit r_fire = 1'b0;
+  int axi_resp_seen = 0;
+  int axi_data_seen = 0;
+  longint axi_started = 0;
+  longint axi_accepted_at = 0;
+  longint axi_accesses = 0;
+
+  function automatic void axi_complete(int resp, int data);
+    axi_result_resp[axi_serving_id] = resp;
+    axi_result_data[axi_serving_id] = data;
+    axi_accept_edge[axi_serving_id] = axi_accepted_at;
+    axi_serving_id++;
+    axi_busy = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    aw_done = 0;
+    w_done = 0;
+    ar_done = 0;
+    axi_accesses++;
+  endfunction
+
+  // an access under way when the half domain enters reset is abandoned with no response
+  function automatic void axi_half_reset();
+    if (axi_busy && (aw_done || w_done || ar_done || aw_fire || w_fire || ar_fire))
+      axi_complete(RESP_ABANDONED, 0);
+    aw_fire = 0;
+    w_fire = 0;
+    ar_fire = 0;
+    b_fire = 0;
+    r_fire = 0;
+  endfunction
+
+  function automatic void half_tick();
+    axi_request_t request;
+    if (reset_checks_on && in_reset[HALF] && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail("an AXI ready is high while the half domain is in reset");
+    if (reset_checks_on && in_reset[HALF] && (s_axi_bvalid || s_axi_rvalid))
+      fail("an AXI response is valid while the half domain is in reset");
+
+    // transfers decided at the last tick took place on this edge
+    if (aw_fire) begin
+      s_axi_awvalid = 0;
+      aw_done = 1;
+      axi_accepted_at = edge_count;
+    end
+    if (w_fire) begin
+      s_axi_wvalid = 0;
+      w_done = 1;
+    end
+    if (ar_fire) begin
+      s_axi_arvalid = 0;
+      ar_done = 1;
+      axi_accepted_at = edge_count;
+    end
+    if (b_fire || r_fire)
+      axi_complete(axi_resp_seen, axi_data_seen);
+    aw_fire = 0;
+    w_fire = 0;
+    ar_fire = 0;
+    b_fire = 0;
+    r_fire = 0;
+
+    // next access
+    if (!axi_busy && axi_queue.size() > 0) begin
+      request = axi_queue.pop_front();
+      axi_busy = 1;
+      axi_write = request.write;
+      axi_started = edge_count;
+      if (request.write) begin
+        s_axi_awaddr = 16'(request.addr);
+        s_axi_wdata = request.data;
+        s_axi_wstrb = request.strobe;
+        s_axi_awvalid = 1;
+        s_axi_wvalid = 1;
+      end else begin
+        s_axi_araddr = 16'(request.addr);
+        s_axi_arvalid = 1;
+      end
+    end
+
+    // transfers of the next edge
+    aw_fire = s_axi_awvalid && s_axi_awready;
+    w_fire = s_axi_wvalid && s_axi_wready;
+    ar_fire = s_axi_arvalid && s_axi_arready;
+    if (s_axi_bvalid) begin
+      if (!(axi_busy && axi_write && aw_done && w_done))
+        fail("AXI write response without a write");
+      else begin
+        b_fire = 1;
+        axi_resp_seen = s_axi_bresp;
+        axi_data_seen = 0;
+      end
+    end
+    if (s_axi_rvalid) begin
+      if (!(axi_busy && !axi_write && ar_done))
+        fail("AXI read response without a read");
+      else begin
+        r_fire = 1;
+        axi_resp_seen = s_axi_rresp;
+        axi_data_seen = s_axi_rdata;
+      end
+    end
+    if (axi_busy && edge_count - axi_started > 40000) begin
+      fail($sformatf("AXI access to 0x%04h took no response", axi_write ? s_axi_awaddr : s_axi_araddr));
+      axi_complete(RESP_ABANDONED, 0);
+    end
+  endfunction
+
+  task automatic axi_access(input bit write, input int addr, input int data, input bit [3:0] strobe,
+                            output int resp, output int rdata);
+    axi_request_t request;
+    int id;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    request.strobe = strobe;
+    id = axi_next_id;
+    axi_next_id++;
+    axi_queue.push_back(request);
+    while (!axi_result_resp.exists(id))
+      @(ev_half);
+    resp = axi_result_resp[id];
+    rdata = axi_result_data[id];
+    axi_last_accept = axi_accept_edge[id];
+    axi_result_resp.delete(id);
+    axi_result_data.delete(id);
+    axi_accept_edge.delete(id);
+  endtask
+
+  longint axi_last_accept = 0;
+
+  task automatic reg_write(input int addr, input int data, input bit [3:0] strobe = 4'hF);
+    int resp;
+    int rdata;
+    axi_access(1, addr, data, strobe, resp, rdata);
+    if (resp != RESP_OKAY)
+      fail($sformatf("write of 0x%08h to 0x%04h returned response %0d", data, addr, resp));
+    mirror_write(addr, data, strobe);
+  endtask
+
+  task automatic reg_read(input int addr, output int data);
+    int resp;
+    axi_access(0, addr, 0, 4'h0, resp, data);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of 0x%04h returned response %0d", addr, resp));
+  endtask
+
+  task automatic reg_expect(input int addr, input int expected, input string name);
+    int value;
+    reg_read(addr, value);
+    if (value != expected)
+      fail($sformatf("%s (0x%04h) reads 0x%08h, expected 0x%08h", name, addr, value, expected));
+  endtask
+
+  // registers whose writes change what the scoreboard expects
+  function automatic void mirror_write(int addr, int data, bit [3:0] strobe);
+    int f;
+    int d;
+    if (addr == REG_TDM_CTRL)
+      tdm_ref = data & 3;
+    if (addr == REG_XBAR_CTRL && data[0])
+      xbar.request_swap();
+    if (addr == REG_STATUS)
+      ;
+    if (addr == REG_DROP_INVALID)
+      queues.clear_counter("DROP_INVALID", 0);
+    if (addr >= 16'h0020 && addr < 16'h0030)
+      capacity.capacity[(addr - 16'h0020) / 4] = data & 16'hFFFF;
+    if (addr >= 16'h0100 && addr < 16'h0180)
+      quantum[(addr - 16'h0100) / 32][((addr - 16'h0100) % 32) / 4] = data & 16'hFFFF;
+    if (addr >= 16'h2000 && addr < 16'h2400) begin
+      f = (addr - 16'h2000) / 16;
+      case ((addr % 16) / 4)
+        0: queues.clear_counter("REL_PKTS", f);
+        1: queues.clear_counter("REL_BYTES", f);
+        2: queues.clear_counter("DROP_PKTS", f);
+        default: queues.clear_counter("MAX_SOJOURN", f);
+      endcase
+    end
+    if (addr >= 16'h8000 && addr < 16'h9000) begin
+      d = ((addr % 8) / 4) * 2;
+      if (strobe[1:0] == 2'b11)
+        xbar.map_write((addr - 16'h8000) / 8, d, data[15:0]);
+      if (strobe[3:2] == 2'b11)
+        xbar.map_write((addr - 16'h8000) / 8, d + 1, data[31:16]);
+    end
+  endfunction
+
+  // Flow configuration; the mirror is set first, since the design acts from the write's core edge
+
+  task automatic set_flow(input int f, input int dir, input int cls, input int rate, input int burst,
+                          input int limit, input bit enable);
+    buckets.configure(f, rate, burst);
+    reg_write(flow_addr(f, 0), rate);
+    reg_write(flow_addr(f, 1), burst);
+    queues.direction[f] = dir;
+    queues.limit[f] = limit;
+    flow_class[f] = cls;
+    flow_enabled[f] = enable;
+    reg_write(flow_addr(f, 2), (limit << 16) | (cls << 8) | (dir << 4) | int'(enable));
+  endtask
+
+  task automatic set_flow_enable(input int f, input bit enable);
+    flow_enabled[f] = enable;
+    reg_write(flow_addr(f, 2), (queues.limit[f] << 16) | (flow_class[f] << 8) | (queues.direction[f] << 4) | int'(enable));
+  endtask
+
+  task automatic set_flow_limit(input int f, input int limit);
+    queues.limit[f] = limit;
+    reg_write(flow_addr(f, 2), (limit << 16) | (flow_class[f] << 8) | (queues.direction[f] << 4) | int'(flow_enabled[f]));
+  endtask
+
+  task automatic set_flow_rate(input int f, input int rate, input int burst);
+    buckets.configure(f, rate, burst);
+    reg_write(flow_addr(f, 0), rate);
+    reg_write(flow_addr(f, 1), burst);
+  endtask
+
+  // TDM framers: ingress drivers, egress monitors and credit return, on the framers' clk_quarter
+
+  int frame_position = FRAME_QUARTER - 60;
+  longint frame_number = 0;
+  int fsync_position [DIRECTIONS] = '{0, 0, 0, 0};
+  bit aligned = 1'b0;
+  longint aligned_frame = 0;
+  longint quarter_activity_frame = -10;
+  longint half_activity_frame = -10;
+  longint half_activity_tick = -1000;
+  longint half_entry_tick = 0;
+  logic [31:0] slot_data = 32'd0;
+  bit slot_sampled = 1'b0;
+  bit frame_open = 1'b0;
+  int frame_checked = 0;
+  int frame_data_slots = 0;
+  longint tdm_frames_checked = 0;
+  longint tdm_frames_full = 0;
+  longint window_bytes [DIRECTIONS];
+  longint window_log [DIRECTIONS][longint];
+  longint frame_start_edge [longint];
+
+  typedef struct {
+    longint frame;
+    int checked;
+    int data_slots;
+    int mapped_slots;
+    int mapped_matches;
+  } frame_result_t;
+
+  frame_result_t frame_results[$];
+
+  int framer_window [DIRECTIONS] = '{32, 32, 32, 32};
+  int framer_drain_every [DIRECTIONS] = '{1, 1, 1, 1};
+  bit framer_return [DIRECTIONS] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  int framer_buffer [DIRECTIONS] = '{0, 0, 0, 0};
+  longint framer_granted [DIRECTIONS] = '{0, 0, 0, 0};
+
+  initial begin
+    for (int d = 0; d < DIRECTIONS; d++)
+      window_bytes[d] = 0;
+  end
+
+  function automatic void frame_begin();
+    frame_start_edge[frame_number] = edge_count;
+    if (port_ready(QUARTER)) begin
+      queues.frame_tick(edge_count);
+      for (int d = 0; d < DIRECTIONS; d++)
+        window_log[d][frame_number - 1] = window_bytes[d];
+      capacity.frame_tick();
+      if (!aligned) begin
+        aligned = 1;
+        aligned_frame = frame_number;
+      end
+    end
+    for (int d = 0; d < DIRECTIONS; d++)
+      window_bytes[d] = 0;
+    if (sync_every_frame)
+      sync_at = quarter_next + 3;
+  endfunction
+
+  function automatic void quarter_tick();
+    frame_position++;
+    if (frame_position == FRAME_QUARTER) begin
+      frame_position = 0;
+      frame_number++;
+    end
+    if (!rst_quarter_n || in_reset[QUARTER])
+      quarter_activity_frame = frame_number;
+    if (!rst_half_n || in_reset[HALF]) begin
+      half_activity_frame = frame_number;
+      half_activity_tick = quarter_ticks;
+    end
+    if (frame_position == 0)
+      frame_begin();
+    egress_monitor();
+    ingress_drive();
+    credit_drive();
+  endfunction
+
+  function automatic void egress_monitor();
+    int e;
+    int slot;
+    longint eframe;
+    logic [3:0] strobe_expected;
+    logic [3:0] fsync_expected;
+    bit data_valid;
+    bit idle_valid;
+    frame_result_t result;
+    if (in_reset[QUARTER]) begin
+      if (reset_checks_on && (tdm_out_data != 0 || tdm_out_strobe != 0 || tdm_out_fsync != 0))
+        fail("TDM outputs not zero while the quarter domain is in reset");
+      frame_open = 0;
+      return;
+    end
+    if (!aligned)
+      return;
+    e = (frame_position - EGRESS_DELAY + FRAME_QUARTER) % FRAME_QUARTER;
+    eframe = (frame_position >= EGRESS_DELAY) ? frame_number : frame_number - 1;
+    if (eframe < aligned_frame)
+      return;
+
+    // slot grid
+    strobe_expected = (e % 5 == 0) ? 4'hF : 4'h0;
+    fsync_expected = (e == 0) ? 4'hF : 4'h0;
+    if (tdm_out_strobe != strobe_expected || tdm_out_fsync != fsync_expected)
+      fail($sformatf("egress cycle %0d of frame %0d: strobe %b fsync %b, expected %b %b", e, eframe, tdm_out_strobe, tdm_out_fsync, strobe_expected, fsync_expected));
+    if (e == 0) begin
+      xbar.frame_start();
+      frame_open = 1;
+      frame_checked = 0;
+      frame_data_slots = 0;
+    end
+    slot = e / 5;
+
+    // bytes, held for the whole window
+    if (e % 5 != 0) begin
+      if (slot_sampled && tdm_out_data != slot_data)
+        fail($sformatf("egress slot %0d of frame %0d changed inside its window", slot, eframe));
+    end else begin
+      slot_data = tdm_out_data;
+      slot_sampled = 1;
+      data_valid = quarter_activity_frame < eframe - 1 && half_activity_frame < eframe - 1 && aligned_frame <= eframe - 1;
+      idle_valid = quarter_ticks - half_activity_tick > 16;
+      if (in_reset[HALF] && quarter_ticks - half_entry_tick > 4) begin
+        if (tdm_out_data != 32'hFFFFFFFF)
+          fail($sformatf("egress slot %0d carried 0x%08h during a half reset, expected 0xFF in every slot", slot, tdm_out_data));
+      end else if (idle_valid && frame_open) begin
+        for (int d = 0; d < DIRECTIONS; d++)
+          xbar.egress_byte(eframe, d, slot, tdm_out_data[8 * d +: 8], data_valid);
+        frame_checked++;
+        if (data_valid)
+          frame_data_slots++;
+      end
+    end
+
+    if (e == FRAME_QUARTER - 1 && frame_open) begin
+      result.frame = eframe;
+      result.checked = frame_checked;
+      result.data_slots = frame_data_slots;
+      result.mapped_slots = xbar.mapped_slots;
+      result.mapped_matches = xbar.mapped_matches;
+      xbar.frame_end(eframe);
+      if (xbar.swap_frames.size() > 0 && xbar.swap_frames[xbar.swap_frames.size() - 1] == eframe)
+        for (int d = 0; d < DIRECTIONS; d++)
+          capacity.conn[d] = xbar.conn_count(d);
+      frame_results.push_back(result);
+      tdm_frames_checked++;
+      if (frame_checked == SLOTS && frame_data_slots == SLOTS)
+        tdm_frames_full++;
+      frame_open = 0;
+    end
+  endfunction
+
+  function automatic void ingress_drive();
+    int slot;
+    int cycle;
+    bit [4:0] strobes;
+    slot = frame_position / 5;
+    cycle = frame_position % 5;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      strobes = bwm_ref_xbar::ingress_strobes(frame_number, d, slot);
+      tdm_in_strobe[d] = strobes[cycle];
+      tdm_in_data[8 * d +: 8] = bwm_ref_xbar::ingress_byte(frame_number, d, slot, cycle);
+      tdm_in_fsync[d] = (frame_position == fsync_position[d]);
+    end
+  endfunction
+
+  // each framer keeps at most its window of packets and credits outstanding, and drains one packet
+  // every framer_drain_every quarter cycles; its credit interface follows rst_quarter_n
+  function automatic void credit_drive();
+    int grant;
+    int room;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (framer_drain_every[d] > 0 && framer_buffer[d] > 0 && quarter_ticks % framer_drain_every[d] == 0)
+        framer_buffer[d] = framer_buffer[d] - (framer_drain_every[d] == 1 ? (framer_buffer[d] > 15 ? 15 : framer_buffer[d]) : 1);
+      grant = 0;
+      if (rst_quarter_n && port_ready(QUARTER) && framer_return[d]) begin
+        room = framer_window[d] - int'(credits.balance(d)) - framer_buffer[d];
+        grant = room < 0 ? 0 : (room > 15 ? 15 : room);
+        credits.grant(d, grant);
+        framer_granted[d] += grant;
+      end
+      cred_count[4 * d +: 4] = 4'(grant);
+    end
+  endfunction
+
+  // Waiting
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(ev_core);
+  endtask
+
+  task automatic wait_quarter(input int cycles);
+    repeat (cycles) @(ev_quarter);
+  endtask
+
+  task automatic wait_position(input int position);
+    do
+      @(ev_quarter);
+    while (frame_position != position);
+  endtask
+
+  task automatic wait_frames(input int frames);
+    repeat (frames) wait_position(0);
+  endtask
+
+  // wait until the core edge about to come is n quarter-phase steps after a quarter rising edge
+  task automatic wait_phase(input int phase);
+    do
+      @(ev_core);
+    while ((edge_count + 1 - quarter_last) % 4 != phase);
+  endtask
+
+  task automatic wait_quiet(input int cycles, input int timeout);
+    longint start;
+    start = edge_count;
+    while (edge_count - last_release_edge < cycles && edge_count - start < timeout)
+      @(ev_core);
+  endtask
+
+  task automatic drain(input int timeout);
+    longint start;
+    gen_on = 0;
+    rel_ready_next = 1;
+    start = edge_count;
+    while ((queues.outstanding() > 0 || enq_have) && edge_count - start < timeout)
+      @(ev_core);
+    wait_core(8);
+    if (queues.outstanding() > 0)
+      fail($sformatf("%0d handles never came back after the traffic stopped", queues.outstanding()));
+  endtask
+
+  task automatic wait_swap(input int frames);
+    int count;
+    longint start;
+    count = xbar.swap_frames.size();
+    start = frame_number;
+    while (xbar.swap_frames.size() == count && frame_number - start <= frames)
+      @(ev_quarter);
+    if (xbar.swap_frames.size() == count)
+      fail($sformatf("no egress frame used the new map page within %0d frames", frames));
+  endtask
+
+  task automatic wait_copy_done();
+    int status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while ((status & 32'h700) != 0 && tries < 400);
+    if ((status & 32'h700) != 0)
+      fail($sformatf("STATUS 0x%08h: swap, count or copy still running", status));
+  endtask
+
+  // Counters against the scoreboard, read when nothing is in flight
+
+  task automatic check_counters(input int first, input int last);
+    int value;
+    for (int f = first; f <= last; f++) begin
+      reg_read(counter_addr(f, 0), value);
+      queues.check_counter("REL_PKTS", f, longint'(unsigned'(value)));
+      reg_read(counter_addr(f, 1), value);
+      queues.check_counter("REL_BYTES", f, longint'(unsigned'(value)));
+      reg_read(counter_addr(f, 2), value);
+      queues.check_counter("DROP_PKTS", f, longint'(unsigned'(value)));
+      reg_read(counter_addr(f, 3), value);
+      queues.check_counter("MAX_SOJOURN", f, longint'(unsigned'(value)));
+    end
+  endtask
+
+  // framer credits: returns stop, releases stop with the credits, and the counts must agree
+  task automatic check_credits(input string when);
+    int value;
+    bit saved [DIRECTIONS];
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      saved[d] = framer_return[d];
+      framer_return[d] = 0;
+    end
+    wait_quiet(48, 4000);
+    wait_core(16);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      reg_read(credits_addr(d), value);
+      if (longint'(value) != credits.balance(d))
+        fail($sformatf("%s: CREDITS[%0d] reads %0d, the framer holds %0d outstanding", when, d, value, credits.balance(d)));
+    end
+    for (int d = 0; d < DIRECTIONS; d++)
+      framer_return[d] = saved[d];
+  endtask
+
+  // Bring-up: divider sync, resets released, identity read
+
+  task automatic bring_up();
+    int value;
+    wait_core(3);
+    sync_at = edge_count + 3;
+    wait_core(16);
+    reset_checks_on = 1;
+    wait_core(8);
+    rst_quarter_n = 1;
+    rst_half_n = 1;
+    rst_core_n = 1;
+    while (in_reset[CORE] || in_reset[HALF] || in_reset[QUARTER] || !port_ready(HALF))
+      @(ev_core);
+    wait_core(4);
+    checks_on = 1;
+    reg_expect(REG_ID, 32'h42574D01, "ID");
+    reg_read(REG_NUM_FLOWS, value);
+    if (value < 40 || value > 64)
+      fail($sformatf("NUM_FLOWS reads %0d, outside 40 to 64", value));
+    else
+      num_flows = value;
+    queues.num_flows = num_flows;
+  endtask
+
+  // map entries
+  function automatic bit [15:0] connected(int dir, int slot);
+    return 16'h8000 | 16'(dir << 9) | 16'(slot);
+  endfunction
+
+  task automatic write_map_pair(input int slot, input int pair, input bit [15:0] low, input bit [15:0] high);
+    reg_write(map_addr(slot, pair), {high, low});
+  endtask
+
+  task automatic swap_map();
+    reg_write(REG_XBAR_CTRL, 1);
+  endtask
+
+  // every egress slot of every direction connected to a source spread over the ingress frame
+  task automatic write_full_map(input int seed);
+    bit [15:0] entry [DIRECTIONS];
+    int h;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        h = int'(mix3(seed, s, d));
+        entry[d] = connected(h & 3, (h >> 2) % SLOTS);
+      end
+      write_map_pair(s, 0, entry[0], entry[1]);
+      write_map_pair(s, 1, entry[2], entry[3]);
+    end
+  endtask
+
+  // a sparse map: some slots connected, the rest idle with their own codes
+  task automatic write_sparse_map(input int seed, input int first, input int last);
+    bit [15:0] entry [DIRECTIONS];
+    int h;
+    for (int s = first; s <= last; s++) begin
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        h = int'(mix3(seed, s, d));
+        if ((h & 3) != 0)
+          entry[d] = connected((h >> 2) & 3, (h >> 4) % SLOTS);
+        else
+          entry[d] = 16'(((h >> 8) % 254) + 1);
+      end
+      write_map_pair(s, 0, entry[0], entry[1]);
+      write_map_pair(s, 1, entry[2], entry[3]);
+    end
+  endtask
+
+  // all flows up to count spread over the directions at full rate
+  task automatic configure_flows(input int count, input int directions);
+    for (int f = 0; f < count; f++)
+      set_flow(f, f % directions, (f / directions) % CLASSES, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+  endtask
+
+  function automatic void generate_over(int first, int last, int length_min, int length_max);
+    gen_flows.delete();
+    for (int f = first; f <= last; f++)
+      gen_flows.push_back(f);
+    gen_position = 0;
+    gen_length_min = length_min;
+    gen_length_max = length_max;
+    gen_on = 1;
+  endfunction
+
+  task automatic start_measure();
+    measure_cycles = 0;
+    measure_enq = 0;
+    measure_rel = 0;
+    measure_ready = 0;
+    measure_ready_idle = 0;
+    measuring = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=workload: every flow backlogged, every credit available, rel_ready high, all 2,048 slots mapped
+
+  task automatic test_workload();
+    int value;
+    longint kcycles;
+    frame_result_t full_frame;
+    bit found;
+    bring_up();
+    configure_flows(num_flows, DIRECTIONS);
+    for (int d = 0; d < DIRECTIONS; d++)
+      framer_window[d] = 48;
+
+    // prefill, then one enqueue and one release per cycle
+    rel_ready_next = 0;
+    generate_over(0, num_flows - 1, 4, 20);
+    gen_held_limit = 240;
+    wait_core(260);
+    gen_held_limit = DESCRIPTORS;
+    rel_ready_next = 1;
+    fork
+      begin
+        wait_core(300);
+        start_measure();
+        wait_core(4000);
+        measuring = 0;
+      end
+      begin
+        write_full_map(11);
+        swap_map();
+      end
+    join
+    if (measure_cycles != 4000)
+      fail("measurement window length");
+    $display("FIGURE enq_per_kcycle %0d", measure_enq * 1000 / measure_cycles);
+    $display("FIGURE rel_per_kcycle %0d", measure_rel * 1000 / measure_cycles);
+
+    // the first full frame on the mapped page
+    wait_swap(3);
+    wait_frames(2);
+    wait_position(100);
+    found = 0;
+    foreach (frame_results[i])
+      if (!found && xbar.swap_frames.size() > 0 && frame_results[i].frame > xbar.swap_frames[0] && frame_results[i].data_slots == SLOTS) begin
+        full_frame = frame_results[i];
+        found = 1;
+      end
+    if (!found)
+      fail("no fully checked egress frame on the mapped page");
+    else
+      $display("FIGURE slots_per_frame %0d", full_frame.mapped_matches);
+    if (found && full_frame.mapped_slots != DIRECTIONS * SLOTS)
+      fail($sformatf("egress frame %0d has %0d connected slots, expected 2048", full_frame.frame, full_frame.mapped_slots));
+    for (int d = 0; d < DIRECTIONS; d++)
+      reg_expect(conn_count_addr(d), SLOTS, "CONN_COUNT");
+
+    drain(20000);
+    check_counters(0, num_flows - 1);
+    check_credits("after the workload");
+    $display("workload: %0d enqueues, %0d releases, %0d frames checked", enq_transfers, rel_transfers, tdm_frames_checked);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=limits (R4, rule 1): flow 7 overdriven past its limit while the port keeps one enqueue a cycle
+
+  task automatic test_limits();
+    int value;
+    int overdriven;
+    int invalid;
+    longint drops_before;
+    bring_up();
+    overdriven = 7;
+    for (int f = 0; f < num_flows; f++)
+      if (f != overdriven)
+        set_flow(f, f % 3, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    set_flow(overdriven, 3, 0, 20'hFFFFF, 16'hFFFF, 16, 0);
+
+    // a disabled flow picks nothing, so its drops are exact: 16 held, the rest dropped
+    queues.exact[overdriven] = 1;
+    gen_flows.delete();
+    for (int i = 0; i < 3 * num_flows; i++) begin
+      if (i % 4 == 0)
+        gen_flows.push_back(overdriven);
+      else
+        gen_flows.push_back((i * 5 + 1) % num_flows == overdriven ? 0 : (i * 5 + 1) % num_flows);
+    end
+    gen_length_min = 16;
+    gen_length_max = 96;
+    gen_held_limit = 400;
+    gen_on = 1;
+    wait_core(200);
+    start_measure();
+    wait_core(2000);
+    measuring = 0;
+    if (measure_enq != measure_cycles)
+      fail($sformatf("the enqueue port took %0d transfers in %0d cycles with one flow overdriven", measure_enq, measure_cycles));
+    $display("limits: %0d enqueues in %0d cycles, %0d drops reported, flow %0d holds %0d", measure_enq, measure_cycles, drops_seen, overdriven, queues.flow_held(overdriven));
+    if (queues.flow_held(overdriven) != 16)
+      fail($sformatf("flow %0d holds %0d descriptors at its limit of 16", overdriven, queues.flow_held(overdriven)));
+
+    // enqueues to flows at or above NUM_FLOWS, between the others
+    invalid = 0;
+    for (int i = 0; i < 6; i++) begin
+      enq_script.push_back('{flow: (i % 2 == 0) ? 63 : num_flows, length: 100});
+      enq_script.push_back('{flow: 1, length: 64});
+      invalid++;
+    end
+    wait_core(100);
+
+    // released slowly while still overdriven: drops follow the limit within the picks in flight
+    queues.exact[overdriven] = 0;
+    set_flow_rate(overdriven, 20'h00800, 16'd64);
+    set_flow_enable(overdriven, 1);
+    wait_core(3000);
+
+    // a lower limit removes nothing, and drops follow until the flow is below it
+    set_flow_enable(overdriven, 0);
+    wait_core(40);
+    queues.exact[overdriven] = 1;
+    set_flow_limit(overdriven, 4);
+    wait_core(400);
+
+    drops_before = drops_seen;
+    set_flow_rate(overdriven, 20'hFFFFF, 16'hFFFF);
+    queues.exact[overdriven] = 0;
+    set_flow_enable(overdriven, 1);
+    drain(20000);
+    if (queues.drop_pkts[overdriven] == 0)
+      fail("no drop counted for the overdriven flow");
+    check_counters(0, num_flows - 1);
+    reg_read(REG_DROP_INVALID, value);
+    queues.check_counter("DROP_INVALID", 0, value);
+    if (queues.drop_invalid != invalid)
+      fail($sformatf("%0d enqueues to invalid flows, %0d reported", invalid, queues.drop_invalid));
+    reg_write(REG_DROP_INVALID, 0);
+    reg_expect(REG_DROP_INVALID, 0, "DROP_INVALID after its clear");
+    if (drops_seen != queues.dropped_total)
+      fail($sformatf("%0d drops reported on enq_drop, %0d expected", drops_seen, queues.dropped_total));
+    $display("limits: %0d drops on flow %0d, %0d to invalid flows", queues.drop_pkts[overdriven], overdriven, queues.drop_invalid);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=tdm_edges (R8): slot 511 to slot 0 and slot 0 to slot 511 on every direction; misaligned fsync
+
+  task automatic test_tdm_edges();
+    int value;
+    bit [15:0] entry [DIRECTIONS];
+    longint first;
+    int edge_matches;
+    bring_up();
+
+    // slot 0 from slot 511 and slot 511 from slot 0, crossing directions; slots 1 and 510 likewise
+    for (int d = 0; d < DIRECTIONS; d++)
+      entry[d] = connected((d + 1) % 4, 511);
+    write_map_pair(0, 0, entry[0], entry[1]);
+    write_map_pair(0, 1, entry[2], entry[3]);
+    for (int d = 0; d < DIRECTIONS; d++)
+      entry[d] = connected((d + 3) % 4, 0);
+    write_map_pair(511, 0, entry[0], entry[1]);
+    write_map_pair(511, 1, entry[2], entry[3]);
+    for (int d = 0; d < DIRECTIONS; d++)
+      entry[d] = connected(d, 510);
+    write_map_pair(1, 0, entry[0], entry[1]);
+    write_map_pair(1, 1, entry[2], entry[3]);
+    for (int d = 0; d < DIRECTIONS; d++)
+      entry[d] = connected(3 - d, 1);
+    write_map_pair(510, 0, entry[0], entry[1]);
+    write_map_pair(510, 1, entry[2], entry[3]);
+    write_sparse_map(5, 2, 9);
+    write_sparse_map(6, 502, 509);
+    swap_map();
+    wait_swap(3);
+    first = xbar.swap_frames[0];
+    wait_frames(3);
+    wait_position(20);
+
+    // every frame from the swap on carried the edge connections
+    edge_matches = 0;
+    foreach (frame_results[i])
+      if (frame_results[i].frame >= first) begin
+        if (frame_results[i].data_slots != SLOTS)
+          fail($sformatf("egress frame %0d was not fully checked", frame_results[i].frame));
+        if (frame_results[i].mapped_matches != frame_results[i].mapped_slots)
+          fail($sformatf("egress frame %0d: %0d of %0d connected slots carried their byte", frame_results[i].frame, frame_results[i].mapped_matches, frame_results[i].mapped_slots));
+        edge_matches++;
+      end
+    if (edge_matches < 3)
+      fail($sformatf("only %0d egress frames checked on the edge map", edge_matches));
+    $display("tdm_edges: %0d frames with slot 511 to 0 and 0 to 511 on every direction", edge_matches);
+
+    // misaligned fsync of direction 2, then of direction 0 with direction 1 as reference
+    reg_write(REG_STATUS, 32'hF);
+    reg_expect(REG_STATUS, 0, "STATUS after clearing");
+    wait_position(10);
+    fsync_position[2] = 1234;
+    wait_position(1300);
+    fsync_position[2] = 0;
+    reg_read(REG_STATUS, value);
+    if ((value & 32'hF) != 32'h4)
+      fail($sformatf("STATUS misaligned bits 0x%0h after a misaligned fsync on direction 2, expected 0x4", value & 32'hF));
+    reg_write(REG_STATUS, 32'h4);
+    reg_read(REG_STATUS, value);
+    if ((value & 32'hF) != 0)
+      fail($sformatf("STATUS misaligned bits 0x%0h after write-1-to-clear", value & 32'hF));
+    reg_write(REG_TDM_CTRL, 1);
+    reg_expect(REG_TDM_CTRL, 1, "TDM_CTRL");
+    wait_position(10);
+    fsync_position[0] = 700;
+    wait_position(800);
+    fsync_position[0] = 0;
+    reg_read(REG_STATUS, value);
+    if ((value & 32'hF) != 32'h1)
+      fail($sformatf("STATUS misaligned bits 0x%0h after a misaligned fsync on direction 0 with reference 1, expected 0x1", value & 32'hF));
+    reg_write(REG_TDM_CTRL, 0);
+    reg_write(REG_STATUS, 32'hF);
+    wait_frames(2);
+    wait_position(20);
+    reg_read(REG_STATUS, value);
+    if ((value & 32'hF) != 0)
+      fail($sformatf("STATUS misaligned bits 0x%0h with every fsync aligned", value & 32'hF));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=swap (R13, rule 2): capacity follows the new count in the swap frame; a map write while the
+  // swap is pending restarts the count, and the swap waits for it
+
+  task automatic test_swap();
+    int value;
+    longint request_frame;
+    longint swap_frame;
+    longint old_credit;
+    longint new_credit;
+    longint tolerance;
+    bit [15:0] late;
+    int conn0;
+    bring_up();
+    for (int f = 20; f < 24; f++)
+      set_flow(f, 1, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    reg_write(port_capacity_addr(1), 20000);
+    framer_window[1] = 48;
+
+    // direction 1 fully connected, direction 0 in part
+    for (int s = 0; s < SLOTS; s++)
+      write_map_pair(s, 0, (s % 3 == 0) ? connected(2, (s * 7) % SLOTS) : 16'h0055, connected((s >> 1) & 3, (s * 5 + 3) % SLOTS));
+    generate_over(20, 23, 16, 16);
+    gen_held_limit = 200;
+    wait_frames(2);
+
+    // request early in a frame; the count is done long before the wrap
+    wait_position(200);
+    request_frame = frame_number;
+    swap_map();
+    do
+      reg_read(REG_STATUS, value);
+    while ((value & 32'h300) != 32'h100 && frame_position < 2000);
+    if ((value & 32'h300) != 32'h100)
+      fail($sformatf("STATUS 0x%08h: the count did not finish before the wrap", value));
+    reg_expect(REG_XBAR_CTRL, 1, "XBAR_CTRL while the swap is pending");
+
+    // a write while pending, too late for a new count before this wrap
+    wait_position(2330);
+    late = connected(3, 77);
+    reg_write(map_addr(5, 0), {connected((5 >> 1) & 3, 28), late});
+    if (frame_number != request_frame)
+      fail("the late map write was not answered inside the request frame");
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h300) != 32'h300 && frame_number == request_frame)
+      fail($sformatf("STATUS 0x%08h after a map write while pending: the count did not restart", value));
+    wait_swap(4);
+    swap_frame = xbar.swap_frames[0];
+    if (swap_frame != request_frame + 2)
+      fail($sformatf("swap took effect in egress frame %0d, expected %0d (request in %0d, count restarted)", swap_frame, request_frame + 2, request_frame));
+    wait_copy_done();
+    reg_expect(conn_count_addr(1), SLOTS, "CONN_COUNT[1]");
+    conn0 = xbar.conn_count(0);
+    reg_expect(conn_count_addr(0), conn0, "CONN_COUNT[0]");
+    reg_read(REG_STATUS, value);
+    if (value[11] != 1)
+      fail("STATUS shows page A active after the swap");
+    reg_expect(map_addr(5, 0), {connected((5 >> 1) & 3, 28), late}, "MAP[5] pair 0 after the copy");
+    reg_expect(map_addr(300, 0), {xbar.active[300 * 4 + 1], xbar.active[300 * 4]}, "MAP[300] pair 0 after the copy");
+
+    // 16-bit lanes of the shadow page
+    reg_write(map_addr(9, 1), 32'h1234_8001, 4'b0011);
+    reg_write(map_addr(9, 1), 32'h80FE_5678, 4'b1100);
+    reg_expect(map_addr(9, 1), 32'h80FE_8001, "MAP[9] pair 1 after lane writes");
+
+    // capacity of direction 1 per frame tick, backlogged throughout
+    wait_frames(1);
+    wait_position(100);
+    old_credit = 20000;
+    new_credit = 20000 - SLOTS;
+    tolerance = (1 + IN_FLIGHT) * 16 + 16;
+    for (longint k = request_frame; k <= swap_frame + 1; k++) begin
+      $display("swap: frame %0d, direction 1 released %0d bytes", k, window_log[1][k]);
+      if (k < swap_frame && (window_log[1][k] > old_credit + tolerance || window_log[1][k] < old_credit - tolerance))
+        fail($sformatf("frame %0d before the swap: %0d bytes, capacity %0d", k, window_log[1][k], old_credit));
+      if (k >= swap_frame && (window_log[1][k] > new_credit + tolerance || window_log[1][k] < new_credit - tolerance))
+        fail($sformatf("frame %0d on the new page: %0d bytes, capacity less 512 connected slots is %0d", k, window_log[1][k], new_credit));
+    end
+    drain(40000);
+    check_counters(20, 23);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=credits (R3, rule 5): core and quarter resets with credits in flight
+
+  task automatic test_credits();
+    int value;
+    longint start;
+    longint released_before [DIRECTIONS];
+    longint expected;
+    bring_up();
+    configure_flows(16, DIRECTIONS);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      framer_window[d] = 8;
+      framer_drain_every[d] = 2 + d;
+    end
+    generate_over(0, 15, 32, 200);
+    gen_held_limit = 300;
+    wait_core(3000);
+
+    // core reset: the queues and picks in flight are lost, the credits stay
+    wait_phase(1);
+    rst_core_n = 0;
+    wait_core(4);
+    rst_core_n = 1;
+    while (in_reset[CORE])
+      @(ev_core);
+    configure_flows(16, DIRECTIONS);
+    check_credits("after a core reset");
+    wait_core(200);
+
+    // the framer's credit rate paces each direction again
+    for (int d = 0; d < DIRECTIONS; d++)
+      released_before[d] = dir_releases[d];
+    start = quarter_ticks;
+    wait_core(4000);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      expected = (quarter_ticks - start) / framer_drain_every[d];
+      if (dir_releases[d] - released_before[d] < expected - 4 || dir_releases[d] - released_before[d] > expected + 8)
+        fail($sformatf("direction %0d released %0d packets at a framer rate of %0d after the core reset", d, dir_releases[d] - released_before[d], expected));
+    end
+
+    // quarter reset with picks in flight and grants held back: the counters go negative
+    rel_ready_next = 0;
+    wait_core(12);
+    wait_phase(2);
+    rst_quarter_n = 0;
+    for (int d = 0; d < DIRECTIONS; d++)
+      framer_return[d] = 0;
+    while (!in_reset[QUARTER])
+      @(ev_core);
+    rel_ready_next = 1;
+    wait_core(10);
+    rst_quarter_n = 1;
+    while (!port_ready(QUARTER))
+      @(ev_core);
+    wait_core(40);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      reg_read(credits_addr(d), value);
+      if (longint'(value) != credits.balance(d))
+        fail($sformatf("CREDITS[%0d] reads %0d after a quarter reset, the framer holds %0d", d, value, credits.balance(d)));
+      if (credits.balance(d) > 0)
+        fail($sformatf("direction %0d: credits %0d after a quarter reset with no grants", d, credits.balance(d)));
+    end
+    $display("credits: after the quarter reset %0d %0d %0d %0d", credits.balance(0), credits.balance(1), credits.balance(2), credits.balance(3));
+    for (int d = 0; d < DIRECTIONS; d++)
+      framer_return[d] = 1;
+    wait_core(2000);
+    check_credits("after a quarter reset");
+
+    // a quarter reset whose framer grants arrive in the first cycle after it
+    wait_phase(3);
+    rst_quarter_n = 0;
+    wait_core(9);
+    rst_quarter_n = 1;
+    wait_core(1000);
+    check_credits("after a short quarter reset");
+    drain(40000);
+    check_counters(0, 15);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=resets (R6): each domain's reset alone in mid-traffic, at each phase, with an access in the
+  // first cycle after it
+
+  task automatic core_reset_case(input int phase, input bit long_pulse);
+    int resp;
+    int value;
+    longint fire_before;
+    gen_on = 1;
+    wait_phase(phase);
+    rst_core_n = 0;
+    if (long_pulse) begin
+      while (!in_reset[CORE])
+        @(ev_core);
+      axi_access(1, flow_addr(1, 0), 32'h1234, 4'hF, resp, value);
+      if (resp != RESP_SLVERR)
+        fail($sformatf("write to FLOW_RATE[1] in a core reset returned %0d, expected SLVERR", resp));
+      axi_access(0, counter_addr(0, 0), 0, 4'h0, resp, value);
+      if (resp != RESP_SLVERR)
+        fail($sformatf("read of REL_PKTS[0] in a core reset returned %0d, expected SLVERR", resp));
+      reg_read(REG_STATUS, value);
+      if (!value[16])
+        fail("STATUS bit 16 clear in a core reset");
+      wait_phase((phase + 2) % 4);
+    end else begin
+      wait_core(2);
+    end
+    rst_core_n = 1;
+
+    // the enqueue held valid through the reset goes on the first edge after it
+    while (in_reset[CORE])
+      @(ev_core);
+    fire_before = enq_transfers;
+    wait_core(2);
+    if (enq_transfers == fire_before)
+      fail("the enqueue held through a core reset was not taken in the first cycle after it");
+    do
+      reg_read(REG_STATUS, value);
+    while (value[16]);
+    reg_expect(flow_addr(1, 0), 0, "FLOW_RATE[1] after a core reset");
+    configure_flows(16, DIRECTIONS);
+  endtask
+
+  task automatic half_reset_case(input int phase, input bit long_pulse);
+    int resp;
+    int value;
+    longint exit_at;
+    while (axi_busy || axi_queue.size() > 0)
+      @(ev_half);
+    wait_phase(phase);
+    rst_half_n = 0;
+    while (!in_reset[HALF])
+      @(ev_core);
+
+    // a map write offered during the reset is taken in the first cycle after it
+    fork
+      begin
+        axi_access(1, map_addr(100 + phase, 0), {connected(1, 200), 16'h0042}, 4'hF, resp, value);
+      end
+      begin
+        wait_core(long_pulse ? 12 : 2);
+        wait_phase((phase + 3) % 4);
+        rst_half_n = 1;
+        while (in_reset[HALF])
+          @(ev_core);
+        exit_at = edge_count;
+      end
+    join
+    if (resp != RESP_OKAY)
+      fail($sformatf("map write held through a half reset returned %0d", resp));
+    else
+      mirror_write(map_addr(100 + phase, 0), {connected(1, 200), 16'h0042}, 4'hF);
+    if (axi_last_accept > exit_at + 4)
+      fail($sformatf("map write held through a half reset was taken %0d core cycles after the reset", axi_last_accept - exit_at));
+    reg_expect(map_addr(100 + phase, 0), {connected(1, 200), 16'h0042}, "MAP entry written in the first cycle after a half reset");
+    reg_expect(map_addr(100 + phase + 1, 0), 32'h00FF00FF, "MAP entry after a half reset");
+    reg_expect(REG_TDM_CTRL, 0, "TDM_CTRL after a half reset");
+    reg_read(REG_STATUS, value);
+    if ((value & 32'hFFF) != 0)
+      fail($sformatf("STATUS 0x%08h after a half reset", value));
+    for (int d = 0; d < DIRECTIONS; d++)
+      reg_expect(conn_count_addr(d), 0, "CONN_COUNT after a half reset");
+  endtask
+
+  task automatic quarter_reset_case(input int phase, input bit long_pulse);
+    int value;
+    wait_phase(phase);
+    rst_quarter_n = 0;
+
+    // no release on the edge after the counters clear, whose side of the reset is not fixed
+    rel_ready_next = 0;
+    while (!in_reset[QUARTER])
+      @(ev_core);
+    @(ev_core);
+    rel_ready_next = 1;
+    if (long_pulse) begin
+      reg_read(REG_STATUS, value);
+      if (!value[17])
+        fail("STATUS bit 17 clear in a quarter reset");
+      wait_phase((phase + 1) % 4);
+    end else begin
+      wait_core(1);
+    end
+    rst_quarter_n = 1;
+    while (!port_ready(QUARTER))
+      @(ev_core);
+    wait_core(400);
+  endtask
+
+  task automatic test_resets();
+    int value;
+    longint frames_before;
+    bring_up();
+    configure_flows(16, DIRECTIONS);
+    write_sparse_map(3, 0, 63);
+    swap_map();
+    generate_over(0, 15, 16, 300);
+    gen_held_limit = 256;
+    wait_swap(3);
+    for (int phase = 0; phase < 4; phase++) begin
+      core_reset_case(phase, phase < 2);
+      wait_core(300);
+      half_reset_case(phase, phase >= 2);
+      wait_core(300);
+      quarter_reset_case(phase, phase % 2 == 0);
+    end
+    check_credits("after the resets");
+
+    // after the last resets the map is idle everywhere, so a new page gives full frames again
+    write_sparse_map(4, 0, 31);
+    swap_map();
+    wait_swap(3);
+    frames_before = tdm_frames_full;
+    wait_frames(2);
+    wait_position(20);
+    if (tdm_frames_full <= frames_before)
+      fail("no fully checked egress frame after the resets");
+    drain(40000);
+    check_counters(0, 15);
+    $display("resets: %0d core resets, %0d full egress frames checked", core_resets, tdm_frames_full);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=sync_phase (R5): div_sync in each of the four phases in mid-traffic
+
+  bit axi_background = 1'b0;
+  longint background_reads = 0;
+
+  task automatic background_reads_loop();
+    int value;
+    while (axi_background) begin
+      reg_read(REG_ID, value);
+      if (value != 32'h42574D01)
+        fail($sformatf("ID reads 0x%08h during a resync", value));
+      reg_read(flow_addr(2, 1), value);
+      if (value != 16'hFFFF)
+        fail($sformatf("FLOW_BURST[2] reads 0x%08h during a resync", value));
+      background_reads++;
+    end
+  endtask
+
+  task automatic test_sync_phase();
+    longint strobe_gap_min;
+    longint frames_before;
+    int phases [4] = '{1, 2, 3, 0};
+    bring_up();
+    configure_flows(16, DIRECTIONS);
+    write_sparse_map(8, 0, 127);
+    swap_map();
+    generate_over(0, 15, 16, 200);
+    gen_held_limit = 256;
+    wait_swap(3);
+    frames_before = tdm_frames_full;
+    axi_background = 1;
+    fork
+      background_reads_loop();
+    join_none
+    for (int i = 0; i < 4; i++) begin
+      wait_core(1500 + 97 * i);
+      sync_every_frame = 0;
+      sync_at = quarter_next + 3 + phases[i];
+      wait_core(40);
+      $display("sync_phase: div_sync on edge %0d, %0d resyncs, %0d core cycles of stretch so far", sync_at, resyncs, stretch_total);
+    end
+    sync_every_frame = 1;
+    wait_frames(2);
+    wait_position(20);
+    axi_background = 0;
+    wait_core(200);
+    if (resyncs != 3)
+      fail($sformatf("%0d resyncs for three syncs out of phase", resyncs));
+    if (tdm_frames_full < frames_before + 2)
+      fail("TDM traffic did not carry on through the resyncs");
+    if (background_reads < 10)
+      fail("AXI traffic did not carry on through the resyncs");
+    drain(40000);
+    check_counters(0, 15);
+    check_credits("after the resyncs");
+  endtask
+
+  // divided output timing: strobes of egress slots are never closer than five quarter periods
+  longint last_strobe_edge = 0;
+  longint strobe_gap_min = 1000;
+
+  always @(ev_quarter) begin
+    if (checks_on && tdm_out_strobe[0] && !in_reset[QUARTER]) begin
+      if (last_strobe_edge != 0 && edge_count - last_strobe_edge < 20 && edge_count - last_strobe_edge < strobe_gap_min)
+        strobe_gap_min = edge_count - last_strobe_edge;
+      last_strobe_edge = edge_count;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=stamp (R7): sojourn of several frames read back
+
+  task automatic test_stamp();
+    int value;
+    bring_up();
+    set_flow(5, 2, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    set_flow(6, 2, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 0);
+    wait_position(1280);
+    for (int i = 0; i < 3; i++) begin
+      enq_script.push_back('{flow: 6, length: 100 + i});
+      enq_script.push_back('{flow: 5, length: 60 + i});
+    end
+    wait_frames(3);
+    wait_position(1280);
+    set_flow_enable(6, 1);
+    drain(4000);
+    reg_read(counter_addr(6, 3), value);
+    queues.check_counter("MAX_SOJOURN", 6, value);
+    if (value != 3)
+      fail($sformatf("MAX_SOJOURN[6] reads %0d after three frames held", value));
+    reg_read(counter_addr(5, 3), value);
+    queues.check_counter("MAX_SOJOURN", 5, value);
+    reg_write(counter_addr(6, 3), 0);
+    reg_expect(counter_addr(6, 3), 0, "MAX_SOJOURN[6] after its clear");
+    check_counters(5, 6);
+    $display("stamp: sojourn of 3 frames read back; saturation at 65,535 ticks (8.2 s) is not simulated");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=rates (R9, rule 4): token bucket bound with maximum-length packets, capacity saturation after
+  // idle frames, DWRR shares
+
+  task automatic test_rates();
+    int value;
+    longint start_edge;
+    longint start_bytes;
+    longint expected;
+    longint total;
+    longint share;
+    longint first_frame;
+    longint capacity3;
+    longint quanta [3] = '{1536, 4608, 3072};
+    bring_up();
+
+    // token buckets with maximum-length packets
+    set_flow(8, 0, 0, 20'h40000, 40000, DESCRIPTORS, 1);
+    set_flow(9, 2, 0, 20'h20000, 0, DESCRIPTORS, 1);
+    for (int i = 0; i < 12; i++) begin
+      enq_script.push_back('{flow: 8, length: MAX_LENGTH});
+      enq_script.push_back('{flow: 9, length: MAX_LENGTH});
+    end
+
+    // DWRR on direction 1: classes 0, 1 and 2 with quanta in 1 : 3 : 2
+    reg_write(quantum_addr(1, 0), quanta[0]);
+    reg_write(quantum_addr(1, 1), quanta[1]);
+    reg_write(quantum_addr(1, 2), quanta[2]);
+    set_flow(16, 1, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    set_flow(17, 1, 1, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    set_flow(18, 1, 2, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    set_flow(19, 1, 1, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    framer_window[1] = 48;
+
+    // capacity of direction 3: idle for two frame ticks, then backlogged
+    capacity3 = 3000;
+    reg_write(port_capacity_addr(3), capacity3);
+    set_flow(12, 3, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+
+    start_edge = edge_count;
+    gen_flows.delete();
+    gen_flows = '{16, 17, 18, 19};
+    gen_length_min = 64;
+    gen_length_max = 64;
+    gen_flow_cap = 24;
+    gen_held_limit = 400;
+    gen_on = 1;
+    for (int d = 0; d < CLASSES; d++)
+      class_bytes[1][d] = 0;
+    wait_frames(2);
+    wait_position(1000);
+    first_frame = frame_number;
+    gen_flows = '{16, 17, 18, 19, 12};
+    wait_frames(2);
+    wait_position(200);
+
+    // rule 4: one frame's credit after idle frames, then one frame's credit each frame
+    $display("rates: direction 3 released %0d and %0d bytes in its first two frames at %0d a frame", window_log[3][first_frame], window_log[3][first_frame + 1], capacity3);
+    if (window_log[3][first_frame] > capacity3 + (1 + IN_FLIGHT) * 64 + 64)
+      fail($sformatf("direction 3 released %0d bytes after idle frames, its bucket saturates at %0d", window_log[3][first_frame], capacity3));
+    if (window_log[3][first_frame] < capacity3 - 64)
+      fail($sformatf("direction 3 released %0d bytes after idle frames, expected its %0d saturated credit", window_log[3][first_frame], capacity3));
+    if (window_log[3][first_frame + 1] > capacity3 + (1 + IN_FLIGHT) * 64 + 64 || window_log[3][first_frame + 1] < capacity3 - (1 + IN_FLIGHT) * 64 - 64)
+      fail($sformatf("direction 3 released %0d bytes in a frame at %0d", window_log[3][first_frame + 1], capacity3));
+
+    // DWRR: each class within a quantum and a packet of its share
+    total = class_bytes[1][0] + class_bytes[1][1] + class_bytes[1][2];
+    for (int c = 0; c < 3; c++) begin
+      share = total * quanta[c] / (quanta[0] + quanta[1] + quanta[2]);
+      $display("rates: class %0d of direction 1 took %0d of %0d bytes, share %0d", c, class_bytes[1][c], total, share);
+      if (class_bytes[1][c] > share + quanta[1] + 4 * 64 || class_bytes[1][c] < share - quanta[1] - 4 * 64)
+        fail($sformatf("class %0d of direction 1 took %0d bytes, its quantum share is %0d", c, class_bytes[1][c], share));
+    end
+    if (flow_bytes[17] > flow_bytes[19] + 2 * 64 || flow_bytes[19] > flow_bytes[17] + 2 * 64)
+      fail($sformatf("round robin inside class 1: flows 17 and 19 took %0d and %0d bytes", flow_bytes[17], flow_bytes[19]));
+    if (total < 3 * 60000)
+      fail($sformatf("direction 1 released only %0d bytes in three frames", total));
+
+    // the buckets: bound by the scoreboard on every release, and the rate reached
+    reg_read(flow_addr(8, 3), value);
+    if (value < -4 * MAX_LENGTH || value > 40000)
+      fail($sformatf("FLOW_TOKENS[8] reads %0d", value));
+    expected = (edge_count - start_edge) * 4;
+    if (flow_bytes[8] < expected - 40000 - 2 * MAX_LENGTH)
+      fail($sformatf("flow 8 released %0d bytes in %0d cycles at 4 bytes a cycle", flow_bytes[8], edge_count - start_edge));
+    expected = (edge_count - start_edge) * 2;
+    if (flow_bytes[9] < expected - 2 * MAX_LENGTH)
+      fail($sformatf("flow 9 released %0d bytes in %0d cycles at 2 bytes a cycle", flow_bytes[9], edge_count - start_edge));
+    $display("rates: flow 8 %0d bytes, flow 9 %0d bytes in %0d cycles; bucket margins %0d and %0d bytes", flow_bytes[8], flow_bytes[9], edge_count - start_edge, buckets.margin(8), buckets.margin(9));
+    gen_on = 0;
+    set_flow_rate(8, 20'hFFFFF, 16'hFFFF);
+    set_flow_rate(9, 20'hFFFFF, 16'hFFFF);
+    reg_write(port_capacity_addr(3), 16'hFFFF);
+    drain(40000);
+    check_counters(8, 19);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=fifo_stall (R1): rel_ready dropped at every phase of sustained release
+
+  task automatic test_fifo_stall();
+    int cases;
+    bring_up();
+    configure_flows(num_flows, DIRECTIONS);
+    for (int d = 0; d < DIRECTIONS; d++)
+      framer_window[d] = 48;
+    rel_ready_next = 0;
+    generate_over(0, num_flows - 1, 4, 20);
+    gen_held_limit = 300;
+    wait_core(200);
+    rel_ready_next = 1;
+    wait_core(100);
+    start_measure();
+    cases = 0;
+    for (int low = 1; low <= 7; low++)
+      for (int gap = 1; gap <= 8; gap++) begin
+        rel_ready_next = 0;
+        wait_core(low);
+        rel_ready_next = 1;
+        wait_core(gap);
+        cases++;
+      end
+    for (int i = 0; i < 600; i++) begin
+      rel_ready_next = (mix3(i, 3, 3) % 4) != 0;
+      wait_core(1);
+    end
+    rel_ready_next = 1;
+    wait_core(300);
+    measuring = 0;
+    $display("fifo_stall: %0d stall cases, %0d cycles with rel_ready high, %0d of them without rel_valid", cases, measure_ready, measure_ready_idle);
+    if (measure_ready_idle != 0)
+      fail($sformatf("rel_valid low in %0d of %0d cycles with rel_ready high under backlog", measure_ready_idle, measure_ready));
+    $display("FIGURE rel_per_kcycle_ready %0d", measure_rel * 1000 / measure_ready);
+    drain(20000);
+    check_counters(0, num_flows - 1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=axi: register map, reset values, reserved bits, SLVERR and the clears
+
+  task automatic expect_slverr(input bit write, input int addr);
+    int resp;
+    int value;
+    axi_access(write, addr, 32'hFFFF_FFFF, 4'hF, resp, value);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("%s of unmapped address 0x%04h returned %0d, expected SLVERR", write ? "write" : "read", addr, resp));
+  endtask
+
+  task automatic test_axi();
+    int value;
+    int resp;
+    int unmapped [$];
+    bring_up();
+
+    // reset values
+    reg_expect(REG_TDM_CTRL, 0, "TDM_CTRL");
+    reg_expect(REG_XBAR_CTRL, 0, "XBAR_CTRL");
+    reg_expect(REG_DROP_INVALID, 0, "DROP_INVALID");
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      reg_expect(port_capacity_addr(d), 16'hFFFF, "PORT_CAPACITY");
+      reg_expect(conn_count_addr(d), 0, "CONN_COUNT");
+      for (int c = 0; c < CLASSES; c++)
+        reg_expect(quantum_addr(d, c), 1536, "QUANTUM");
+    end
+    for (int f = 0; f < num_flows; f += 13) begin
+      reg_expect(flow_addr(f, 0), 0, "FLOW_RATE");
+      reg_expect(flow_addr(f, 1), 0, "FLOW_BURST");
+      reg_expect(flow_addr(f, 2), DESCRIPTORS << 16, "FLOW_CTRL");
+      reg_expect(flow_addr(f, 3), 0, "FLOW_TOKENS");
+      for (int w = 0; w < 4; w++)
+        reg_expect(counter_addr(f, w), 0, "flow counter");
+    end
+    reg_expect(map_addr(0, 0), 32'h00FF00FF, "MAP");
+    reg_expect(map_addr(511, 1), 32'h00FF00FF, "MAP");
+
+    // reserved bits read 0
+    reg_write(REG_TDM_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_TDM_CTRL, 2, "TDM_CTRL reserved bits");
+    reg_write(REG_TDM_CTRL, 0);
+    reg_write(port_capacity_addr(2), 32'hABCD_1234);
+    reg_expect(port_capacity_addr(2), 32'h1234, "PORT_CAPACITY reserved bits");
+    reg_write(quantum_addr(3, 7), 32'h5555_4321);
+    reg_expect(quantum_addr(3, 7), 32'h4321, "QUANTUM reserved bits");
+    reg_write(flow_addr(3, 0), 32'hFFFF_FFFF);
+    reg_expect(flow_addr(3, 0), 32'h000F_FFFF, "FLOW_RATE reserved bits");
+    reg_write(flow_addr(3, 1), 32'hFFFF_FFFF);
+    reg_expect(flow_addr(3, 1), 32'h0000_FFFF, "FLOW_BURST reserved bits");
+    reg_write(flow_addr(3, 2), 32'hFC2B_F7FE);
+    reg_expect(flow_addr(3, 2), 32'h002B_0730, "FLOW_CTRL reserved bits");
+    queues.direction[3] = 3;
+    queues.limit[3] = 43;
+    flow_class[3] = 7;
+
+    // tokens fill at the rate up to the burst with the flow idle
+    reg_read(flow_addr(3, 3), value);
+    if (value <= 0 || value > 65535)
+      fail($sformatf("FLOW_TOKENS[3] reads %0d while filling at 16 bytes a cycle", value));
+    reg_write(flow_addr(3, 1), 100);
+    wait_core(4);
+    reg_expect(flow_addr(3, 3), 100, "FLOW_TOKENS cut to a lower burst");
+    reg_write(flow_addr(3, 0), 0);
+    reg_write(flow_addr(3, 1), 0);
+    reg_write(flow_addr(3, 2), DESCRIPTORS << 16);
+    queues.direction[3] = 0;
+    queues.limit[3] = DESCRIPTORS;
+    flow_class[3] = 0;
+
+    // unmapped addresses
+    unmapped = '{16'h0018, 16'h001C, 16'h0050, 16'h0080, 16'h0180, 16'h0FFC, 16'h2400 + 16 * 64, 16'h4000, 16'h9000, 16'hFFFC};
+    if (num_flows < 64) begin
+      unmapped.push_back(flow_addr(num_flows, 0));
+      unmapped.push_back(flow_addr(63, 2));
+      unmapped.push_back(counter_addr(num_flows, 0));
+    end
+    foreach (unmapped[i]) begin
+      expect_slverr(0, unmapped[i]);
+      expect_slverr(1, unmapped[i]);
+    end
+    reg_expect(REG_ID, 32'h42574D01, "ID after writes to unmapped addresses");
+    reg_expect(REG_TDM_CTRL, 0, "TDM_CTRL after writes to unmapped addresses");
+
+    // counters count releases and clear on a write
+    set_flow(4, 1, 2, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    for (int i = 0; i < 5; i++)
+      enq_script.push_back('{flow: 4, length: 100 * (i + 1)});
+    enq_script.push_back('{flow: 60, length: 10});
+    drain(2000);
+    check_counters(4, 4);
+    reg_expect(counter_addr(4, 0), 5, "REL_PKTS[4]");
+    reg_expect(counter_addr(4, 1), 1500, "REL_BYTES[4]");
+    reg_write(counter_addr(4, 0), 0);
+    reg_write(counter_addr(4, 1), 0);
+    reg_expect(counter_addr(4, 0), 0, "REL_PKTS[4] after its clear");
+    reg_expect(counter_addr(4, 1), 0, "REL_BYTES[4] after its clear");
+    reg_read(REG_DROP_INVALID, value);
+    queues.check_counter("DROP_INVALID", 0, value);
+
+    // core registers return SLVERR in a core reset and keep their value; half registers are served
+    reg_write(flow_addr(2, 0), 555);
+    rst_core_n = 0;
+    while (!in_reset[CORE])
+      @(ev_core);
+    axi_access(1, flow_addr(2, 0), 777, 4'hF, resp, value);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("write of FLOW_RATE[2] in a core reset returned %0d", resp));
+    axi_access(0, flow_addr(2, 0), 0, 4'h0, resp, value);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("read of FLOW_RATE[2] in a core reset returned %0d", resp));
+    axi_access(0, credits_addr(0), 0, 4'h0, resp, value);
+    if (resp != RESP_SLVERR)
+      fail($sformatf("read of CREDITS[0] in a core reset returned %0d", resp));
+    reg_read(REG_STATUS, value);
+    if (!value[16])
+      fail("STATUS bit 16 clear in a core reset");
+    reg_write(REG_TDM_CTRL, 0);
+    rst_core_n = 1;
+    do
+      reg_read(REG_STATUS, value);
+    while (value[16]);
+    reg_expect(flow_addr(2, 0), 0, "FLOW_RATE[2] after a core reset");
+
+    // quarter reset shows in STATUS
+    rst_quarter_n = 0;
+    while (!in_reset[QUARTER])
+      @(ev_core);
+    reg_read(REG_STATUS, value);
+    if (!value[17])
+      fail("STATUS bit 17 clear in a quarter reset");
+    rst_quarter_n = 1;
+    while (!port_ready(QUARTER))
+      @(ev_core);
+    do
+      reg_read(REG_STATUS, value);
+    while (value[17]);
+    check_credits("after the register tests");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // Run, watchdog and verdict
+
+  longint watchdog_limit = 400000;
+  bit verdict_given = 1'b0;
+
+  initial begin
+    if (test_name == "stamp" || test_name == "rates" || test_name == "resets" || test_name == "swap")
+      watchdog_limit = 700000;
+    case (test_name)
+      "workload": test_workload();
+      "limits": test_limits();
+      "tdm_edges": test_tdm_edges();
+      "swap": test_swap();
+      "credits": test_credits();
+      "resets": test_resets();
+      "sync_phase": test_sync_phase();
+      "stamp": test_stamp();
+      "rates": test_rates();
+      "fifo_stall": test_fifo_stall();
+      "axi": test_axi();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    verdict();
+  end
+
+  initial begin
+    wait_core(1);
+    while (edge_count < watchdog_limit)
+      @(ev_core);
+    fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_limit));
+    verdict();
+  end
+
+  function automatic void verdict();
+    if (verdict_given)
+      return;
+    verdict_given = 1;
+    final_checks();
+    $display("%s: %0d core cycles, %0d enqueues, %0d releases, %0d drops, %0d AXI accesses, %0d egress frames checked", test_name, edge_count, enq_transfers, rel_transfers, drops_seen, axi_accesses, tdm_frames_checked);
+    if (bwm_ref_log::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches in test=%s, first: %s", bwm_ref_log::errors, test_name, bwm_ref_log::first[0]);
+    $finish;
+  endfunction
+
+  function automatic void final_checks();
+    if (strobe_gap_min < 20)
+      fail($sformatf("egress strobes %0d core cycles apart, a divided period shorter than nominal", strobe_gap_min));
+    if (checks_on && edge_count - quarter_last > 8)
+      fail("the divided clocks stopped");
+  endfunction
+
+endmodule
