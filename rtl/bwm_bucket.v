@@ -1,0 +1,154 @@
+// Token bucket and configuration registers of one flow.
+// Every core cycle we add the flow's rate to its tokens, take off the length of a packet of this flow that
+// is at stage O, and hold the result at the burst size. Tokens are signed with 16 fraction bits, and the
+// flow is eligible while it is enabled and its tokens are not negative. The loop is one carry-save row,
+// one prefix adder and a 16-bit compare against the burst.
+module bwm_bucket #(
+  parameter FLOW = 0
+) (
+  input  wire        core_clk,
+  input  wire        core_rst_n,
+  input  wire        test_mode,
+  input  wire        scan_en,
+
+  // Core bus
+  input  wire        cb_req,
+  input  wire        cb_we,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [15:0] cb_addr,
+  input  wire [31:0] cb_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Stage O
+  input  wire        deq_valid,
+  input  wire [5:0]  deq_flow,
+  input  wire [13:0] deq_length,
+
+  // Pickers and queue
+  output wire        flow_eligible,
+  output wire [1:0]  flow_dir,
+  output wire [2:0]  flow_class,
+  output wire [9:0]  flow_limit,
+
+  // Read-back
+  output wire        flow_enable,
+  output wire [19:0] flow_rate,
+  output wire [15:0] flow_burst,
+  output wire [16:0] flow_tokens
+);
+
+  localparam [5:0] FLOW_INDEX = FLOW[5:0];
+
+  // Register writes
+  wire flow_write = cb_req & cb_we & (cb_addr[15:12] == 4'h1) & (cb_addr[11:4] == {2'd0, FLOW_INDEX});
+  wire rate_write = flow_write & (cb_addr[3:2] == 2'd0);
+  wire burst_write = flow_write & (cb_addr[3:2] == 2'd1);
+  wire control_write = flow_write & (cb_addr[3:2] == 2'd2);
+
+  wire test_enable = test_mode | scan_en;
+
+  // Rate
+  wire rate_clk;
+  reg [19:0] rate;
+
+  bwm_clock_gate u_rate_gate (
+    .clk         (core_clk),
+    .enable      (rate_write),
+    .test_enable (test_enable),
+    .gclk        (rate_clk)
+  );
+
+  always @(posedge rate_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      rate <= 20'd0;
+    else
+      rate <= cb_wdata[19:0];
+  end
+
+  // Burst
+  wire burst_clk;
+  reg [15:0] burst;
+
+  bwm_clock_gate u_burst_gate (
+    .clk         (core_clk),
+    .enable      (burst_write),
+    .test_enable (test_enable),
+    .gclk        (burst_clk)
+  );
+
+  always @(posedge burst_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      burst <= 16'd0;
+    else
+      burst <= cb_wdata[15:0];
+  end
+
+  // Enable, direction, class and descriptor limit
+  wire control_clk;
+  reg       enable;
+  reg [1:0] direction;
+  reg [2:0] class_index;
+  reg [9:0] limit;
+
+  bwm_clock_gate u_control_gate (
+    .clk         (core_clk),
+    .enable      (control_write),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
+  always @(posedge control_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      enable <= 1'b0;
+      direction <= 2'd0;
+      class_index <= 3'd0;
+      limit <= 10'd512;
+    end else begin
+      enable <= cb_wdata[0];
+      direction <= cb_wdata[5:4];
+      class_index <= cb_wdata[10:8];
+      limit <= cb_wdata[25:16];
+    end
+  end
+
+  // Debit of a packet at stage O
+  reg [32:0] tokens;
+
+  wire        debit = deq_valid & (deq_flow == FLOW_INDEX);
+  wire [32:0] debit_bits = debit ? ~{3'd0, deq_length, 16'd0} : 33'd0;
+  wire [32:0] rate_bits = {13'd0, rate};
+
+  // Tokens plus rate less length
+  // The length is added as its complement, and the carry vector's free low bit adds the one.
+  wire [32:0] sum_row = tokens ^ rate_bits ^ debit_bits;
+  wire [31:0] carry_row = (tokens[31:0] & rate_bits[31:0])
+                        | (tokens[31:0] & debit_bits[31:0])
+                        | (rate_bits[31:0] & debit_bits[31:0]);
+  wire [32:0] new_tokens = sum_row + {carry_row, debit};
+
+  // Saturation test
+  // The burst has no fraction bits, so we compare only the integer part of the new tokens.
+  wire saturate = ~new_tokens[32] & (new_tokens[31:16] >= burst);
+
+  // Token register
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      tokens <= 33'd0;
+    else if (saturate)
+      tokens <= {1'b0, burst, 16'd0};
+    else
+      tokens <= new_tokens;
+  end
+
+  // Outputs
+  assign flow_eligible = enable & ~tokens[32];
+  assign flow_dir = direction;
+  assign flow_class = class_index;
+  assign flow_limit = limit;
+
+  assign flow_enable = enable;
+  assign flow_rate = rate;
+  assign flow_burst = burst;
+  assign flow_tokens = tokens[32:16];
+
+endmodule

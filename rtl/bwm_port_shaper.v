@@ -1,0 +1,203 @@
+// Port shaper of one direction: framer packet credits and the byte capacity of the radio frame.
+// The framer's credit nibble is taken in a quarter-clock register and added once per quarter cycle in the
+// core domain, where a toggle marks each new sample. A credit is spent when a descriptor leaves the release
+// port, and the direction may be picked while its credits exceed its picks in flight and its capacity bucket
+// is not negative.
+module bwm_port_shaper #(
+  parameter DIR = 0
+) (
+  input  wire        core_clk,
+  input  wire        core_rst_n,
+  input  wire        quarter_clk,
+  // The credit counter is a core register cleared by the quarter reset, which is timed at the edge relation.
+  // verilator lint_off SYNCASYNCNET
+  input  wire        quarter_rst_n,
+  // verilator lint_on SYNCASYNCNET
+  input  wire        test_mode,
+  input  wire        scan_en,
+
+  // Framer credits and frame ticks
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [15:0] cred_count,
+  input  wire        frame_toggle,
+  input  wire [39:0] conn_count,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Core bus
+  input  wire        cb_req,
+  input  wire        cb_we,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [15:0] cb_addr,
+  input  wire [31:0] cb_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+
+  // Release pipeline
+  input  wire        grant_valid,
+  input  wire [1:0]  grant_dir,
+  input  wire        deq_valid,
+  input  wire [1:0]  deq_dir,
+  input  wire [13:0] deq_length,
+  input  wire        rel_fire,
+  input  wire [1:0]  rel_fire_dir,
+  output reg         dir_ok,
+
+  // Read-back
+  output wire [15:0] port_capacity,
+  output wire [15:0] credits
+);
+
+  localparam [1:0] DIR_INDEX = DIR[1:0];
+  localparam [15:0] CREDIT_MAX = 16'h7FFF;
+
+  // Credit sample
+  reg [3:0] credit_sample;
+  reg       credit_toggle;
+
+  always @(posedge quarter_clk or negedge quarter_rst_n) begin
+    if (!quarter_rst_n) begin
+      credit_sample <= 4'd0;
+      credit_toggle <= 1'b0;
+    end else begin
+      credit_sample <= cred_count[4*DIR +: 4];
+      credit_toggle <= ~credit_toggle;
+    end
+  end
+
+  // Credit counter
+  // The counter and the toggle it follows keep their values through a core reset, so credits returned
+  // while the core domain is in reset are still counted, and no sample is counted twice.
+  reg        credit_seen;
+  reg [15:0] credit_count;
+
+  wire        fire_hit = rel_fire & (rel_fire_dir == DIR_INDEX);
+  wire        credit_new = credit_toggle ^ credit_seen;
+  wire [3:0]  credit_increment = credit_new ? credit_sample : 4'd0;
+  wire [16:0] credit_sum = {credit_count[15], credit_count} + {13'd0, credit_increment} - {16'd0, fire_hit};
+  wire        credit_overflow = ~credit_sum[16] & credit_sum[15];
+
+  always @(posedge core_clk or negedge quarter_rst_n) begin
+    if (!quarter_rst_n) begin
+      credit_seen <= 1'b0;
+      credit_count <= 16'd0;
+    end else begin
+      credit_seen <= credit_toggle;
+      if (credit_overflow)
+        credit_count <= CREDIT_MAX;
+      else
+        credit_count <= credit_sum[15:0];
+    end
+  end
+
+  // Picks in flight
+  // A pick stays in flight from its grant until its descriptor leaves the release port.
+  reg [3:0] in_flight;
+
+  wire grant_hit = grant_valid & (grant_dir == DIR_INDEX);
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      in_flight <= 4'd0;
+    else if (grant_hit && !fire_hit)
+      in_flight <= in_flight + 4'd1;
+    else if (fire_hit && !grant_hit)
+      in_flight <= in_flight - 4'd1;
+  end
+
+  // Port capacity register
+  wire capacity_write = cb_req & cb_we & (cb_addr[15:2] == {12'd2, DIR_INDEX});
+  wire capacity_clk;
+  reg [15:0] capacity;
+
+  bwm_clock_gate u_capacity_gate (
+    .clk         (core_clk),
+    .enable      (capacity_write),
+    .test_enable (test_mode | scan_en),
+    .gclk        (capacity_clk)
+  );
+
+  always @(posedge capacity_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      capacity <= 16'hFFFF;
+    else
+      capacity <= cb_wdata[15:0];
+  end
+
+  // Credit of one frame
+  // The configured payload less one byte for each connected slot, and never below zero.
+  wire [9:0]  connected = conn_count[10*DIR +: 10];
+  wire [16:0] payload_left = {1'b0, capacity} - {7'd0, connected};
+  reg  [15:0] frame_credit;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      frame_credit <= 16'd0;
+    else if (payload_left[16])
+      frame_credit <= 16'd0;
+    else
+      frame_credit <= payload_left[15:0];
+  end
+
+  // Frame tick
+  // We credit the frame a cycle after the core sees frame_toggle change, so that frame_credit has taken a
+  // connected-slot count that changed together with the toggle.
+  reg frame_seen;
+  reg frame_tick;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_seen <= 1'b0;
+      frame_tick <= 1'b0;
+    end else begin
+      frame_seen <= frame_toggle;
+      frame_tick <= frame_toggle ^ frame_seen;
+    end
+  end
+
+  // Capacity bucket
+  // A frame tick adds one frame's credit and holds the bucket at that credit. The bucket can fall to four
+  // maximum-length packets below zero, so 18 bits keep a spare bit.
+  reg [17:0] bucket;
+
+  wire        debit_hit = deq_valid & (deq_dir == DIR_INDEX);
+  wire [17:0] debit = debit_hit ? {4'd0, deq_length} : 18'd0;
+  wire [17:0] debited = bucket - debit;
+  wire [17:0] credited = bucket + {2'd0, frame_credit} - debit;
+
+  reg [17:0] bucket_next;
+
+  always @(*) begin
+    if (!frame_tick)
+      bucket_next = debited;
+    else if (!debited[17])
+      bucket_next = {2'd0, frame_credit};
+    else
+      bucket_next = credited;
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      bucket <= 18'd0;
+    else
+      bucket <= bucket_next;
+  end
+
+  // Direction gate
+  // Credits less picks in flight after this edge. A credit spent on a release also ends a pick, so only
+  // new credits and a grant move the difference, and the grant, which comes late in stage P, only selects
+  // between two precomputed tests.
+  wire [17:0] credit_margin = {{2{credit_count[15]}}, credit_count} + {14'd0, credit_increment} - {14'd0, in_flight};
+  wire        margin_one = ~credit_margin[17] & (|credit_margin);
+  wire        margin_two = ~credit_margin[17] & (|credit_margin[16:1]);
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      dir_ok <= 1'b0;
+    else
+      dir_ok <= (grant_hit ? margin_two : margin_one) & ~bucket_next[17];
+  end
+
+  // Read-back
+  assign port_capacity = capacity;
+  assign credits = credit_count;
+
+endmodule
