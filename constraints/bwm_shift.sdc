@@ -1,0 +1,48 @@
+# bwm scan mode: scan_clk from its pin clocks every flop through the three clock muxes
+
+set scan_period 50.0
+
+# Clocks
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+
+# Mode selection
+# Scan mode holds test_mode high, so every clock mux passes scan_clk and the reset synchronizers are
+# bypassed. scan_en stays free, so that both shift and capture paths are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# Uncertainty
+set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, which stands in at the slow and fast corners, so its delays and
+# checks get 10% instead of 5%.
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_delay $sram
+set_timing_derate -early 0.90 -cell_check $sram
+set_timing_derate -late 1.10 -cell_check $sram
+
+# Slew
+# The SRAM view limits its address and mask pins to 0.04 ns, the end of its characterized table, which no
+# cell of the kit drives. We hold those pins, and every other net, to the view's default of 0.5 ns instead.
+set_max_transition 0.5 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {clk_core scan_clk}]
+set_load 0.020 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers, half the scan_clk period on every port.
+source /opt/signoff/sdc.tcl
+set scan_ports [at_mean_arrival scan_clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan_ports -max [expr {0.5 * $scan_period}] $inputs
+set_input_delay {*}$scan_ports -min 0.0 $inputs
+set_output_delay {*}$scan_ports -max [expr {0.5 * $scan_period}] [all_outputs]
+set_output_delay {*}$scan_ports -min 0.0 [all_outputs]

@@ -1,0 +1,41 @@
+# Floorplan, pin, layer and scan settings, read by the flow's stages and by the floorplan check
+
+# Outline
+set start_utilization 0.44
+set die_aspect 1.6
+set core_margin_x 10.12
+set core_margin_y 10.88
+
+# Macros
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_orientation R0
+set macro_channel 60.0
+set north_strip 100.0
+set manufacturing_grid 0.005
+
+# Crossbar array in the north-east (rows from north to south) and descriptor pair in the south-west
+set crossbar_rows {
+  {u_xbar/u_xd0/u_macro u_xbar/u_xd1/u_macro u_xbar/u_xm0/u_macro}
+  {u_xbar/u_xm1/u_macro u_xbar/u_xm2/u_macro u_xbar/u_xm3/u_macro}
+}
+set descriptor_row {u_queue/u_dq0/u_macro u_queue/u_dq1/u_macro}
+
+# Pins by die edge
+set pin_sides {
+  top    {tdm_in_* tdm_out_* cred_count*}
+  left   {enq_* rel_*}
+  bottom {s_axi_* clk_core scan_clk div_sync rst_* test_mode scan_en scan_in* scan_out*}
+}
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set power_layers {met1 met4 met5}
+
+# Scan: six chains of clk_core flops, one of clk_half and one of clk_quarter
+set scan_chains {clk_core 6 clk_half 1 clk_quarter 1}
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,100 @@
+# Scan stitching by location: eight chains, each within one clock domain, balanced in length
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 3_1_global.odb
+set block [ord::get_db_block]
+
+# Clock domain of a flop: we follow its clock pin back through buffers and clock gates to a clock mux.
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    switch -- [$driver getName] {
+      u_clocks/u_core_mux {return clk_core}
+      u_clocks/u_half_mux {return clk_half}
+      u_clocks/u_quarter_mux {return clk_quarter}
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "stitch: no clock mux found behind [$inst getName]"
+}
+
+# Flops of each domain in a serpentine order: bands 100 um high, left to right and back.
+set band [expr {100 * [$block getDbUnitsPerMicron]}]
+set domains {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend domains [clock_domain $inst] [list $row $key $inst]
+}
+
+set chain 0
+foreach {clock count} $scan_chains {
+  set flops [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] {lindex $item 2}]
+  set total [llength $flops]
+  puts "stitch: $total flops on $clock in $count chains"
+
+  # Split into chains whose lengths differ by one at most.
+  set start 0
+  for {set part 0} {$part < $count} {incr part} {
+    set length [expr {$total / $count + ($part < $total % $count ? 1 : 0)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # A chain must not end on the first stage of a synchronizer, which would put scan_out behind a
+    # metastable flop; such a flop moves to the front of its chain.
+    set last [lindex $members end]
+    if {[string match */first_stage* [$last getName]]} {
+      set members [linsert [lrange $members 0 end-1] 0 $last]
+    }
+
+    # scan_in to the first scan input, each flop's output to the next one's scan input
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    foreach inst $members {
+      set scan_data [$inst findITerm SCD]
+      $scan_data disconnect
+      $scan_data connect $net
+      set net [[$inst findITerm Q] getNet]
+    }
+
+    # The last output replaces the tie that held scan_out low.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      set tie [[lindex [$tied getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+    puts "stitch: chain $chain on $clock, [llength $members] flops"
+    incr chain
+  }
+}
+
+read_constraints
+write_db $results/3_2_stitch.odb
