@@ -94,7 +94,7 @@ module bwm_xbar (
   wire sweep_issue = (counting | copying) & ~sweep[9];
   wire clear_write = clearing & ~sweep[9];
   wire copy_read = copying & ~sweep[9];
-  wire copy_write = copying & sweep_pipe[1];
+  wire copy_write = copying & sweep_pipe[0];
 
   wire lookup_start = slot_start & (lookup_enable | (frame_start & ~clearing));
   wire swap = frame_start & count_ready;
@@ -219,18 +219,22 @@ module bwm_xbar (
   end
 
   // Map port 0: clear, copy and register writes
-  // Macro bit 2p is the low word of pair p (directions 0 and 1), bit 2p+1 the high word.
+  // Macro bit 2p is the low word of pair p (directions 0 and 1), bit 2p+1 the high word. Write data is not
+  // registered: a copy writes the word that the active pair reads out in the same half cycle, after the
+  // falling edge, and a register write takes xb_wdata, which holds through the cycle of xb_ack.
   reg [3:0]  map_port0_enable;
   reg [1:0]  map_port0_write;
   reg [17:0] map_port0_slot;
   reg [3:0]  map_port0_mask;
-  reg [31:0] map_port0_low_data;
-  reg [31:0] map_port0_high_data;
+  reg [1:0]  map_port0_source;
+
+  wire [8:0] copy_slot = sweep[8:0] - 9'd1;
+  wire [1:0] write_half = {xb_addr[2], ~xb_addr[2]};
 
   wire [31:0] active_low = active_page ? map2_port0 : map0_port0;
   wire [31:0] active_high = active_page ? map3_port0 : map1_port0;
-  wire [8:0] copy_slot = sweep[8:0] - 9'd2;
-  wire [1:0] write_half = {xb_addr[2], ~xb_addr[2]};
+  wire [31:0] map_port0_low_data = map_port0_source[1] ? active_low : (map_port0_source[0] ? 32'h00FF_00FF : xb_wdata);
+  wire [31:0] map_port0_high_data = map_port0_source[1] ? active_high : (map_port0_source[0] ? 32'h00FF_00FF : xb_wdata);
 
   integer pair;
 
@@ -240,8 +244,7 @@ module bwm_xbar (
       map_port0_write <= 2'd0;
       map_port0_slot <= 18'd0;
       map_port0_mask <= 4'd0;
-      map_port0_low_data <= 32'd0;
-      map_port0_high_data <= 32'd0;
+      map_port0_source <= 2'd0;
     end else begin
       for (pair = 0; pair < 2; pair = pair + 1) begin
         if (clear_write) begin
@@ -265,19 +268,12 @@ module bwm_xbar (
         end
       end
 
-      if (clear_write) begin
+      if (clear_write | copy_write)
         map_port0_mask <= 4'hF;
-        map_port0_low_data <= 32'h00FF_00FF;
-        map_port0_high_data <= 32'h00FF_00FF;
-      end else if (copy_write) begin
-        map_port0_mask <= 4'hF;
-        map_port0_low_data <= active_low;
-        map_port0_high_data <= active_high;
-      end else if (map_write_issue) begin
+      else if (map_write_issue)
         map_port0_mask <= xb_wstrb;
-        map_port0_low_data <= xb_wdata;
-        map_port0_high_data <= xb_wdata;
-      end
+
+      map_port0_source <= {copy_write, clear_write};
     end
   end
 
@@ -309,27 +305,19 @@ module bwm_xbar (
 
   // Data page writes
   // The page follows the parity that came with the word, so slot 511's word goes to the page of the frame
-  // in which its window lay, although it reaches the SRAM after the timer has wrapped.
+  // in which its window lay, although it reaches the SRAM after the timer has wrapped. Slot and word come
+  // straight from the ingress registers, which hold until the quarter edge on which the SRAM takes them.
   reg [1:0]  data_write_enable;
-  reg [8:0]  data_write_slot;
-  reg [31:0] data_write_word;
   reg        frame_started;
   reg        ingress_ready;
 
   always @(posedge half_clk or negedge half_rst_n) begin
     if (!half_rst_n) begin
       data_write_enable <= 2'd0;
-      data_write_slot <= 9'd0;
-      data_write_word <= 32'd0;
       frame_started <= 1'b0;
       ingress_ready <= 1'b0;
     end else begin
       data_write_enable <= {word_done & ingress_parity, word_done & ~ingress_parity};
-
-      if (word_done) begin
-        data_write_slot <= ingress_slot;
-        data_write_word <= ingress_word;
-      end
 
       if (word_done & (ingress_slot == 9'd0))
         frame_started <= 1'b1;
@@ -505,8 +493,8 @@ module bwm_xbar (
     .p0_en    (data_write_enable[0]),
     .p0_we    (1'b1),
     .p0_mask  (4'hF),
-    .p0_addr  (data_write_slot),
-    .p0_wdata (data_write_word),
+    .p0_addr  (ingress_slot),
+    .p0_wdata (ingress_word),
     // verilator lint_off PINCONNECTEMPTY
     .p0_rdata (),
     // verilator lint_on PINCONNECTEMPTY
@@ -520,8 +508,8 @@ module bwm_xbar (
     .p0_en    (data_write_enable[1]),
     .p0_we    (1'b1),
     .p0_mask  (4'hF),
-    .p0_addr  (data_write_slot),
-    .p0_wdata (data_write_word),
+    .p0_addr  (ingress_slot),
+    .p0_wdata (ingress_word),
     // verilator lint_off PINCONNECTEMPTY
     .p0_rdata (),
     // verilator lint_on PINCONNECTEMPTY
