@@ -1,9 +1,9 @@
 // Slot crossbar on the half clock. Each finished ingress word goes through port 0 into the data page of its
 // frame's parity, and each egress slot reads its two map words from the active map page and up to four bytes
 // from the page of the previous frame through port 1, in a fixed run of half cycles that ends before its
-// egress window opens. A swap request counts the connected entries of the shadow page, flips the pages at
-// the next egress frame start together with conn_count, and then copies the new active page into the new
-// shadow page. The crossbar's registers and the map are served on the xb_* bus, where map accesses wait
+// egress window opens. A swap request counts the connected entries of the shadow page, flips the pages and
+// conn_count at the next lookup of slot 0, which follows the ingress frame wrap, and then copies the new
+// active page into the new shadow page. The crossbar's registers and the map are served on the xb_* bus, where map accesses wait
 // while the map is cleared, counted or copied.
 module bwm_xbar (
   input  wire        half_clk,
