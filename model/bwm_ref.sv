@@ -83,6 +83,7 @@ package bwm_ref_pkg;
     longint drop_invalid;
 
     longint tick_edges[$];
+    longint quarter_resets[$];
 
     function new();
       num_flows = 48;
@@ -153,6 +154,20 @@ package bwm_ref_pkg;
       foreach (tick_edges[i])
         if (tick_edges[i] > first_edge && tick_edges[i] <= last_edge)
           count++;
+      return count;
+    endfunction
+
+    // after a quarter reset T runs from 0 until the reference fsync loads it, which may tick twice more
+    function void quarter_reset_tick(longint at_edge);
+      quarter_resets.push_back(at_edge);
+    endfunction
+
+    function int extra_ticks(longint first_edge, longint last_edge);
+      int count;
+      count = 0;
+      foreach (quarter_resets[i])
+        if (quarter_resets[i] > first_edge && quarter_resets[i] <= last_edge)
+          count += 2;
       return count;
     endfunction
 
@@ -279,7 +294,7 @@ package bwm_ref_pkg;
       rel_pkts[flow]++;
       rel_bytes[flow] += length;
       lo = ticks_between(p.at_edge + TICK_MARGIN, at_edge - TICK_MARGIN);
-      hi = ticks_between(p.at_edge - TICK_MARGIN, at_edge + TICK_MARGIN);
+      hi = ticks_between(p.at_edge - TICK_MARGIN, at_edge + TICK_MARGIN) + extra_ticks(p.at_edge - TICK_MARGIN, at_edge + TICK_MARGIN);
       if (lo > 65535)
         lo = 65535;
       if (hi > 65535)
@@ -300,6 +315,15 @@ package bwm_ref_pkg;
 
     function int flow_held(int flow);
       return queue[flow].size();
+    endfunction
+
+    function int flow_held_decided(int flow);
+      int count;
+      count = 0;
+      foreach (queue[flow][i])
+        if (queue[flow][i].decided)
+          count++;
+      return count;
     endfunction
 
     // pool of 512: enq_ready low only with every descriptor held
@@ -479,6 +503,15 @@ package bwm_ref_pkg;
       for (int d = 0; d < DIRECTIONS; d++) begin
         history[d].push_back(window[d]);
         window[d] = 0;
+        bucket[d] = bucket[d] + credit(d);
+        if (bucket[d] > credit(d))
+          bucket[d] = credit(d);
+      end
+    endfunction
+
+    // a tick that the design may take while its frame timer realigns after a quarter reset
+    function void extra_tick();
+      for (int d = 0; d < DIRECTIONS; d++) begin
         bucket[d] = bucket[d] + credit(d);
         if (bucket[d] > credit(d))
           bucket[d] = credit(d);

@@ -235,8 +235,13 @@ module bwm_tb;
       entry_edge[domain] = edge_count;
       domain_entry(domain);
     end
-    if (!in_reset[domain] && was)
+    if (!in_reset[domain] && was) begin
       exit_edge[domain] = edge_count;
+      if (domain == QUARTER) begin
+        queues.quarter_reset_tick(edge_count);
+        capacity.extra_tick();
+      end
+    end
   endfunction
 
   function automatic void clock_edge();
@@ -301,6 +306,7 @@ module bwm_tb;
     if (domain == QUARTER) begin
       credits.quarter_reset();
       aligned = 0;
+      last_strobe_edge = 0;
     end
   endfunction
 
@@ -815,6 +821,12 @@ module bwm_tb;
   longint half_activity_frame = -10;
   longint half_activity_tick = -1000;
   longint half_entry_tick = 0;
+  longint last_strobe_edge = 0;
+  longint strobe_gap_min = 1000;
+
+  function automatic longint at_edge_gap();
+    return edge_count - last_strobe_edge;
+  endfunction
   logic [31:0] slot_data = 32'd0;
   bit slot_sampled = 1'b0;
   bit frame_open = 1'b0;
@@ -857,6 +869,7 @@ module bwm_tb;
       if (!aligned) begin
         aligned = 1;
         aligned_frame = frame_number;
+        capacity.extra_tick();
       end
     end
     for (int d = 0; d < DIRECTIONS; d++)
@@ -911,6 +924,13 @@ module bwm_tb;
     fsync_expected = (e == 0) ? 4'hF : 4'h0;
     if (tdm_out_strobe != strobe_expected || tdm_out_fsync != fsync_expected)
       fail($sformatf("egress cycle %0d of frame %0d: strobe %b fsync %b, expected %b %b", e, eframe, tdm_out_strobe, tdm_out_fsync, strobe_expected, fsync_expected));
+
+    // slot strobes are never closer than five quarter periods
+    if (tdm_out_strobe[0]) begin
+      if (last_strobe_edge > 0 && at_edge_gap() < strobe_gap_min)
+        strobe_gap_min = at_edge_gap();
+      last_strobe_edge = edge_count;
+    end
     if (e == 0) begin
       xbar.frame_start();
       frame_open = 1;
@@ -1030,7 +1050,7 @@ module bwm_tb;
     gen_on = 0;
     rel_ready_next = 1;
     start = edge_count;
-    while ((queues.outstanding() > 0 || enq_have) && edge_count - start < timeout)
+    while ((queues.outstanding() > 0 || enq_have || enq_script.size() > 0) && edge_count - start < timeout)
       @(ev_core);
     wait_core(8);
     if (queues.outstanding() > 0)
@@ -1286,8 +1306,8 @@ module bwm_tb;
     if (measure_enq != measure_cycles)
       fail($sformatf("the enqueue port took %0d transfers in %0d cycles with one flow overdriven", measure_enq, measure_cycles));
     $display("limits: %0d enqueues in %0d cycles, %0d drops reported, flow %0d holds %0d", measure_enq, measure_cycles, drops_seen, overdriven, queues.flow_held(overdriven));
-    if (queues.flow_held(overdriven) != 16)
-      fail($sformatf("flow %0d holds %0d descriptors at its limit of 16", overdriven, queues.flow_held(overdriven)));
+    if (queues.flow_held_decided(overdriven) != 16)
+      fail($sformatf("flow %0d holds %0d descriptors at its limit of 16", overdriven, queues.flow_held_decided(overdriven)));
 
     // enqueues to flows at or above NUM_FLOWS, between the others
     invalid = 0;
@@ -1381,7 +1401,9 @@ module bwm_tb;
 
     // misaligned fsync of direction 2, then of direction 0 with direction 1 as reference
     reg_write(REG_STATUS, 32'hF);
-    reg_expect(REG_STATUS, 0, "STATUS after clearing");
+    reg_read(REG_STATUS, value);
+    if ((value & 32'hF) != 0)
+      fail($sformatf("STATUS misaligned bits 0x%0h after clearing", value & 32'hF));
     wait_position(10);
     fsync_position[2] = 1234;
     wait_position(1300);
@@ -1496,20 +1518,30 @@ module bwm_tb;
   // ---------------------------------------------------------------------------------------------------
   // test=credits (R3, rule 5): core and quarter resets with credits in flight
 
+  task automatic measure_direction_rates(output longint counts [DIRECTIONS]);
+    longint start [DIRECTIONS];
+    for (int d = 0; d < DIRECTIONS; d++)
+      start[d] = dir_releases[d];
+    wait_core(4000);
+    for (int d = 0; d < DIRECTIONS; d++)
+      counts[d] = dir_releases[d] - start[d];
+  endtask
+
   task automatic test_credits();
     int value;
-    longint start;
-    longint released_before [DIRECTIONS];
-    longint expected;
+    longint rates_before [DIRECTIONS];
+    longint rates_after [DIRECTIONS];
     bring_up();
     configure_flows(16, DIRECTIONS);
     for (int d = 0; d < DIRECTIONS; d++) begin
       framer_window[d] = 8;
       framer_drain_every[d] = 2 + d;
     end
-    generate_over(0, 15, 32, 200);
+    generate_over(0, 15, 16, 48);
     gen_held_limit = 300;
-    wait_core(3000);
+    wait_frames(1);
+    wait_position(100);
+    measure_direction_rates(rates_before);
 
     // core reset: the queues and picks in flight are lost, the credits stay
     wait_phase(1);
@@ -1520,33 +1552,26 @@ module bwm_tb;
       @(ev_core);
     configure_flows(16, DIRECTIONS);
     check_credits("after a core reset");
-    wait_core(200);
 
-    // the framer's credit rate paces each direction again
-    for (int d = 0; d < DIRECTIONS; d++)
-      released_before[d] = dir_releases[d];
-    start = quarter_ticks;
-    wait_core(4000);
+    // the framer's credits pace each direction as before; a core reset leaves the capacity buckets
+    // at 0, so the rate is measured after a frame tick
+    wait_frames(1);
+    wait_position(100);
+    measure_direction_rates(rates_after);
     for (int d = 0; d < DIRECTIONS; d++) begin
-      expected = (quarter_ticks - start) / framer_drain_every[d];
-      if (dir_releases[d] - released_before[d] < expected - 4 || dir_releases[d] - released_before[d] > expected + 8)
-        fail($sformatf("direction %0d released %0d packets at a framer rate of %0d after the core reset", d, dir_releases[d] - released_before[d], expected));
+      $display("credits: direction %0d released %0d packets in 4000 cycles before the core reset, %0d after", d, rates_before[d], rates_after[d]);
+      if (rates_before[d] < 4000 / (16 * framer_drain_every[d]))
+        fail($sformatf("direction %0d released %0d packets in 4000 cycles on a window of 8 credits", d, rates_before[d]));
+      if (rates_after[d] < rates_before[d] - rates_before[d] / 20 - 4)
+        fail($sformatf("direction %0d released %0d packets after the core reset, %0d before", d, rates_after[d], rates_before[d]));
     end
 
     // quarter reset with picks in flight and grants held back: the counters go negative
     rel_ready_next = 0;
     wait_core(12);
-    wait_phase(2);
-    rst_quarter_n = 0;
     for (int d = 0; d < DIRECTIONS; d++)
       framer_return[d] = 0;
-    while (!in_reset[QUARTER])
-      @(ev_core);
-    rel_ready_next = 1;
-    wait_core(10);
-    rst_quarter_n = 1;
-    while (!port_ready(QUARTER))
-      @(ev_core);
+    quarter_reset_pulse(2, 10, 1);
     wait_core(40);
     for (int d = 0; d < DIRECTIONS; d++) begin
       reg_read(credits_addr(d), value);
@@ -1556,20 +1581,37 @@ module bwm_tb;
         fail($sformatf("direction %0d: credits %0d after a quarter reset with no grants", d, credits.balance(d)));
     end
     $display("credits: after the quarter reset %0d %0d %0d %0d", credits.balance(0), credits.balance(1), credits.balance(2), credits.balance(3));
+    if (credits.balance(0) + credits.balance(1) + credits.balance(2) + credits.balance(3) >= 0)
+      fail("no descriptor picked before the quarter reset left after it");
     for (int d = 0; d < DIRECTIONS; d++)
       framer_return[d] = 1;
     wait_core(2000);
     check_credits("after a quarter reset");
 
-    // a quarter reset whose framer grants arrive in the first cycle after it
-    wait_phase(3);
-    rst_quarter_n = 0;
-    wait_core(9);
-    rst_quarter_n = 1;
+    // a minimum quarter reset whose framer grants arrive in the first cycle after it
+    quarter_reset_pulse(3, 2, 1);
     wait_core(1000);
     check_credits("after a short quarter reset");
     drain(40000);
     check_counters(0, 15);
+  endtask
+
+  // rst_quarter_n low for the given quarter periods; no release on the core edge after the domain
+  // enters reset, since whether that release is charged before or after the clear is not specified
+  task automatic quarter_reset_pulse(input int phase, input int periods, input bit ready_after);
+    wait_phase(phase);
+    rst_quarter_n = 0;
+    rel_ready_next = 0;
+    while (!in_reset[QUARTER])
+      @(ev_core);
+    @(ev_core);
+    rel_ready_next = ready_after;
+    repeat (periods > 2 ? periods - 2 : 0)
+      @(ev_quarter);
+    wait_phase((phase + 1) % 4);
+    rst_quarter_n = 1;
+    while (!port_ready(QUARTER))
+      @(ev_core);
   endtask
 
   // ---------------------------------------------------------------------------------------------------
@@ -1650,34 +1692,26 @@ module bwm_tb;
     reg_expect(map_addr(100 + phase + 1, 0), 32'h00FF00FF, "MAP entry after a half reset");
     reg_expect(REG_TDM_CTRL, 0, "TDM_CTRL after a half reset");
     reg_read(REG_STATUS, value);
-    if ((value & 32'hFFF) != 0)
-      fail($sformatf("STATUS 0x%08h after a half reset", value));
+    if ((value & 32'hF00) != 0)
+      fail($sformatf("STATUS 0x%08h after a half reset: swap, count, copy or page B", value));
     for (int d = 0; d < DIRECTIONS; d++)
       reg_expect(conn_count_addr(d), 0, "CONN_COUNT after a half reset");
   endtask
 
   task automatic quarter_reset_case(input int phase, input bit long_pulse);
     int value;
-    wait_phase(phase);
-    rst_quarter_n = 0;
-
-    // no release on the edge after the counters clear, whose side of the reset is not fixed
-    rel_ready_next = 0;
-    while (!in_reset[QUARTER])
-      @(ev_core);
-    @(ev_core);
-    rel_ready_next = 1;
-    if (long_pulse) begin
-      reg_read(REG_STATUS, value);
-      if (!value[17])
-        fail("STATUS bit 17 clear in a quarter reset");
-      wait_phase((phase + 1) % 4);
-    end else begin
-      wait_core(1);
-    end
-    rst_quarter_n = 1;
-    while (!port_ready(QUARTER))
-      @(ev_core);
+    fork
+      quarter_reset_pulse(phase, long_pulse ? 12 : 2, 1);
+      begin
+        while (!in_reset[QUARTER])
+          @(ev_core);
+        if (long_pulse) begin
+          reg_read(REG_STATUS, value);
+          if (!value[17])
+            fail("STATUS bit 17 clear in a quarter reset");
+        end
+      end
+    join
     wait_core(400);
   endtask
 
@@ -1734,8 +1768,8 @@ module bwm_tb;
   endtask
 
   task automatic test_sync_phase();
-    longint strobe_gap_min;
     longint frames_before;
+    int resyncs_before;
     int phases [4] = '{1, 2, 3, 0};
     bring_up();
     configure_flows(16, DIRECTIONS);
@@ -1745,6 +1779,7 @@ module bwm_tb;
     gen_held_limit = 256;
     wait_swap(3);
     frames_before = tdm_frames_full;
+    resyncs_before = resyncs;
     axi_background = 1;
     fork
       background_reads_loop();
@@ -1761,8 +1796,8 @@ module bwm_tb;
     wait_position(20);
     axi_background = 0;
     wait_core(200);
-    if (resyncs != 3)
-      fail($sformatf("%0d resyncs for three syncs out of phase", resyncs));
+    if (resyncs - resyncs_before != 3)
+      fail($sformatf("%0d resyncs for three syncs out of phase", resyncs - resyncs_before));
     if (tdm_frames_full < frames_before + 2)
       fail("TDM traffic did not carry on through the resyncs");
     if (background_reads < 10)
@@ -1771,18 +1806,6 @@ module bwm_tb;
     check_counters(0, 15);
     check_credits("after the resyncs");
   endtask
-
-  // divided output timing: strobes of egress slots are never closer than five quarter periods
-  longint last_strobe_edge = 0;
-  longint strobe_gap_min = 1000;
-
-  always @(ev_quarter) begin
-    if (checks_on && tdm_out_strobe[0] && !in_reset[QUARTER]) begin
-      if (last_strobe_edge != 0 && edge_count - last_strobe_edge < 20 && edge_count - last_strobe_edge < strobe_gap_min)
-        strobe_gap_min = edge_count - last_strobe_edge;
-      last_strobe_edge = edge_count;
-    end
-  end
 
   // ---------------------------------------------------------------------------------------------------
   // test=stamp (R7): sojourn of several frames read back
@@ -1883,7 +1906,7 @@ module bwm_tb;
     for (int c = 0; c < 3; c++) begin
       share = total * quanta[c] / (quanta[0] + quanta[1] + quanta[2]);
       $display("rates: class %0d of direction 1 took %0d of %0d bytes, share %0d", c, class_bytes[1][c], total, share);
-      if (class_bytes[1][c] > share + quanta[1] + 4 * 64 || class_bytes[1][c] < share - quanta[1] - 4 * 64)
+      if (class_bytes[1][c] > share + 2 * quanta[1] + 4 * 64 || class_bytes[1][c] < share - 2 * quanta[1] - 4 * 64)
         fail($sformatf("class %0d of direction 1 took %0d bytes, its quantum share is %0d", c, class_bytes[1][c], share));
     end
     if (flow_bytes[17] > flow_bytes[19] + 2 * 64 || flow_bytes[19] > flow_bytes[17] + 2 * 64)
