@@ -20,12 +20,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, which stands in at the slow and fast corners, so its delays and
-# checks get 10% instead of 5%.
+# The SRAM has a typical view only, which stands in at the slow and fast corners, so its delays get 10%
+# instead of 5%, and its setup checks grow by 10%. An early derate below one would shrink its hold checks,
+# so they keep the view's figure.
 set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
-set_timing_derate -early 0.90 -cell_check $sram
 set_timing_derate -late 1.10 -cell_check $sram
 
 # Slew

@@ -39,3 +39,4 @@ set scan_chains {clk_core 6 clk_half 1 clk_quarter 1}
 
 # Placement
 set place_density 0.60
+set place_options {}

@@ -47,15 +47,36 @@ proc open_stage {database} {
 }
 
 # Reports
+# Slack per clock, from the placed wire estimates with derates and uncertainty in. The table takes the
+# worst of both corners at each endpoint; the paths below it are the worst of each clock at setup on
+# the slow corner and at hold on the fast one.
 proc report_stage {name} {
   global reports
-  set file $reports/$name.rpt
-  report_tns -digits 3 > $file
-  foreach corner {slow fast} {
-    report_worst_slack -max -corner $corner -digits 3 >> $file
-    report_worst_slack -min -corner $corner -digits 3 >> $file
+  set file [open $reports/$name.rpt w]
+  puts $file [format "%-6s %-12s %9s %11s %8s" check clock worst total failing]
+  foreach side {max min} {
+    foreach clock {clk_core clk_half clk_quarter asynchronous} {
+      set worst 1e30
+      set total 0.0
+      set failing 0
+      foreach pin [sta::endpoints] {
+        set slack [sta::endpoint_slack $pin $clock $side]
+        if {$slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr failing
+        }
+      }
+      puts $file [format "%-6s %-12s %9.3f %11.1f %8d" [expr {$side eq "max" ? "setup" : "hold"}] $clock $worst $total $failing]
+    }
   }
-  report_checks -path_delay max -corner slow -group_path_count 1 -format end >> $file
-  report_design_area >> $file
-  puts [exec cat $file]
+  close $file
+  report_design_area >> $reports/$name.rpt
+  report_checks -corner slow -path_delay max -group_path_count 1 -format end >> $reports/$name.rpt
+  report_checks -corner fast -path_delay min -group_path_count 1 -format end >> $reports/$name.rpt
+  report_checks -corner slow -path_delay max -group_path_count 1 -fields {slew cap fanout} >> $reports/$name.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/$name.rpt
+  puts [exec cat $reports/$name.rpt]
 }
