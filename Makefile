@@ -81,6 +81,16 @@ PLACED ?= $(RESULTS)/3_4_placed.odb
 check-floorplan: $(PLACED)
 	PLACED=$(PLACED) FLOORPLAN=$(RESULTS)/2_1_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# The check must fail on a placed design with one SRAM moved into its neighbour's channel.
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(PLACED)
+	mkdir -p $(BWM_BUILD)/faults
+	PLACED=$(PLACED) FAULTY=$(BWM_BUILD)/faults/moved_macro.odb $(OPENROAD) scripts/move_macro.tcl
+	if PLACED=$(BWM_BUILD)/faults/moved_macro.odb FLOORPLAN=$(RESULTS)/2_1_floorplan.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a moved macro"; exit 1; fi
+	grep '^FAIL' $(LOGS)/check_floorplan_fault.log
+
 # Constraints and taps of the placed design, judged by sign-off before routing
 .PHONY: early
 early: $(PLACED)
@@ -91,13 +101,22 @@ early: $(PLACED)
 model:
 	$(MAKE) -C model
 
-# CI: the README's test command, the flow through global placement and stitching, and its checks
-.PHONY: ci
-ci:
+# CI: the README's test command, then the flow through global placement and scan stitching, held to
+# the floorplan and scan targets and to the early sign-off of its constraints and taps
+CI_PLACED := $(RESULTS)/3_2_stitch.odb
+.PHONY: ci ci-bench ci-flow ci-check ci-early
+ci: ci-bench ci-flow ci-check ci-early
+
+ci-bench:
 	signoff run signoff/bwm.toml --only lock,design,bench -j $(NUM_CORES)
-	$(MAKE) stitch
-	$(MAKE) check-floorplan PLACED=$(RESULTS)/3_2_stitch.odb
-	signoff run signoff/bwm.toml --early $(RESULTS)/3_2_stitch.odb -j $(NUM_CORES) --out build/signoff/bwm.early
+
+ci-flow: $(CI_PLACED)
+
+ci-check: ci-flow
+	$(MAKE) --no-print-directory check-floorplan PLACED=$(CI_PLACED)
+
+ci-early: ci-flow
+	signoff run signoff/bwm.toml --early $(CI_PLACED) -j $(NUM_CORES)
 
 .PHONY: clean
 clean:
