@@ -1426,7 +1426,7 @@ module bwm_tb;
       fail($sformatf("STATUS misaligned bits 0x%0h after a misaligned fsync on direction 0 with reference 1, expected 0x1", value & 32'hF));
     reg_write(REG_TDM_CTRL, 0);
     reg_write(REG_STATUS, 32'hF);
-    wait_frames(2);
+    wait_frames(1);
     wait_position(20);
     reg_read(REG_STATUS, value);
     if ((value & 32'hF) != 0)
@@ -1668,10 +1668,10 @@ module bwm_tb;
     while (!in_reset[HALF])
       @(ev_core);
 
-    // a map write offered during the reset is taken in the first cycle after it
+    // a read offered during the reset is taken in the first cycle after it
     fork
       begin
-        axi_access(1, map_addr(100 + phase, 0), {connected(1, 200), 16'h0042}, 4'hF, resp, value);
+        axi_access(0, REG_ID, 0, 4'h0, resp, value);
       end
       begin
         wait_core(long_pulse ? 12 : 2);
@@ -1682,13 +1682,14 @@ module bwm_tb;
         exit_at = edge_count;
       end
     join
-    if (resp != RESP_OKAY)
-      fail($sformatf("map write held through a half reset returned %0d", resp));
-    else
-      mirror_write(map_addr(100 + phase, 0), {connected(1, 200), 16'h0042}, 4'hF);
+    if (resp != RESP_OKAY || value != 32'h42574D01)
+      fail($sformatf("ID read held through a half reset returned 0x%08h with response %0d", value, resp));
     if (axi_last_accept > exit_at + 4)
-      fail($sformatf("map write held through a half reset was taken %0d core cycles after the reset", axi_last_accept - exit_at));
-    reg_expect(map_addr(100 + phase, 0), {connected(1, 200), 16'h0042}, "MAP entry written in the first cycle after a half reset");
+      fail($sformatf("read held through a half reset was taken %0d core cycles after the reset", axi_last_accept - exit_at));
+
+    // map accesses wait for the clear of both pages
+    reg_write(map_addr(100 + phase, 0), {connected(1, 200), 16'h0042});
+    reg_expect(map_addr(100 + phase, 0), {connected(1, 200), 16'h0042}, "MAP entry written after a half reset");
     reg_expect(map_addr(100 + phase + 1, 0), 32'h00FF00FF, "MAP entry after a half reset");
     reg_expect(REG_TDM_CTRL, 0, "TDM_CTRL after a half reset");
     reg_read(REG_STATUS, value);
