@@ -28,6 +28,7 @@ module bwm_bucket #(
   output wire        flow_eligible,
   output wire [1:0]  flow_dir,
   output wire [2:0]  flow_class,
+  output wire [7:0]  flow_class_select,
   output wire [9:0]  flow_limit,
 
   // Read-back
@@ -115,20 +116,22 @@ module bwm_bucket #(
   reg [32:0] tokens;
 
   wire        debit = deq_valid & (deq_flow == FLOW_INDEX);
-  wire [32:0] debit_bits = debit ? ~{3'd0, deq_length, 16'd0} : 33'd0;
-  wire [32:0] rate_bits = {13'd0, rate};
+  wire [33:0] debit_bits = debit ? ~{4'd0, deq_length, 16'd0} : 34'd0;
+  wire [33:0] rate_bits = {14'd0, rate};
+  wire [33:0] tokens_wide = {tokens[32], tokens};
 
   // Tokens plus rate less length
-  // The length is added as its complement, and the carry vector's free low bit adds the one.
-  wire [32:0] sum_row = tokens ^ rate_bits ^ debit_bits;
-  wire [31:0] carry_row = (tokens[31:0] & rate_bits[31:0])
-                        | (tokens[31:0] & debit_bits[31:0])
-                        | (rate_bits[31:0] & debit_bits[31:0]);
-  wire [32:0] new_tokens = sum_row + {carry_row, debit};
+  // The length is added as its complement, and the carry vector's free low bit adds the one. The sum takes
+  // 34 bits, since a full bucket plus the largest rate passes 2^32.
+  wire [33:0] sum_row = tokens_wide ^ rate_bits ^ debit_bits;
+  wire [32:0] carry_row = (tokens_wide[32:0] & rate_bits[32:0])
+                        | (tokens_wide[32:0] & debit_bits[32:0])
+                        | (rate_bits[32:0] & debit_bits[32:0]);
+  wire [33:0] new_tokens = sum_row + {carry_row, debit};
 
   // Saturation test
   // The burst has no fraction bits, so we compare only the integer part of the new tokens.
-  wire saturate = ~new_tokens[32] & (new_tokens[31:16] >= burst);
+  wire saturate = ~new_tokens[33] & (new_tokens[32:16] >= {1'b0, burst});
 
   // Token register
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -137,13 +140,14 @@ module bwm_bucket #(
     else if (saturate)
       tokens <= {1'b0, burst, 16'd0};
     else
-      tokens <= new_tokens;
+      tokens <= new_tokens[32:0];
   end
 
   // Outputs
   assign flow_eligible = enable & ~tokens[32];
   assign flow_dir = direction;
   assign flow_class = class_index;
+  assign flow_class_select = 8'd1 << class_index;
   assign flow_limit = limit;
 
   assign flow_enable = enable;

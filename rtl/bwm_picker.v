@@ -25,6 +25,7 @@ module bwm_picker #(
   input  wire [NUM_FLOWS-1:0]   flow_nonempty,
   input  wire [2*NUM_FLOWS-1:0] flow_dir,
   input  wire [3*NUM_FLOWS-1:0] flow_class,
+  input  wire [8*NUM_FLOWS-1:0] flow_class_select,
 
   // Stage P
   output wire                   pick_valid,
@@ -84,6 +85,10 @@ module bwm_picker #(
   wire [143:0] deficit;
 
   // Ready flows of this direction
+  // Each bucket sends its class both as a number and decoded, so that the eight class masks here are plain
+  // AND terms.
+  wire [7:0] current_select = 8'd1 << current_class;
+
   reg [NUM_FLOWS-1:0] ready;
   reg [NUM_FLOWS-1:0] candidate;
   reg [NUM_FLOWS-1:0] above_pointer;
@@ -95,23 +100,37 @@ module bwm_picker #(
   always @(*) begin
     for (flow = 0; flow < NUM_FLOWS; flow = flow + 1) begin
       ready[flow] = flow_eligible[flow] & flow_nonempty[flow] & (flow_dir[2*flow +: 2] == DIR_INDEX);
-      candidate[flow] = ready[flow] & (flow_class[3*flow +: 3] == current_class);
+      candidate[flow] = ready[flow] & (|(flow_class_select[8*flow +: 8] & current_select));
       above_pointer[flow] = flow > current_pointer;
     end
 
     for (class_index = 0; class_index < 8; class_index = class_index + 1) begin
       active[class_index] = 1'b0;
       for (flow = 0; flow < NUM_FLOWS; flow = flow + 1)
-        active[class_index] = active[class_index] | (ready[flow] & (flow_class[3*flow +: 3] == class_index[2:0]));
+        active[class_index] = active[class_index] | (ready[flow] & flow_class_select[8*flow + class_index]);
     end
   end
 
   // Round-robin search
-  // The first candidate after the pointer wins, else the first candidate from flow 0. Each first set bit is
-  // found as x & -x, so the search is one prefix carry tree.
+  // The first candidate after the pointer wins, else the first candidate from flow 0. A candidate is first
+  // when no candidate lies below it, which a prefix OR of six steps tells.
   wire [NUM_FLOWS-1:0] upper = candidate & above_pointer;
-  wire [NUM_FLOWS-1:0] upper_first = upper & (~upper + 1'b1);
-  wire [NUM_FLOWS-1:0] lower_first = candidate & (~candidate + 1'b1);
+
+  reg [NUM_FLOWS-1:0] upper_below;
+  reg [NUM_FLOWS-1:0] lower_below;
+  integer span;
+
+  always @(*) begin
+    upper_below = {upper[NUM_FLOWS-2:0], 1'b0};
+    lower_below = {candidate[NUM_FLOWS-2:0], 1'b0};
+    for (span = 1; span < NUM_FLOWS; span = span * 2) begin
+      upper_below = upper_below | (upper_below << span);
+      lower_below = lower_below | (lower_below << span);
+    end
+  end
+
+  wire [NUM_FLOWS-1:0] upper_first = upper & ~upper_below;
+  wire [NUM_FLOWS-1:0] lower_first = candidate & ~lower_below;
   wire [NUM_FLOWS-1:0] chosen = (|upper) ? upper_first : lower_first;
 
   reg [5:0] chosen_flow;
@@ -136,7 +155,13 @@ module bwm_picker #(
 
   // Offer
   // A class that has just become current is offered only if its quantum brings the deficit above zero.
-  assign pick_valid = (|candidate) & (~pending | quantum_positive);
+  // Otherwise it is offered while its deficit is positive, and in the one cycle after we decided to stay,
+  // since that decision saw the deficit a cycle earlier.
+  reg serving;
+
+  wire offer_allowed = pending ? quantum_positive : (serving | deficit_positive);
+
+  assign pick_valid = (|candidate) & offer_allowed;
   assign pick_flow = chosen_flow;
 
   wire grant_hit = grant_valid & (grant_dir == DIR_INDEX);
@@ -182,10 +207,15 @@ module bwm_picker #(
   // Deficit updates
   // The current class takes its quantum, its own charge and, while none of its flows is ready, a limit at
   // zero. A charge to any other class is applied on its own.
+  // The charge is added as its complement, and the carry vector's free low bit adds the one.
   wire        charge_current = charge_valid & (charge_class == current_class);
   wire [17:0] quantum_term = pending ? {2'd0, current_quantum} : 18'd0;
-  wire [17:0] current_charge = charge_current ? {4'd0, charge_length} : 18'd0;
-  wire [17:0] current_sum = current_deficit + quantum_term - current_charge;
+  wire [17:0] charge_term = charge_current ? ~{4'd0, charge_length} : 18'd0;
+  wire [17:0] deficit_sum_row = current_deficit ^ quantum_term ^ charge_term;
+  wire [16:0] deficit_carry_row = (current_deficit[16:0] & quantum_term[16:0])
+                                | (current_deficit[16:0] & charge_term[16:0])
+                                | (quantum_term[16:0] & charge_term[16:0]);
+  wire [17:0] current_sum = deficit_sum_row + {deficit_carry_row, charge_current};
   wire [17:0] current_next = (~current_active & ~current_sum[17]) ? 18'd0 : current_sum;
 
   wire [17:0] charged_deficit = deficit[18*charge_class +: 18];
@@ -241,6 +271,7 @@ module bwm_picker #(
     if (!core_rst_n) begin
       current_class <= 3'd0;
       pending <= 1'b1;
+      serving <= 1'b0;
       current_pointer <= 6'd63;
     end else begin
       if (switch_class && (next_class != current_class))
@@ -252,6 +283,7 @@ module bwm_picker #(
         current_class <= next_class;
 
       pending <= switch_class;
+      serving <= stay;
     end
   end
 
