@@ -4,35 +4,36 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage 3_1_global.odb
 set block [ord::get_db_block]
 
-# Clock domain of a flop: we follow its clock pin back through buffers and clock gates to a clock mux.
-proc clock_domain {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# Clock domain of a net: we follow it back through buffers and clock gates to a clock mux. Clock nets
+# reach thousands of flops before the tree is built, so each net's answer is kept.
+proc clock_domain {net} {
+  global domain_of
+  if {[dict exists $domain_of $net]} {
+    return [dict get $domain_of $net]
+  }
+  set domain ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    switch -- [$driver getName] {
+      u_clocks/u_core_mux {set domain clk_core}
+      u_clocks/u_half_mux {set domain clk_half}
+      u_clocks/u_quarter_mux {set domain clk_quarter}
+      default {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            set domain [clock_domain [$input getNet]]
+          }
+        }
       }
     }
-    if {$driver eq ""} {
-      break
-    }
-    switch -- [$driver getName] {
-      u_clocks/u_core_mux {return clk_core}
-      u_clocks/u_half_mux {return clk_half}
-      u_clocks/u_quarter_mux {return clk_quarter}
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
   }
-  error "stitch: no clock mux found behind [$inst getName]"
+  dict set domain_of $net $domain
+  return $domain
 }
+set domain_of {}
 
 # Flops of each domain in a serpentine order: bands 100 um high, left to right and back.
 set band [expr {100 * [$block getDbUnitsPerMicron]}]
@@ -44,7 +45,11 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set key [expr {$row % 2 ? -$x : $x}]
-  dict lappend domains [clock_domain $inst] [list $row $key $inst]
+  set domain [clock_domain [[$inst findITerm CLK] getNet]]
+  if {$domain eq ""} {
+    error "stitch: no clock mux found behind [$inst getName]"
+  }
+  dict lappend domains $domain [list $row $key $inst]
 }
 
 set chain 0

@@ -228,38 +228,38 @@ result layers/signal [expr {$max_level > 0 && $max_level <= $limit_level}] "data
 # Scan: every flop is a scan flop, and once stitched, the chains are whole, one clock each, and balanced.
 proc clock_root {iterm} {
   # Follow a clock pin back through buffers, inverters and clock gates to the clock mux that drives it.
+  # Clock nets reach thousands of flops before the tree is built, so each net's answer is kept.
+  global roots
   set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    switch -- $name {
-      u_clocks/u_core_mux {return clk_core}
-      u_clocks/u_half_mux {return clk_half}
-      u_clocks/u_quarter_mux {return clk_quarter}
-    }
-    set input ""
-    foreach candidate [$inst getITerms] {
-      set pin [[$candidate getMTerm] getName]
-      if {[$candidate isInputSignal] && $pin in {A CLK}} {
-        set input $candidate
-      }
-    }
-    if {$input eq ""} {
-      return ""
-    }
-    set net [$input getNet]
+  if {$net eq "NULL"} {
+    return ""
   }
-  return ""
+  if {[dict exists $roots $net]} {
+    return [dict get $roots $net]
+  }
+  set root ""
+  foreach candidate [$net getITerms] {
+    if {![$candidate isOutputSignal]} {
+      continue
+    }
+    set inst [$candidate getInst]
+    switch -- [$inst getName] {
+      u_clocks/u_core_mux {set root clk_core}
+      u_clocks/u_half_mux {set root clk_half}
+      u_clocks/u_quarter_mux {set root clk_quarter}
+      default {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            set root [clock_root $input]
+          }
+        }
+      }
+    }
+  }
+  dict set roots $net $root
+  return $root
 }
+set roots {}
 
 # The scan input that a net feeds, directly or through buffers; empty if none.
 proc next_scan_input {net} {
