@@ -40,15 +40,15 @@ repair: $(RESULTS)/3_3_repair.odb
 detail: $(RESULTS)/3_4_placed.odb
 
 $(RESULTS)/1_synth.v: $(RTL) flow/config.mk constraints/bwm_func.sdc $(SRAM_LIB)
-	mkdir -p $(RESULTS) $(LOGS)
-	$(ORFS) synth 2>&1 | tee $(LOGS)/1_synth.log
+	mkdir -p $(RESULTS) $(LOGS) $(BWM_BUILD)/reports
+	/usr/bin/time -f "synth: %e s, %M kB" $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/sky130hd/bwm/base/synth_stat.txt $(BWM_BUILD)/reports/synth_stat.txt
 
 # Each stage reads the database before it and writes its own.
 define stage
 	mkdir -p $(LOGS) $(BWM_BUILD)/reports
-	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	/usr/bin/time -f "$(1): %e s, %M kB" $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.v flow/floorplan.tcl $(COMMON)
