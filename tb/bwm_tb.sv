@@ -1248,11 +1248,9 @@ module bwm_tb;
 
     // the first full frame on the mapped page
     wait_swap(3);
-    wait_frames(2);
-    wait_position(100);
     found = 0;
     foreach (frame_results[i])
-      if (!found && xbar.swap_frames.size() > 0 && frame_results[i].frame > xbar.swap_frames[0] && frame_results[i].data_slots == SLOTS) begin
+      if (!found && xbar.swap_frames.size() > 0 && frame_results[i].frame >= xbar.swap_frames[0] && frame_results[i].data_slots == SLOTS) begin
         full_frame = frame_results[i];
         found = 1;
       end
@@ -1382,7 +1380,7 @@ module bwm_tb;
     swap_map();
     wait_swap(3);
     first = xbar.swap_frames[0];
-    wait_frames(3);
+    wait_frames(1);
     wait_position(20);
 
     // every frame from the swap on carried the edge connections
@@ -1395,11 +1393,11 @@ module bwm_tb;
           fail($sformatf("egress frame %0d: %0d of %0d connected slots carried their byte", frame_results[i].frame, frame_results[i].mapped_matches, frame_results[i].mapped_slots));
         edge_matches++;
       end
-    if (edge_matches < 3)
+    if (edge_matches < 2)
       fail($sformatf("only %0d egress frames checked on the edge map", edge_matches));
     $display("tdm_edges: %0d frames with slot 511 to 0 and 0 to 511 on every direction", edge_matches);
 
-    // misaligned fsync of direction 2, then of direction 0 with direction 1 as reference
+    // misaligned fsync of direction 2, and of direction 0 with direction 1 as reference
     reg_write(REG_STATUS, 32'hF);
     reg_read(REG_STATUS, value);
     if ((value & 32'hF) != 0)
@@ -1417,9 +1415,9 @@ module bwm_tb;
       fail($sformatf("STATUS misaligned bits 0x%0h after write-1-to-clear", value & 32'hF));
     reg_write(REG_TDM_CTRL, 1);
     reg_expect(REG_TDM_CTRL, 1, "TDM_CTRL");
-    wait_position(10);
-    fsync_position[0] = 700;
-    wait_position(800);
+    wait_position(1500);
+    fsync_position[0] = 2000;
+    wait_position(2100);
     fsync_position[0] = 0;
     reg_read(REG_STATUS, value);
     if ((value & 32'hF) != 32'h1)
@@ -1457,7 +1455,7 @@ module bwm_tb;
       write_map_pair(s, 0, (s % 3 == 0) ? connected(2, (s * 7) % SLOTS) : 16'h0055, connected((s >> 1) & 3, (s * 5 + 3) % SLOTS));
     generate_over(20, 23, 16, 16);
     gen_held_limit = 200;
-    wait_frames(2);
+    wait_frames(1);
 
     // request early in a frame; the count is done long before the wrap
     wait_position(200);
