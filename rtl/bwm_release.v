@@ -1,0 +1,124 @@
+// Release stage: one grant a cycle among the four directions, and the output FIFO.
+// A direction is granted in P, round robin among those whose picker offers a
+// flow and whose port shaper allows it. We grant only while the FIFO's free
+// entries exceed the grants still in D, L and O, so rel_ready only pops the
+// FIFO. The FIFO holds six entries, of which the first is the output register.
+module bwm_release (
+  input  wire        core_clk,
+  input  wire        core_rst_n,
+  input  wire        quarter_rst_n,
+
+  input  wire [3:0]  pick_valid,
+  input  wire [23:0] pick_flow,
+  input  wire [3:0]  dir_ok,
+  output wire        grant_valid,
+  output wire [1:0]  grant_dir,
+  output wire [5:0]  grant_flow,
+
+  input  wire        deq_valid,
+  input  wire [1:0]  deq_dir,
+  input  wire [5:0]  deq_flow,
+  input  wire [13:0] deq_length,
+  input  wire [15:0] deq_handle,
+
+  output reg         rel_valid,
+  input  wire        rel_ready,
+  output reg  [37:0] rel_data,
+  output reg         rel_fire,
+  output reg  [1:0]  rel_fire_dir
+);
+
+  localparam DEPTH = 6;
+  localparam STORE = DEPTH - 1;
+
+  // Grants in flight
+  reg       d_valid;
+  reg       l_valid;
+  reg       out_valid;
+  reg [2:0] store_count;
+
+  wire [2:0] in_flight = {2'b00, d_valid} + {2'b00, l_valid} + {2'b00, deq_valid};
+  wire [2:0] occupied = store_count + {2'b00, out_valid};
+  wire [2:0] vacant = DEPTH - occupied;
+  wire       room = (vacant > in_flight);
+
+  // Round robin from the direction after the last grant
+  reg  [1:0] last_dir;
+  wire [3:0] request = pick_valid & dir_ok;
+  wire [7:0] request_twice = {request, request};
+  wire [2:0] rotated = request_twice[last_dir + 3'd1 +: 3];
+  wire [1:0] offset = rotated[0] ? 2'd0 :
+                      rotated[1] ? 2'd1 :
+                      rotated[2] ? 2'd2 :
+                      2'd3;
+
+  assign grant_valid = room & (|request);
+  assign grant_dir = last_dir + 2'd1 + offset;
+  assign grant_flow = pick_flow[6*grant_dir +: 6];
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      last_dir <= 2'd3;
+      d_valid <= 1'b0;
+      l_valid <= 1'b0;
+    end else begin
+      if (grant_valid)
+        last_dir <= grant_dir;
+      d_valid <= grant_valid;
+      l_valid <= d_valid;
+    end
+  end
+
+  // Output FIFO: five stored entries behind the output register
+  reg [37:0] store [0:STORE-1];
+  reg [2:0]  read_index;
+  reg [2:0]  write_index;
+
+  wire [37:0] entry = {deq_dir, deq_flow, deq_length, deq_handle};
+  wire        pop = rel_valid & rel_ready;
+  wire        advance = pop | ~out_valid;
+  wire        from_store = advance & (store_count != 3'd0);
+  wire        bypass = advance & (store_count == 3'd0) & deq_valid;
+  wire        stored = deq_valid & ~bypass;
+  wire        out_next = from_store | bypass | (out_valid & ~pop);
+
+  wire [2:0] read_step = (read_index == STORE - 1) ? 3'd0 : read_index + 3'd1;
+  wire [2:0] write_step = (write_index == STORE - 1) ? 3'd0 : write_index + 3'd1;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_valid <= 1'b0;
+      rel_valid <= 1'b0;
+      store_count <= 3'd0;
+      read_index <= 3'd0;
+      write_index <= 3'd0;
+      rel_fire <= 1'b0;
+    end else begin
+      out_valid <= out_next;
+
+      // The quarter reset, sampled here, holds the output back without losing it
+      rel_valid <= out_next & quarter_rst_n;
+
+      if (from_store)
+        read_index <= read_step;
+      if (stored)
+        write_index <= write_step;
+      if (stored & ~from_store)
+        store_count <= store_count + 3'd1;
+      else if (from_store & ~stored)
+        store_count <= store_count - 3'd1;
+      rel_fire <= pop;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (from_store)
+      rel_data <= store[read_index];
+    else if (bypass)
+      rel_data <= entry;
+    if (stored)
+      store[write_index] <= entry;
+    rel_fire_dir <= rel_data[37:36];
+  end
+
+endmodule
