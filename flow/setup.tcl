@@ -20,9 +20,6 @@ read_liberty -corner fast $sram_lib
 
 source $root/flow/settings.tcl
 
-# Cells that repair must not use: the platform's probe and low-power cells, and the enable flop that
-# synthesis leaves out
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edfxtp_1}]
 
 # Constraints
 # Every stage reads the functional constraints afresh. A warning while they are read means that a name in
@@ -48,6 +45,10 @@ proc open_stage {database} {
   read_db $results/$database
   read_constraints
   source $platform/setRC.tcl
+
+  # Cells that repair must not use: the platform's probe and low-power cells, and the enable flop that
+  # synthesis leaves out
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edfxtp_1}]
 }
 
 # Reports
