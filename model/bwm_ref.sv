@@ -14,6 +14,7 @@ package bwm_ref_pkg;
   localparam int IN_FLIGHT = 6;
   localparam int OVERDRAW_PACKETS = 4;
   localparam int TICK_MARGIN = 64;
+  localparam int TICK_LAG = 24;
 
   // Error log
 
@@ -479,10 +480,8 @@ package bwm_ref_pkg;
     longint window[DIRECTIONS];
     longint history[DIRECTIONS][$];
     int longest[DIRECTIONS];
-    int jitter_bytes;
 
     function new();
-      jitter_bytes = 0;
       for (int d = 0; d < DIRECTIONS; d++) begin
         capacity[d] = 65535;
         conn[d] = 0;
@@ -515,14 +514,16 @@ package bwm_ref_pkg;
       end
     endfunction
 
-    // an upper bound of the bucket; the picks in flight and the tick's crossing may overdraw it
+    // An upper bound of the bucket, credited on the framers' frame start. The design credits it when
+    // its frame tick has crossed into the core, up to TICK_LAG cycles later, and releases in between
+    // still spend the old credit; the picks in flight overdraw it too.
     function void debit(int d, int length);
       longint floor_bytes;
       window[d] += length;
       if (length > longest[d])
         longest[d] = length;
       bucket[d] -= length;
-      floor_bytes = (1 + IN_FLIGHT) * longest[d] + jitter_bytes;
+      floor_bytes = (1 + IN_FLIGHT + TICK_LAG) * longest[d];
       if (bucket[d] < -floor_bytes) begin
         model_error($sformatf("direction %0d released %0d bytes beyond its capacity bucket", d, -bucket[d]));
         bucket[d] = 0;

@@ -12,9 +12,9 @@ module bwm_tb;
   logic clk_core = 1'b0;
   logic scan_clk = 1'b0;
   logic div_sync = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_half_n = 1'b0;
-  logic rst_quarter_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_half_n = 1'b1;
+  logic rst_quarter_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = 8'd0;
@@ -397,7 +397,7 @@ module bwm_tb;
   longint enq_last_edge = 0;
   longint drops_seen = 0;
 
-  bit rel_ready_next = 1'b1;
+  bit rel_ready_next = 1'b0;
   bit rel_fire = 1'b0;
   bit rel_prev_valid = 1'b0;
   bit rel_prev_fire = 1'b0;
@@ -1117,13 +1117,21 @@ module bwm_tb;
 
   // Bring-up: divider sync, resets released, identity read
 
+  // The reset pins start high and then fall, so that every synchronized reset has a falling edge
+  // even where simulation starts its flops at 0.
   task automatic bring_up();
     int value;
     wait_core(3);
     sync_at = edge_count + 3;
     wait_core(16);
+    rst_quarter_n = 0;
+    rst_half_n = 0;
+    rst_core_n = 0;
+    while (!in_reset[CORE] || !in_reset[HALF] || !in_reset[QUARTER])
+      @(ev_core);
+    wait_core(4);
     reset_checks_on = 1;
-    wait_core(8);
+    wait_core(12);
     rst_quarter_n = 1;
     rst_half_n = 1;
     rst_core_n = 1;
@@ -1131,6 +1139,7 @@ module bwm_tb;
       @(ev_core);
     wait_core(4);
     checks_on = 1;
+    rel_ready_next = 1;
     reg_expect(REG_ID, 32'h42574D01, "ID");
     reg_read(REG_NUM_FLOWS, value);
     if (value < 40 || value > 64)
@@ -1303,7 +1312,7 @@ module bwm_tb;
     measuring = 0;
     if (measure_enq != measure_cycles)
       fail($sformatf("the enqueue port took %0d transfers in %0d cycles with one flow overdriven", measure_enq, measure_cycles));
-    $display("limits: %0d enqueues in %0d cycles, %0d drops reported, flow %0d holds %0d", measure_enq, measure_cycles, drops_seen, overdriven, queues.flow_held(overdriven));
+    $display("limits: %0d enqueues in %0d cycles, %0d drops reported, flow %0d holds %0d", measure_enq, measure_cycles, drops_seen, overdriven, queues.flow_held_decided(overdriven));
     if (queues.flow_held_decided(overdriven) != 16)
       fail($sformatf("flow %0d holds %0d descriptors at its limit of 16", overdriven, queues.flow_held_decided(overdriven)));
 
@@ -1341,11 +1350,11 @@ module bwm_tb;
     queues.check_counter("DROP_INVALID", 0, value);
     if (queues.drop_invalid != invalid)
       fail($sformatf("%0d enqueues to invalid flows, %0d reported", invalid, queues.drop_invalid));
+    $display("limits: %0d drops on flow %0d, %0d to invalid flows", queues.drop_pkts[overdriven], overdriven, queues.drop_invalid);
     reg_write(REG_DROP_INVALID, 0);
     reg_expect(REG_DROP_INVALID, 0, "DROP_INVALID after its clear");
     if (drops_seen != queues.dropped_total)
       fail($sformatf("%0d drops reported on enq_drop, %0d expected", drops_seen, queues.dropped_total));
-    $display("limits: %0d drops on flow %0d, %0d to invalid flows", queues.drop_pkts[overdriven], overdriven, queues.drop_invalid);
   endtask
 
   // ---------------------------------------------------------------------------------------------------
@@ -1496,13 +1505,14 @@ module bwm_tb;
     reg_write(map_addr(9, 1), 32'h80FE_5678, 4'b1100);
     reg_expect(map_addr(9, 1), 32'h80FE_8001, "MAP[9] pair 1 after lane writes");
 
-    // capacity of direction 1 per frame tick, backlogged throughout
+    // capacity of direction 1 per frame tick; from the frame after the request on, every frame starts
+    // with the direction backlogged and its credit spent
     wait_frames(1);
     wait_position(100);
     old_credit = 20000;
     new_credit = 20000 - SLOTS;
     tolerance = (1 + IN_FLIGHT) * 16 + 16;
-    for (longint k = request_frame; k <= swap_frame + 1; k++) begin
+    for (longint k = request_frame + 1; k <= swap_frame + 1; k++) begin
       $display("swap: frame %0d, direction 1 released %0d bytes", k, window_log[1][k]);
       if (k < swap_frame && (window_log[1][k] > old_credit + tolerance || window_log[1][k] < old_credit - tolerance))
         fail($sformatf("frame %0d before the swap: %0d bytes, capacity %0d", k, window_log[1][k], old_credit));
