@@ -48,6 +48,11 @@ module bwm_counters #(
 
   wire test_enable = test_mode | scan_en;
 
+  // Clock gates open during reset
+  // A reset that is already low when simulation starts has no falling edge, so a simulator applies it only
+  // at a clock edge. We open every gate while the core domain is in reset, so the gated registers get one.
+  wire in_reset = ~core_rst_n;
+
   // Address decode
   wire [5:0] address_flow = cb_addr[9:4];
   wire [1:0] address_word = cb_addr[3:2];
@@ -183,7 +188,7 @@ module bwm_counters #(
 
       bwm_clock_gate u_release_gate (
         .clk         (core_clk),
-        .enable      (update_hit),
+        .enable      (update_hit | in_reset),
         .test_enable (test_enable),
         .gclk        (release_clk)
       );
@@ -202,7 +207,7 @@ module bwm_counters #(
 
       bwm_clock_gate u_drop_gate (
         .clk         (core_clk),
-        .enable      (drop_hit),
+        .enable      (drop_hit | in_reset),
         .test_enable (test_enable),
         .gclk        (drop_clk)
       );
@@ -310,7 +315,7 @@ module bwm_counters #(
 
   bwm_clock_gate u_read_gate (
     .clk         (core_clk),
-    .enable      (cb_req),
+    .enable      (cb_req | in_reset),
     .test_enable (test_enable),
     .gclk        (read_clk)
   );

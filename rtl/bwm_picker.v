@@ -48,6 +48,11 @@ module bwm_picker #(
 
   wire test_enable = test_mode | scan_en;
 
+  // Clock gates open during reset
+  // A reset that is already low when simulation starts has no falling edge, so a simulator applies it only
+  // at a clock edge. We open every gate while the core domain is in reset, so the gated registers get one.
+  wire in_reset = ~core_rst_n;
+
   // Quantum registers
   wire quantum_write = cb_req & cb_we & (cb_addr[15:5] == QUANTUM_BLOCK);
 
@@ -61,7 +66,7 @@ module bwm_picker #(
 
       bwm_clock_gate u_gate (
         .clk         (core_clk),
-        .enable      (write_enable),
+        .enable      (write_enable | in_reset),
         .test_enable (test_enable),
         .gclk        (gated_clk)
       );
@@ -232,7 +237,7 @@ module bwm_picker #(
 
       bwm_clock_gate u_deficit_gate (
         .clk         (core_clk),
-        .enable      (is_current | is_charged),
+        .enable      (is_current | is_charged | in_reset),
         .test_enable (test_enable),
         .gclk        (deficit_clk)
       );
@@ -249,7 +254,7 @@ module bwm_picker #(
       // Pointer of the last flow granted in this class
       bwm_clock_gate u_pointer_gate (
         .clk         (core_clk),
-        .enable      (grant_hit & is_current),
+        .enable      ((grant_hit & is_current) | in_reset),
         .test_enable (test_enable),
         .gclk        (pointer_clk)
       );

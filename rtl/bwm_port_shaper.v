@@ -103,6 +103,11 @@ module bwm_port_shaper #(
       in_flight <= in_flight - 4'd1;
   end
 
+  // Clock gates open during reset
+  // A reset that is already low when simulation starts has no falling edge, so a simulator applies it only
+  // at a clock edge. We open every gate while the core domain is in reset, so the gated registers get one.
+  wire in_reset = ~core_rst_n;
+
   // Port capacity register
   wire capacity_write = cb_req & cb_we & (cb_addr[15:2] == {12'd2, DIR_INDEX});
   wire capacity_clk;
@@ -110,7 +115,7 @@ module bwm_port_shaper #(
 
   bwm_clock_gate u_capacity_gate (
     .clk         (core_clk),
-    .enable      (capacity_write),
+    .enable      (capacity_write | in_reset),
     .test_enable (test_mode | scan_en),
     .gclk        (capacity_clk)
   );
@@ -138,41 +143,36 @@ module bwm_port_shaper #(
   end
 
   // Frame tick
-  // We credit the frame a cycle after the core sees frame_toggle change, so that frame_credit has taken a
-  // connected-slot count that changed together with the toggle.
+  // The crossbar switches conn_count a quarter cycle before frame_toggle changes, so frame_credit already
+  // holds the new count when the core sees the change.
   reg frame_seen;
-  reg frame_tick;
 
   always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       frame_seen <= 1'b0;
-      frame_tick <= 1'b0;
-    end else begin
+    else
       frame_seen <= frame_toggle;
-      frame_tick <= frame_toggle ^ frame_seen;
-    end
   end
 
+  wire frame_tick = frame_toggle ^ frame_seen;
+
   // Capacity bucket
-  // A frame tick adds one frame's credit and holds the bucket at that credit. The bucket can fall to four
-  // maximum-length packets below zero, so 18 bits keep a spare bit.
+  // A frame tick sets the bucket to min(bucket + credit, credit), and a packet at stage O is debited in
+  // the same cycle. The bucket can fall to four maximum-length packets below zero, so 18 bits keep a
+  // spare bit.
   reg [17:0] bucket;
 
   wire        debit_hit = deq_valid & (deq_dir == DIR_INDEX);
-  wire [17:0] debit = debit_hit ? {4'd0, deq_length} : 18'd0;
-  wire [17:0] debited = bucket - debit;
-  wire [17:0] credited = bucket + {2'd0, frame_credit} - debit;
+  wire [17:0] debit_term = debit_hit ? ~{4'd0, deq_length} : 18'd0;
+  wire [17:0] credit_wide = {2'd0, frame_credit};
+  wire [17:0] base_term = (frame_tick & ~bucket[17]) ? credit_wide : bucket;
+  wire [17:0] credit_term = (frame_tick & bucket[17]) ? credit_wide : 18'd0;
 
-  reg [17:0] bucket_next;
-
-  always @(*) begin
-    if (!frame_tick)
-      bucket_next = debited;
-    else if (!debited[17])
-      bucket_next = {2'd0, frame_credit};
-    else
-      bucket_next = credited;
-  end
+  wire [17:0] bucket_sum_row = base_term ^ credit_term ^ debit_term;
+  wire [16:0] bucket_carry_row = (base_term[16:0] & credit_term[16:0])
+                               | (base_term[16:0] & debit_term[16:0])
+                               | (credit_term[16:0] & debit_term[16:0]);
+  wire [17:0] bucket_next = bucket_sum_row + {bucket_carry_row, debit_hit};
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
