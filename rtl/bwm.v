@@ -1,6 +1,6 @@
 // Hybrid E1/Ethernet bandwidth manager: slot crossbar, descriptor queues, hierarchical shaper and AXI4-Lite control
 module bwm #(
-  parameter NUM_FLOWS = 48
+  parameter NUM_FLOWS = 40
 ) (
   // Clocks, sync and resets
   input  wire        clk_core,

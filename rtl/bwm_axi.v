@@ -5,7 +5,7 @@
 // whose read data we sample two half cycles later. A core access returns SLVERR unless the core domain takes
 // its request and stays out of reset until we sample the answer.
 module bwm_axi #(
-  parameter NUM_FLOWS = 48
+  parameter NUM_FLOWS = 40
 ) (
   input  wire        half_clk,
   input  wire        half_rst_n,

@@ -4,7 +4,7 @@
 // consecutive cycles. A write clears a counter by setting a flag that reads as zero until the next update,
 // so a clear and an update of different flows never compete for the write-back.
 module bwm_counters #(
-  parameter NUM_FLOWS = 48
+  parameter NUM_FLOWS = 40
 ) (
   input  wire                    core_clk,
   input  wire                    core_rst_n,
@@ -47,11 +47,6 @@ module bwm_counters #(
   localparam [7:0] FLOW_COUNT = NUM_FLOWS[7:0];
 
   wire test_enable = test_mode | scan_en;
-
-  // Clock gates open during reset
-  // A reset that is already low when simulation starts has no falling edge, so a simulator applies it only
-  // at a clock edge. We open every gate while the core domain is in reset, so the gated registers get one.
-  wire in_reset = ~core_rst_n;
 
   // Address decode
   wire [5:0] address_flow = cb_addr[9:4];
@@ -188,7 +183,7 @@ module bwm_counters #(
 
       bwm_clock_gate u_release_gate (
         .clk         (core_clk),
-        .enable      (update_hit | in_reset),
+        .enable      (update_hit),
         .test_enable (test_enable),
         .gclk        (release_clk)
       );
@@ -207,7 +202,7 @@ module bwm_counters #(
 
       bwm_clock_gate u_drop_gate (
         .clk         (core_clk),
-        .enable      (drop_hit | in_reset),
+        .enable      (drop_hit),
         .test_enable (test_enable),
         .gclk        (drop_clk)
       );
@@ -315,7 +310,7 @@ module bwm_counters #(
 
   bwm_clock_gate u_read_gate (
     .clk         (core_clk),
-    .enable      (cb_req | in_reset),
+    .enable      (cb_req),
     .test_enable (test_enable),
     .gclk        (read_clk)
   );

@@ -5,7 +5,7 @@
 // stage O.
 module bwm_picker #(
   parameter DIR = 0,
-  parameter NUM_FLOWS = 48
+  parameter NUM_FLOWS = 40
 ) (
   input  wire                   core_clk,
   input  wire                   core_rst_n,
@@ -48,11 +48,6 @@ module bwm_picker #(
 
   wire test_enable = test_mode | scan_en;
 
-  // Clock gates open during reset
-  // A reset that is already low when simulation starts has no falling edge, so a simulator applies it only
-  // at a clock edge. We open every gate while the core domain is in reset, so the gated registers get one.
-  wire in_reset = ~core_rst_n;
-
   // Quantum registers
   wire quantum_write = cb_req & cb_we & (cb_addr[15:5] == QUANTUM_BLOCK);
 
@@ -66,7 +61,7 @@ module bwm_picker #(
 
       bwm_clock_gate u_gate (
         .clk         (core_clk),
-        .enable      (write_enable | in_reset),
+        .enable      (write_enable),
         .test_enable (test_enable),
         .gclk        (gated_clk)
       );
@@ -237,7 +232,7 @@ module bwm_picker #(
 
       bwm_clock_gate u_deficit_gate (
         .clk         (core_clk),
-        .enable      (is_current | is_charged | in_reset),
+        .enable      (is_current | is_charged),
         .test_enable (test_enable),
         .gclk        (deficit_clk)
       );
@@ -254,7 +249,7 @@ module bwm_picker #(
       // Pointer of the last flow granted in this class
       bwm_clock_gate u_pointer_gate (
         .clk         (core_clk),
-        .enable      ((grant_hit & is_current) | in_reset),
+        .enable      (grant_hit & is_current),
         .test_enable (test_enable),
         .gclk        (pointer_clk)
       );

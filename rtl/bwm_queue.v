@@ -5,8 +5,10 @@
 // in the second half of L, and the descriptor leaves for the release FIFO in O.
 // We read the next head straight from DQ1 when a flow is granted in two
 // consecutive cycles, so one backlogged flow also releases every cycle.
+// A link word carries the arrival stamp of the descriptor that it points to,
+// so the stamp of every descriptor is known by D, like its address.
 module bwm_queue #(
-  parameter NUM_FLOWS = 48
+  parameter NUM_FLOWS = 40
 ) (
   input  wire                    core_clk,
   input  wire                    core_rst_n,
@@ -63,7 +65,7 @@ module bwm_queue #(
   wire [9*NF-1:0]  head_all;
   wire [9*NF-1:0]  tail_all;
   wire [10*NF-1:0] count_all;
-  wire [23*NF-1:0] tail_stamp_all;
+  wire [23*NF-1:0] head_stamp_all;
   wire [NF-1:0]    count_one;
 
   // Pipeline registers
@@ -93,7 +95,7 @@ module bwm_queue #(
   reg [5:0]  l_flow;
   reg [8:0]  l_desc;
   reg        l_has_next;
-  reg [22:0] l_tail_stamp;
+  reg [22:0] l_stamp;
 
   reg [9:0]  free_count;
   reg [511:0] free_map;
@@ -103,6 +105,7 @@ module bwm_queue #(
   wire [31:0] dq0_rdata;
   wire [31:0] dq1_rdata;
   wire [8:0]  link_next = dq1_rdata[8:0];
+  wire [22:0] link_stamp = dq1_rdata[31:9];
 
   // E0: limit check, counting an accepted enqueue of the same flow still in E1
   wire       e0_invalid = (e0_flow >= NF);
@@ -128,17 +131,14 @@ module bwm_queue #(
   // E1: the old tail of the enqueued flow
   reg        e1_nonempty;
   reg [8:0]  e1_tail;
-  reg [22:0] e1_tail_stamp;
 
   always @(*) begin
     e1_nonempty = 1'b0;
     e1_tail = 9'd0;
-    e1_tail_stamp = 23'd0;
     for (i = 0; i < NF; i = i + 1) begin
       if (e1_flow == i) begin
         e1_nonempty = flow_nonempty[i];
         e1_tail = tail_all[9*i +: 9];
-        e1_tail_stamp = tail_stamp_all[23*i +: 23];
       end
     end
   end
@@ -146,23 +146,24 @@ module bwm_queue #(
   // D: head, or DQ1's next pointer when L holds the same flow
   reg        d_nonempty;
   reg [8:0]  d_head;
-  reg [22:0] d_tail_stamp;
+  reg [22:0] d_head_stamp;
 
   always @(*) begin
     d_nonempty = 1'b0;
     d_head = 9'd0;
-    d_tail_stamp = 23'd0;
+    d_head_stamp = 23'd0;
     for (i = 0; i < NF; i = i + 1) begin
       if (d_flow == i) begin
         d_nonempty = flow_nonempty[i];
         d_head = head_all[9*i +: 9];
-        d_tail_stamp = tail_stamp_all[23*i +: 23];
+        d_head_stamp = head_stamp_all[23*i +: 23];
       end
     end
   end
 
-  wire       d_follow = l_valid & (l_flow == d_flow);
-  wire [8:0] d_address = d_follow ? link_next : d_head;
+  wire        d_follow = l_valid & (l_flow == d_flow);
+  wire [8:0]  d_address = d_follow ? link_next : d_head;
+  wire [22:0] d_stamp = d_follow ? link_stamp : d_head_stamp;
 
   // L: the next head is written unless D already follows it
   wire l_link = l_valid & l_has_next & ~(d_valid & (d_flow == l_flow));
@@ -172,9 +173,9 @@ module bwm_queue #(
   generate
     for (f = 0; f < NF; f = f + 1) begin : g_flow
       reg [8:0]  head;
+      reg [22:0] head_stamp;
       reg [8:0]  tail;
       reg [9:0]  count;
-      reg [22:0] tail_stamp;
       reg        nonempty;
 
       wire enq_hit = e1_accept & (e1_flow == f);
@@ -196,20 +197,21 @@ module bwm_queue #(
 
       // An enqueue to an empty flow and a link write never meet (queue_pipe)
       always @(posedge core_clk) begin
-        if (enq_hit & ~nonempty)
+        if (enq_hit & ~nonempty) begin
           head <= candidate;
-        else if (link_hit)
+          head_stamp <= stamp_now;
+        end else if (link_hit) begin
           head <= link_next;
-        if (enq_hit) begin
-          tail <= candidate;
-          tail_stamp <= stamp_now;
+          head_stamp <= link_stamp;
         end
+        if (enq_hit)
+          tail <= candidate;
       end
 
       assign head_all[9*f +: 9] = head;
       assign tail_all[9*f +: 9] = tail;
       assign count_all[10*f +: 10] = count;
-      assign tail_stamp_all[23*f +: 23] = tail_stamp;
+      assign head_stamp_all[23*f +: 23] = head_stamp;
       assign count_one[f] = (count == 10'd1);
       assign flow_nonempty[f] = nonempty;
     end
@@ -270,31 +272,16 @@ module bwm_queue #(
     end
   end
 
-  // Free bitmap: E1 takes the candidate, L returns its descriptor
-  wire [511:0] candidate_bit;
+  // Free bitmap and candidate. The candidate leaves the bitmap when it is
+  // chosen, so the next one is encoded straight from the registered bitmap.
   wire [511:0] release_bit;
-
-  genvar k;
-  generate
-    for (k = 0; k < 512; k = k + 1) begin : g_decode
-      assign candidate_bit[k] = candidate_valid & (candidate == k);
-      assign release_bit[k] = l_valid & (l_desc == k);
-    end
-  endgenerate
-
-  wire [511:0] take_bit = e1_accept ? candidate_bit : 512'd0;
-
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      free_map <= {512{1'b1}};
-    else
-      free_map <= (free_map & ~take_bit) | release_bit;
-  end
-
-  // Next candidate, encoded from the registered bitmap less the present candidate
-  wire [511:0] spare = free_map & ~candidate_bit;
+  wire [511:0] first_bit;
   wire [63:0]  group_any;
+  wire [63:0]  group_below;
   wire [191:0] group_low;
+  wire [7:0]   block_any;
+  wire [7:0]   block_below;
+  wire [23:0]  block_low;
 
   function [2:0] first8;
     input [7:0] bits;
@@ -319,37 +306,57 @@ module bwm_queue #(
   endfunction
 
   genvar g;
-  generate
-    for (g = 0; g < 64; g = g + 1) begin : g_group
-      assign group_any[g] = |spare[8*g +: 8];
-      assign group_low[3*g +: 3] = first8(spare[8*g +: 8]);
-    end
-  endgenerate
-
-  wire [7:0]  block_any;
-  wire [23:0] block_low;
-
+  genvar k;
   generate
     for (g = 0; g < 8; g = g + 1) begin : g_block
       assign block_any[g] = |group_any[8*g +: 8];
       assign block_low[3*g +: 3] = first8(group_any[8*g +: 8]);
+      if (g == 0) begin : g_first
+        assign block_below[g] = 1'b0;
+      end else begin : g_rest
+        assign block_below[g] = |block_any[g-1:0];
+      end
+    end
+
+    for (g = 0; g < 64; g = g + 1) begin : g_group
+      assign group_any[g] = |free_map[8*g +: 8];
+      assign group_low[3*g +: 3] = first8(free_map[8*g +: 8]);
+      if (g % 8 == 0) begin : g_first
+        assign group_below[g] = block_below[g/8];
+      end else begin : g_rest
+        assign group_below[g] = block_below[g/8] | (|group_any[g-1:8*(g/8)]);
+      end
+    end
+
+    for (k = 0; k < 512; k = k + 1) begin : g_bit
+      assign release_bit[k] = l_valid & (l_desc == k);
+      if (k % 8 == 0) begin : g_first
+        assign first_bit[k] = free_map[k] & ~group_below[k/8];
+      end else begin : g_rest
+        assign first_bit[k] = free_map[k] & ~group_below[k/8] & ~(|free_map[k-1:8*(k/8)]);
+      end
     end
   endgenerate
 
-  wire       spare_found = |block_any;
-  wire [2:0] spare_block = first8(block_any);
-  wire [2:0] spare_group = block_low[3*spare_block +: 3];
-  wire [5:0] spare_group_index = {spare_block, spare_group};
-  wire [2:0] spare_bit = group_low[3*spare_group_index +: 3];
-  wire       recompute = e1_accept | ~candidate_valid;
+  wire       free_found = |block_any;
+  wire [2:0] free_block = first8(block_any);
+  wire [2:0] free_group = block_low[3*free_block +: 3];
+  wire [5:0] free_group_index = {free_block, free_group};
+  wire [2:0] free_bit = group_low[3*free_group_index +: 3];
+  wire       choose = e1_accept | ~candidate_valid;
+  wire [511:0] chosen_bit = choose ? first_bit : 512'd0;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      free_map <= {512{1'b1}};
       candidate_valid <= 1'b0;
       candidate <= 9'd0;
-    end else if (recompute) begin
-      candidate_valid <= spare_found;
-      candidate <= {spare_group_index, spare_bit};
+    end else begin
+      free_map <= (free_map & ~chosen_bit) | release_bit;
+      if (choose) begin
+        candidate_valid <= free_found;
+        candidate <= {free_group_index, free_bit};
+      end
     end
   end
 
@@ -373,11 +380,10 @@ module bwm_queue #(
     l_flow <= d_flow;
     l_desc <= d_address;
     l_has_next <= d_nonempty;
-    l_tail_stamp <= d_tail_stamp;
+    l_stamp <= d_stamp;
   end
 
-  // O registers: length and handle from DQ0, stamp from DQ1 or from the tail's flops
-  wire [22:0] l_stamp = l_has_next ? dq1_rdata[31:9] : l_tail_stamp;
+  // O registers: length and handle from DQ0, sojourn from the stamp taken in D
   wire [22:0] sojourn = stamp_now - l_stamp;
 
   always @(posedge core_clk) begin
@@ -393,7 +399,7 @@ module bwm_queue #(
 
   // Descriptor SRAMs
   wire [31:0] dq0_wdata = {2'b00, e1_length, e1_handle};
-  wire [31:0] dq1_wdata = {e1_tail_stamp, candidate};
+  wire [31:0] dq1_wdata = {stamp_now, candidate};
   wire        dq1_link = e1_accept & e1_nonempty;
 
   bwm_sram u_dq0 (
