@@ -48,18 +48,13 @@ module bwm_bucket #(
 
   wire test_enable = test_mode | scan_en;
 
-  // Clock gates open during reset
-  // A reset that is already low when simulation starts has no falling edge, so a simulator applies it only
-  // at a clock edge. We open every gate while the core domain is in reset, so the gated registers get one.
-  wire in_reset = ~core_rst_n;
-
   // Rate
   wire rate_clk;
   reg [19:0] rate;
 
   bwm_clock_gate u_rate_gate (
     .clk         (core_clk),
-    .enable      (rate_write | in_reset),
+    .enable      (rate_write),
     .test_enable (test_enable),
     .gclk        (rate_clk)
   );
@@ -77,7 +72,7 @@ module bwm_bucket #(
 
   bwm_clock_gate u_burst_gate (
     .clk         (core_clk),
-    .enable      (burst_write | in_reset),
+    .enable      (burst_write),
     .test_enable (test_enable),
     .gclk        (burst_clk)
   );
@@ -98,7 +93,7 @@ module bwm_bucket #(
 
   bwm_clock_gate u_control_gate (
     .clk         (core_clk),
-    .enable      (control_write | in_reset),
+    .enable      (control_write),
     .test_enable (test_enable),
     .gclk        (control_clk)
   );

@@ -103,11 +103,6 @@ module bwm_port_shaper #(
       in_flight <= in_flight - 4'd1;
   end
 
-  // Clock gates open during reset
-  // A reset that is already low when simulation starts has no falling edge, so a simulator applies it only
-  // at a clock edge. We open every gate while the core domain is in reset, so the gated registers get one.
-  wire in_reset = ~core_rst_n;
-
   // Port capacity register
   wire capacity_write = cb_req & cb_we & (cb_addr[15:2] == {12'd2, DIR_INDEX});
   wire capacity_clk;
@@ -115,7 +110,7 @@ module bwm_port_shaper #(
 
   bwm_clock_gate u_capacity_gate (
     .clk         (core_clk),
-    .enable      (capacity_write | in_reset),
+    .enable      (capacity_write),
     .test_enable (test_mode | scan_en),
     .gclk        (capacity_clk)
   );
