@@ -6,7 +6,9 @@
 -- limit check), E1 (allocate and link), E2 and E3 (drop report); the release
 -- side is P, D, L and O and the output FIFO. Handles are data-independent
 -- tags: 0 for any packet, 1 and 2 for two tracked packets of one flow, sent
--- in that order. A tail's arrival stamp is modelled as its tag.
+-- in that order. An arrival stamp is modelled as its packet's tag. A link
+-- word in DQ1 holds the next descriptor and that descriptor's stamp, and each
+-- flow keeps the stamp of its head in flops, so that the stamp is known in D.
 
 const
   NF: 2;
@@ -55,7 +57,7 @@ type
     flow: flow_t;
     desc: desc_t;
     has_next: boolean;
-    tail_stamp: tag_t;
+    stamp: tag_t;
   end;
 
   o_t: record
@@ -89,7 +91,7 @@ type
     head: array [flow_t] of desc_t;
     tail: array [flow_t] of desc_t;
     count: array [flow_t] of cnt_t;
-    tail_stamp: array [flow_t] of tag_t;
+    head_stamp: array [flow_t] of tag_t;
 
     -- free bitmap and registered candidate
     free: array [desc_t] of boolean;
@@ -221,22 +223,6 @@ begin
   return isundefined(s.candidate) | (s.e1.valid & !s.e1.drop);
 end;
 
--- free bits less the present candidate
-function spare(d: desc_t): boolean;
-begin
-  if !s.free[d] then
-    return false;
-  end;
-  if isundefined(s.candidate) then
-    return true;
-  end;
-  return s.candidate != d;
-end;
-
-function any_spare(): boolean;
-begin
-  return exists d: desc_t do spare(d) endexists;
-end;
 
 -- one clk_core cycle
 procedure cycle(enq_kind: 0..2; enq_flow: flow_t; enq_tag: tag_t;
@@ -307,18 +293,16 @@ begin
     alias f: s.e1.flow do
       assert !isundefined(s.candidate) "enqueue without a candidate";
       take := s.candidate;
-      assert s.free[take] "candidate not free";
-      n.free[take] := false;
       n.dq0[take] := s.e1.tag;
       if s.count[f] = 0 then
         n.head[f] := take;
+        n.head_stamp[f] := s.e1.tag;
         fresh_head := true;
       else
         n.dq1[s.tail[f]].next := take;
-        n.dq1[s.tail[f]].stamp := s.tail_stamp[f];
+        n.dq1[s.tail[f]].stamp := s.e1.tag;
       end;
       n.tail[f] := take;
-      n.tail_stamp[f] := s.e1.tag;
       n.count[f] := n.count[f] + 1;
       n.list[f][list_length(f)] := take;
     end;
@@ -369,8 +353,10 @@ begin
       if s.l.valid & s.l.flow = f then
         assert s.l.has_next "consecutive pick without a successor";
         address := s.dq1[s.l.desc].next;
+        n.l.stamp := s.dq1[s.l.desc].stamp;
       else
         address := s.head[f];
+        n.l.stamp := s.head_stamp[f];
       end;
       assert address = s.d.expect "head differs from the list";
 
@@ -385,13 +371,12 @@ begin
       n.l.flow := f;
       n.l.desc := address;
       n.l.has_next := s.count[f] > 0;
-      n.l.tail_stamp := s.tail_stamp[f];
     end;
   else
     undefine n.l.flow;
     undefine n.l.desc;
     undefine n.l.has_next;
-    undefine n.l.tail_stamp;
+    undefine n.l.stamp;
   end;
 
   -- L: words arrive, next head written unless D holds the same flow, descriptor freed
@@ -401,16 +386,16 @@ begin
     alias x: s.l.desc do
       n.o.flow := f;
       n.o.tag := s.dq0[x];
+      n.o.stamp := s.l.stamp;
       if s.l.has_next then
-        n.o.stamp := s.dq1[x].stamp;
         if !(s.d.valid & s.d.flow = f) then
           assert !fresh_head | s.e1.flow != f "head written by enqueue and release together";
           n.head[f] := s.dq1[x].next;
+          n.head_stamp[f] := s.dq1[x].stamp;
         elsif !(fresh_head & s.e1.flow = f) then
           undefine n.head[f];
+          undefine n.head_stamp[f];
         end;
-      else
-        n.o.stamp := s.l.tail_stamp;
       end;
       n.free[x] := true;
       undefine n.dq0[x];
@@ -454,16 +439,17 @@ begin
     n.fifo_count := n.fifo_count + 1;
   end;
 
-  -- candidate from the registered bitmap, less the candidate itself
-  -- Spare descriptors carry no data and no reference (see the invariant
-  -- "spare descriptors are alike"), so under the descriptor symmetry the
+  -- candidate from the registered bitmap, taken out of it when chosen
+  -- Free descriptors carry no data and no reference (see the invariant
+  -- "free descriptors are alike"), so under the descriptor symmetry the
   -- first one stands for any priority order of the encoder.
   if recompute() then
     undefine n.candidate;
     chosen := false;
     for d: desc_t do
-      if !chosen & spare(d) then
+      if !chosen & s.free[d] then
         n.candidate := d;
+        n.free[d] := false;
         chosen := true;
       end;
     end;
@@ -485,7 +471,7 @@ begin
       undefine n.tail[f];
       if !(n.d.valid & n.d.flow = f) then
         undefine n.head[f];
-        undefine n.tail_stamp[f];
+        undefine n.head_stamp[f];
       end;
     end;
   end;
@@ -497,11 +483,6 @@ begin
   if n.e0.valid then
     if n.e0.invalid then
       undefine n.e0.flow;
-    end;
-  end;
-  if n.l.valid then
-    if n.l.has_next then
-      undefine n.l.tail_stamp;
     end;
   end;
   if n.o.valid then
@@ -568,17 +549,19 @@ end;
 -- every descriptor is free, listed once, or in D or L
 invariant "ownership"
   forall d: desc_t do
-    (s.free[d] ? 1 : 0) + listed(d) + in_flight(d) = 1
+    (s.free[d] ? 1 : 0) + (!isundefined(s.candidate) & s.candidate = d ? 1 : 0) +
+    listed(d) + in_flight(d) = 1
   endforall;
 
 invariant "free count"
-  s.free_count + (s.e0.valid ? 1 : 0) + ((s.e1.valid & !s.e1.drop) ? 1 : 0) = free_bits();
+  s.free_count + (s.e0.valid ? 1 : 0) + ((s.e1.valid & !s.e1.drop) ? 1 : 0) =
+    free_bits() + (isundefined(s.candidate) ? 0 : 1);
 
 -- enq_ready low only in reset or with no descriptor free, counting those in flight
 invariant "enq_ready"
   s.ready = (s.out_of_reset & s.free_count > 0);
 
-invariant "spare descriptors are alike"
+invariant "free descriptors are alike"
   forall d: desc_t do
     s.free[d] ->
       (isundefined(s.dq0[d]) & isundefined(s.dq1[d].next) & isundefined(s.dq1[d].stamp) &
@@ -587,8 +570,9 @@ invariant "spare descriptors are alike"
        endforall)
   endforall;
 
-invariant "candidate free"
-  !isundefined(s.candidate) -> s.free[s.candidate];
+invariant "candidate carries nothing"
+  !isundefined(s.candidate) ->
+    (isundefined(s.dq0[s.candidate]) & isundefined(s.dq1[s.candidate].next));
 
 invariant "count and list"
   forall f: flow_t do
@@ -599,9 +583,10 @@ invariant "tail and links"
   forall f: flow_t do
     s.count[f] > 0 ->
       (s.tail[f] = s.list[f][s.count[f] - 1] &
-       s.tail_stamp[f] = s.dq0[s.tail[f]] &
        forall i: 0..ND-2 do
-         i + 1 < s.count[f] -> s.dq1[s.list[f][i]].next = s.list[f][i + 1]
+         i + 1 < s.count[f] ->
+           (s.dq1[s.list[f][i]].next = s.list[f][i + 1] &
+            s.dq1[s.list[f][i]].stamp = s.dq0[s.list[f][i + 1]])
        endforall)
   endforall;
 
