@@ -116,18 +116,20 @@ module bwm_bucket #(
   reg [32:0] tokens;
 
   wire        debit = deq_valid & (deq_flow == FLOW_INDEX);
-  wire [33:0] debit_bits = debit ? ~{4'd0, deq_length, 16'd0} : 34'd0;
-  wire [33:0] rate_bits = {14'd0, rate};
-  wire [33:0] tokens_wide = {tokens[32], tokens};
+  wire [17:0] integer_tokens = {tokens[32], tokens[32:16]};
+  wire [17:0] integer_rate = {14'd0, rate[19:16]};
+  wire [17:0] integer_debit = debit ? ~{4'd0, deq_length} : 18'd0;
 
   // Tokens plus rate less length
-  // The length is added as its complement, and the carry vector's free low bit adds the one. The sum takes
-  // 34 bits, since a full bucket plus the largest rate passes 2^32.
-  wire [33:0] sum_row = tokens_wide ^ rate_bits ^ debit_bits;
-  wire [32:0] carry_row = (tokens_wide[32:0] & rate_bits[32:0])
-                        | (tokens_wide[32:0] & debit_bits[32:0])
-                        | (rate_bits[32:0] & debit_bits[32:0]);
-  wire [33:0] new_tokens = sum_row + {carry_row, debit};
+  // The length only reaches the integer part, so the carry-save row covers bits 33:16, and the fraction
+  // bits of tokens and rate go straight into the adder. The length is added as its complement, and the
+  // one enters at bit 16, where the carry vector has a free place. The sum takes 34 bits, since a full
+  // bucket plus the largest rate passes 2^32.
+  wire [17:0] sum_row = integer_tokens ^ integer_rate ^ integer_debit;
+  wire [16:0] carry_row = (integer_tokens[16:0] & integer_rate[16:0])
+                        | (integer_tokens[16:0] & integer_debit[16:0])
+                        | (integer_rate[16:0] & integer_debit[16:0]);
+  wire [33:0] new_tokens = {sum_row, tokens[15:0]} + {carry_row, debit, rate[15:0]};
 
   // Saturation test
   // The burst has no fraction bits, so we compare only the integer part of the new tokens.
