@@ -2,7 +2,7 @@
 // Every core cycle we add the flow's rate to its tokens, take off the length of a packet of this flow that
 // is at stage O, and hold the result at the burst size. Tokens are signed with 16 fraction bits, and the
 // flow is eligible while it is enabled and its tokens are not negative. The loop is one carry-save row,
-// one prefix adder and a 16-bit compare against the burst.
+// one prefix adder and a compare of the integer part against the burst.
 module bwm_bucket #(
   parameter FLOW = 0
 ) (
