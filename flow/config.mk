@@ -29,6 +29,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 10400
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Enable flops become a mux and a plain flop: the scan twin of edfxtp (sedfxtp) is 0.4 ns slower at the
-# slow corner, where a scan flop of a plain one costs 0.2 ns.
-export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1
+# Enable flops with an inverted output are larger, and nothing reads that output, so synthesis takes
+# edfxtp for an enable.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__edfxbp_2

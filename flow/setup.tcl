@@ -46,9 +46,9 @@ proc open_stage {database} {
   read_constraints
   source $platform/setRC.tcl
 
-  # Cells that repair must not use: the platform's probe and low-power cells, and the enable flop that
-  # synthesis leaves out
-  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edfxtp_1}]
+  # Cells that repair must not use: the platform's probe and low-power cells, and the enable flops that
+  # synthesis leaves out too
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_* */sky130_fd_sc_hd__edfxbp_*}]
 }
 
 # Reports
