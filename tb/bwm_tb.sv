@@ -571,9 +571,11 @@ module bwm_tb;
 
   typedef struct {
     bit write;
+    bit pair;
     int addr;
     int data;
     bit [3:0] strobe;
+    int read_addr;
   } axi_request_t;
 
   axi_request_t axi_queue[$];
@@ -584,6 +586,11 @@ module bwm_tb;
   longint axi_accept_edge[int];
   bit axi_busy = 1'b0;
   bit axi_write = 1'b0;
+  bit axi_pair = 1'b0;
+  bit pair_b_seen = 1'b0;
+  bit pair_r_seen = 1'b0;
+  bit pair_read_first = 1'b0;
+  int pair_write_resp = 0;
   bit aw_done = 1'b0;
   bit w_done = 1'b0;
   bit ar_done = 1'b0;
@@ -593,7 +600,11 @@ module bwm_tb;
   bit b_fire = 1'b0;
   bit r_fire = 1'b0;
   int axi_resp_seen = 0;
+  int axi_rresp_seen = 0;
   int axi_data_seen = 0;
+  int pair_read_data = 0;
+  int pair_read_resp = 0;
+  int axi_pair_read_resp = 0;
   longint axi_started = 0;
   longint axi_accepted_at = 0;
   longint axi_accesses = 0;
@@ -604,6 +615,7 @@ module bwm_tb;
     axi_accept_edge[axi_serving_id] = axi_accepted_at;
     axi_serving_id++;
     axi_busy = 0;
+    axi_pair = 0;
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_arvalid = 0;
@@ -631,7 +643,28 @@ module bwm_tb;
     if (reset_checks_on && in_reset[HALF] && (s_axi_bvalid || s_axi_rvalid))
       fail("an AXI response is valid while the half domain is in reset");
 
-    // transfers decided at the last tick took place on this edge
+    // transfers decided at the last tick took place on this edge; a write and read offered together
+    // complete when both have answered
+    if (axi_pair && (b_fire || r_fire)) begin
+      if (r_fire && !pair_b_seen)
+        pair_read_first = 1;
+      if (b_fire) begin
+        pair_b_seen = 1;
+        pair_write_resp = axi_resp_seen;
+      end
+      if (r_fire) begin
+        pair_r_seen = 1;
+        pair_read_data = axi_data_seen;
+        pair_read_resp = axi_rresp_seen;
+      end
+      b_fire = 0;
+      r_fire = 0;
+      if (pair_b_seen && pair_r_seen) begin
+        axi_pair = 0;
+        axi_complete(pair_read_first ? RESP_ABANDONED : pair_write_resp, pair_read_data);
+        axi_pair_read_resp = pair_read_resp;
+      end
+    end
     if (aw_fire) begin
       s_axi_awvalid = 0;
       aw_done = 1;
@@ -646,8 +679,10 @@ module bwm_tb;
       ar_done = 1;
       axi_accepted_at = edge_count;
     end
-    if (b_fire || r_fire)
-      axi_complete(axi_resp_seen, axi_data_seen);
+    if (b_fire)
+      axi_complete(axi_resp_seen, 0);
+    if (r_fire)
+      axi_complete(axi_rresp_seen, axi_data_seen);
     aw_fire = 0;
     w_fire = 0;
     ar_fire = 0;
@@ -659,7 +694,15 @@ module bwm_tb;
       request = axi_queue.pop_front();
       axi_busy = 1;
       axi_write = request.write;
+      axi_pair = request.pair;
+      pair_b_seen = 0;
+      pair_r_seen = 0;
+      pair_read_first = 0;
       axi_started = edge_count;
+      if (request.pair) begin
+        s_axi_araddr = 16'(request.read_addr);
+        s_axi_arvalid = 1;
+      end
       if (request.write) begin
         s_axi_awaddr = 16'(request.addr);
         s_axi_wdata = request.data;
@@ -676,21 +719,20 @@ module bwm_tb;
     aw_fire = s_axi_awvalid && s_axi_awready;
     w_fire = s_axi_wvalid && s_axi_wready;
     ar_fire = s_axi_arvalid && s_axi_arready;
-    if (s_axi_bvalid) begin
-      if (!(axi_busy && axi_write && aw_done && w_done))
+    if (s_axi_bvalid && reset_checks_on) begin
+      if (!(axi_busy && axi_write && aw_done && w_done && !pair_b_seen))
         fail("AXI write response without a write");
       else begin
         b_fire = 1;
         axi_resp_seen = s_axi_bresp;
-        axi_data_seen = 0;
       end
     end
-    if (s_axi_rvalid) begin
-      if (!(axi_busy && !axi_write && ar_done))
+    if (s_axi_rvalid && reset_checks_on) begin
+      if (!(axi_busy && (!axi_write || axi_pair) && ar_done && !pair_r_seen))
         fail("AXI read response without a read");
       else begin
         r_fire = 1;
-        axi_resp_seen = s_axi_rresp;
+        axi_rresp_seen = s_axi_rresp;
         axi_data_seen = s_axi_rdata;
       end
     end
@@ -705,9 +747,11 @@ module bwm_tb;
     axi_request_t request;
     int id;
     request.write = write;
+    request.pair = 0;
     request.addr = addr;
     request.data = data;
     request.strobe = strobe;
+    request.read_addr = 0;
     id = axi_next_id;
     axi_next_id++;
     axi_queue.push_back(request);
@@ -722,6 +766,30 @@ module bwm_tb;
   endtask
 
   longint axi_last_accept = 0;
+
+  // a write and a read offered in the same cycle: the write is served first
+  task automatic axi_write_read(input int write_addr, input int data, input int read_addr,
+                                output int write_resp, output int read_data, output int read_resp);
+    axi_request_t request;
+    int id;
+    request.write = 1;
+    request.pair = 1;
+    request.addr = write_addr;
+    request.data = data;
+    request.strobe = 4'hF;
+    request.read_addr = read_addr;
+    id = axi_next_id;
+    axi_next_id++;
+    axi_queue.push_back(request);
+    while (!axi_result_resp.exists(id))
+      @(ev_half);
+    write_resp = axi_result_resp[id];
+    read_data = axi_result_data[id];
+    read_resp = axi_pair_read_resp;
+    axi_result_resp.delete(id);
+    axi_result_data.delete(id);
+    axi_accept_edge.delete(id);
+  endtask
 
   task automatic reg_write(input int addr, input int data, input bit [3:0] strobe = 4'hF);
     int resp;
@@ -754,8 +822,6 @@ module bwm_tb;
       tdm_ref = data & 3;
     if (addr == REG_XBAR_CTRL && data[0])
       xbar.request_swap();
-    if (addr == REG_STATUS)
-      ;
     if (addr == REG_DROP_INVALID)
       queues.clear_counter("DROP_INVALID", 0);
     if (addr >= 16'h0020 && addr < 16'h0030)
@@ -1477,6 +1543,13 @@ module bwm_tb;
       fail($sformatf("STATUS 0x%08h: the count did not finish before the wrap", value));
     reg_expect(REG_XBAR_CTRL, 1, "XBAR_CTRL while the swap is pending");
 
+    // a second request and a write of 0 while pending change nothing
+    reg_write(REG_XBAR_CTRL, 1);
+    reg_write(REG_XBAR_CTRL, 0);
+    reg_read(REG_STATUS, value);
+    if ((value & 32'h300) != 32'h100)
+      fail($sformatf("STATUS 0x%08h after a second request and a write of 0 while pending", value));
+
     // a write while pending, too late for a new count before this wrap
     wait_position(2330);
     late = connected(3, 77);
@@ -1979,6 +2052,19 @@ module bwm_tb;
       fail($sformatf("rel_valid low in %0d of %0d cycles with rel_ready high under backlog", measure_ready_idle, measure_ready));
     $display("FIGURE rel_per_kcycle_ready %0d", measure_rel * 1000 / measure_ready);
     drain(20000);
+
+    // One flow alone, enqueued and released every cycle: its last descriptor is picked while it is
+    // enqueued again, and freed descriptors are taken again at once.
+    generate_over(num_flows - 2, num_flows - 2, 4, 8);
+    gen_held_limit = DESCRIPTORS;
+    wait_core(60);
+    start_measure();
+    wait_core(1000);
+    measuring = 0;
+    $display("fifo_stall: one flow alone took %0d enqueues and gave %0d releases in %0d cycles", measure_enq, measure_rel, measure_cycles);
+    if (measure_enq != measure_cycles || measure_rel != measure_cycles)
+      fail($sformatf("one backlogged flow: %0d enqueues and %0d releases in %0d cycles", measure_enq, measure_rel, measure_cycles));
+    drain(20000);
     check_counters(0, num_flows - 1);
   endtask
 
@@ -1996,6 +2082,7 @@ module bwm_tb;
   task automatic test_axi();
     int value;
     int resp;
+    int i_resp;
     int unmapped [$];
     bring_up();
 
@@ -2065,6 +2152,18 @@ module bwm_tb;
     end
     reg_expect(REG_ID, 32'h42574D01, "ID after writes to unmapped addresses");
     reg_expect(REG_TDM_CTRL, 0, "TDM_CTRL after writes to unmapped addresses");
+
+    // a write and a read of one register offered together: the write goes first
+    axi_write_read(port_capacity_addr(1), 32'h0000_4321, port_capacity_addr(1), resp, value, i_resp);
+    if (resp == RESP_ABANDONED)
+      fail("a read offered together with a write was answered first");
+    else if (resp != RESP_OKAY || i_resp != RESP_OKAY || value != 32'h4321)
+      fail($sformatf("write and read offered together: responses %0d and %0d, read 0x%08h, expected 0x4321", resp, i_resp, value));
+    axi_write_read(map_addr(7, 1), 32'h0033_0044, map_addr(7, 1), resp, value, i_resp);
+    if (resp != RESP_OKAY || i_resp != RESP_OKAY || value != 32'h0033_0044)
+      fail($sformatf("map write and read offered together: responses %0d and %0d, read 0x%08h", resp, i_resp, value));
+    mirror_write(map_addr(7, 1), 32'h0033_0044, 4'hF);
+    reg_write(port_capacity_addr(1), 16'hFFFF);
 
     // counters count releases and clear on a write
     set_flow(4, 1, 2, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
