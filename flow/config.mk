@@ -29,6 +29,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 10400
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Mapping for delay: the stock adder map and Yosys's own ABC pass leave ripple chains of ha_1 and fa_1.
+# With both off and the ABC script that maps for delay, the slowest clk_core path after fanout buffering
+# went from -13.9 ns to -0.2 ns, for 1.5 times the cells and 9% less cell area.
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
 # Enable flops with an inverted output are larger, and nothing reads that output, so synthesis takes
 # edfxtp for an enable.
 export DONT_USE_CELLS = sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__edfxbp_2

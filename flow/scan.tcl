@@ -6,14 +6,17 @@ open_stage 2_2_pins.odb
 set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 
-# scan_replace gives flops with a reset the twin with an inverted output as well (sdfrbp, 12% larger).
-# Where that output is unused we take the scan flop with Q alone.
+# scan_replace gives some flops the twin with an inverted output as well (sdfrbp for dfrtp, sedfxbp for
+# edfxtp), 6 to 12% larger. Where that output is unused we take the scan flop with Q alone.
 set block [ord::get_db_block]
-set smaller {sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfrbp_2 sky130_fd_sc_hd__sdfrtp_2}
 set swapped 0
 foreach inst [$block getInsts] {
   set from [[$inst getMaster] getName]
-  if {![dict exists $smaller $from] || [[$inst findITerm Q_N] getNet] ne "NULL"} {
+  if {![regexp {^(sky130_fd_sc_hd__s\w+)bp_(\d)$} $from -> stem drive]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster ${stem}tp_$drive]
+  if {$master eq "NULL" || [[$inst findITerm Q_N] getNet] ne "NULL"} {
     continue
   }
   set name [$inst getName]
@@ -24,7 +27,7 @@ foreach inst [$block getInsts] {
     }
   }
   odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $smaller $from]] $name]
+  set inst [odb::dbInst_create $block $master $name]
   dict for {pin net} $nets {
     [$inst findITerm $pin] connect $net
   }
@@ -36,8 +39,8 @@ puts "scan: $swapped flops moved to the scan flop without an inverted output"
 set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sky130_fd_sc_hd__(df|edf|dl)} $master]} {
-    puts "scan: $name is still a $master"
+  if {[regexp {^sky130_fd_sc_hd__(df|edf)} $master]} {
+    puts "scan: [$inst getName] is still a $master"
     incr plain
   }
 }
