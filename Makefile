@@ -12,7 +12,7 @@ RESULTS := $(BWM_BUILD)/results
 LOGS := $(BWM_BUILD)/logs
 OPENROAD := openroad -no_init -exit
 
-# Synthesis in ORFS
+# Synthesis in ORFS, which tracks its source files but not its settings, so each run starts clean
 ORFS_WORK := $(BWM_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/bwm/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK)
@@ -41,6 +41,7 @@ detail: $(RESULTS)/3_4_placed.odb
 
 $(RESULTS)/1_synth.v: $(RTL) flow/config.mk constraints/bwm_func.sdc $(SRAM_LIB)
 	mkdir -p $(RESULTS) $(LOGS) $(BWM_BUILD)/reports
+	$(ORFS) clean_synth
 	/usr/bin/time -f "synth: %e s, %M kB" $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/sky130hd/bwm/base/synth_stat.txt $(BWM_BUILD)/reports/synth_stat.txt
