@@ -4,9 +4,11 @@
 -- and any interleaving of the units is allowed. A rule that receives a message
 -- in a state that does not expect it is an error. The switch block owns five
 -- buffer handles; a third flow number stands for a flow at or above NUM_FLOWS.
--- The output FIFO is cut to three entries here, fewer than the handles, so that
--- the stop rule is what keeps it from overflowing.
-
+-- Left out: cycle timing and the pipeline's bypasses (queue_pipe has them),
+-- directions, lengths and stamps, limit writes, and more than one core reset
+-- in a run (a second one only reaches states seen after the first). The
+-- output FIFO is cut to three entries, fewer than the handles, so that the
+-- stop rule is what keeps it from overflowing.
 const
   NF: 2;
   ND: 4;
@@ -172,8 +174,6 @@ begin
   undefine data;
   free_msgs := 0;
   undefine frees;
-  drop_count := 0;
-  undefine drops;
   fifo_count := 0;
   undefine fifo;
   undefine fifo_flow;
@@ -182,6 +182,8 @@ end;
 startstate "reset"
 begin
   clear_queue();
+  drop_count := 0;
+  undefine drops;
   for h: handle_t do
     sent[h] := H_IDLE;
     undefine sent_flow[h];
@@ -477,6 +479,11 @@ rule "core reset"
 ==>
 begin
   clear_queue();
+
+  -- drop reports in flight are lost with the core domain
+  drop_count := 0;
+  undefine drops;
+
   for h: handle_t do
     sent[h] := H_IDLE;
     undefine sent_flow[h];

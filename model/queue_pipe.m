@@ -1,15 +1,10 @@
 -- Descriptor queue pipelines of bwm, cycle by cycle, at 2 flows and 4 descriptors
 
--- One rule fires per clk_core cycle. It reads the registers of the current
--- cycle from s and builds the next cycle's registers in n, as the RTL's
--- nonblocking assignments do. The enqueue side is E0 (input register and
--- limit check), E1 (allocate and link), E2 and E3 (drop report); the release
--- side is P, D, L and O and the output FIFO. Handles are data-independent
--- tags: 0 for any packet, 1 and 2 for two tracked packets of one flow, sent
--- in that order. An arrival stamp is modelled as its packet's tag. A link
--- word in DQ1 holds the next descriptor and that descriptor's stamp, and each
--- flow keeps the stamp of its head in flops, so that the stamp is known in D.
-
+-- Left out: directions, pickers and shaping (a grant is any flow with
+-- descriptors, whenever the FIFO rule allows), lengths and handle bits (tags
+-- stand for them), frame ticks, both resets (rel_ready low stands for the
+-- quarter reset's hold), limit writes (one fixed limit of 3), and the
+-- encoder's priority order. Throughput is not checked here.
 const
   NF: 2;
   ND: 4;
@@ -224,7 +219,14 @@ begin
 end;
 
 
--- one clk_core cycle
+-- One clk_core cycle. It reads the registers of the current cycle from s and
+-- builds the next cycle's registers in n, as the RTL's nonblocking
+-- assignments do. The enqueue side is E0 (input register and limit check), E1
+-- (allocate and link), E2 and E3 (drop report); the release side is P, D, L, O
+-- and the output FIFO. Handles are data-independent tags: 0 for any packet,
+-- 1 and 2 for two tracked packets of one flow, sent in that order. A stamp is
+-- modelled as its packet's tag. A link word in DQ1 holds the next descriptor
+-- and that descriptor's stamp, and each flow keeps its head's stamp in flops.
 procedure cycle(enq_kind: 0..2; enq_flow: flow_t; enq_tag: tag_t;
                 pick: boolean; pick_flow: flow_t;
                 rel_ready: boolean);
