@@ -90,7 +90,8 @@ run that checks the fix.
      - medium
      - The cell budget is re-derived, and ``NUM_FLOWS`` starts at 48 and is set from the first
        synthesis.
-     - first synthesis, cells counted by unit
+     - first synthesis, cells counted by unit (75,032 cells at 48 flows, run record *First synthesis
+       and the flow count*), which set ``NUM_FLOWS`` to 40
    * - R11
      - Every SRAM has pins on all four sides and needs 60 um channels on each. The drawn column of four
        SRAMs needed 4 x 416.54 + 5 x 60 = 1,966 um of a core about 1,980 um tall, leaving no north strip.
@@ -156,6 +157,31 @@ run that checks the fix.
        descriptors already picked are charged against the new grants.
      - test=credits, test=resets
 
+Later changes
+-------------
+
+One change to the architecture came up in design work after the reviews. It is kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 43 8 26 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Arrival stamp after the SRAM read. Each flow kept its tail's stamp in flops, and an enqueue wrote it
+       into the old tail's link word, so a released descriptor's stamp came out of DQ1 with its own read.
+       Selecting it and subtracting it from the current tick fell in the half cycle after the falling edge,
+       and synthesis of ``bwm_queue`` alone missed setup on that path by 3.6 ns at ss.
+     - high
+     - A link word holds the stamp of the descriptor that it points to, and each flow keeps its head's
+       stamp in flops. D takes the stamp with the address and registers it, and L computes the sojourn
+       from that register.
+     - test=stamp, the stamp check of the ``queue_pipe`` model (``make model``)
+
 Some limits stand after the fixes, and the specification states them.
 
 * A sojourn longer than the stamp's range of 1,048.6 s is reported modulo that range. It takes a flow
@@ -164,3 +190,5 @@ Some limits stand after the fixes, and the specification states them.
 * Map writes that keep arriving while a swap is pending keep restarting the count, so a swap can wait as
   long as software keeps writing. The count takes 12.5 us, and the swap commits at the first frame wrap
   after a count that no write has followed.
+* At ``NUM_FLOWS`` = 40 the block stays above the planned 38,000 cells, because a flow costs about 1,375
+  cells at synthesis instead of the 550 planned (R10).

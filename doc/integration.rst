@@ -62,7 +62,9 @@ in that phase changes nothing. Otherwise the block finishes its current clk_quar
 both divided clocks low until the aligned edge, so no divided period is ever shortened. The dividers have
 no reset and keep running through every domain reset, and ``div_sync`` is obeyed in every reset state.
 Until the first pulse the divided clocks run at an arbitrary phase, so the chip must pulse ``div_sync``
-after power-up, before it releases any reset, and again whenever it re-phases its framers.
+after power-up, before it releases any reset, and again whenever it re-phases its framers. The divider
+flops have no reset, so a four-state simulation of the chip shows clk_half and clk_quarter unknown until
+that first pulse.
 
 Resets
 ------
@@ -95,7 +97,10 @@ A core reset empties every queue without reporting the lost handles, so the swit
 buffer that it has enqueued and not yet seen released or dropped. A half reset abandons an AXI access
 under way with no response, so the AXI master must be reset with it or drop that access. A quarter reset
 clears the block's framer credits, so the framers must restart their credit count and return their
-initial credits after it. A core reset keeps the credits, and the framers must then keep theirs.
+initial credits after it. A core reset keeps the credits, and the framers must then keep theirs. A quarter
+reset that asserts in every other frame (while the block's internal frame toggle is 1) gives the block
+one extra frame tick, so the sojourn stamps and the radio capacity of every direction count one frame
+more than passed. This is a known limitation.
 
 Port timing
 -----------
@@ -145,9 +150,11 @@ Every handle that the block accepts on the enqueue port comes back exactly once,
 port or on ``enq_drop``. A dropped enqueue (its flow at its descriptor limit, or a flow at or above
 ``NUM_FLOWS``) shows on ``enq_drop`` with ``enq_drop_handle`` exactly three core cycles after its
 transfer, for one cycle, and the switch block frees that buffer. The only exception is a core reset,
-as above. ``enq_ready`` is low only while the core domain is in reset or no descriptor is free.
-``rel_valid`` is low while the core or the quarter domain is in reset, and once high it holds with
-``rel_data`` until the transfer.
+as above. ``enq_ready`` is low only while the core domain is in reset, in the first cycle after a core
+reset, or while no descriptor is free. ``rel_valid`` is low while the core or the quarter domain is in
+reset, and once high it holds with ``rel_data`` until the transfer. The one exception is a quarter reset,
+which takes ``rel_valid`` low on the first core edge after it asserts, a transfer on that edge still
+counting. The descriptor is then offered again after the reset.
 
 Framer credits
 --------------
@@ -157,7 +164,8 @@ bits 4d+3:4d), 0 to 15 per clk_quarter cycle. The block spends one credit for ev
 direction that leaves the release port, and releases to a direction only while its credits exceed the
 descriptors already picked for it. A framer therefore grants one credit per packet buffer at start, and
 one more for each packet that it has sent on. The block's count of each direction is a signed 16-bit
-number, readable in ``CREDITS``, so a framer may hold at most 32,767 credits outstanding. After a quarter
+number, readable in ``CREDITS``, so a framer may hold at most 32,767 credits outstanding, and the count
+stops at that value. After a quarter
 reset the count may dip to -6 while descriptors picked before the reset leave, and the framer's first
 grants cover them.
 

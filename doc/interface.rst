@@ -103,8 +103,11 @@ Descriptor ports
 ----------------
 
 A transfer takes place on a rising edge of clk_core where valid and ready are
-both high. ``enq_ready`` is low while the core domain is in reset and while no
-descriptor is free, and high otherwise. An accepted enqueue is dropped, and
+both high. ``enq_ready`` is low while the core domain is in reset and in the
+first cycle after the reset ends, and while no descriptor is free, and high
+otherwise. A transfer takes a descriptor at once, a dropped enqueue gives it
+back on the next clk_core edge, and a released one is given back before it
+reaches the release port. An accepted enqueue is dropped, and
 counted in its flow's drop counter, when the flow already holds its descriptor
 limit. An enqueue to a flow at or above ``NUM_FLOWS`` is dropped and counted in
 ``DROP_INVALID``. Every dropped enqueue is reported on ``enq_drop`` with its
@@ -114,7 +117,11 @@ A handle that is not dropped leaves on the release port exactly once.
 
 ``rel_valid`` is low while the core domain is in reset and while the quarter
 domain is in reset. Once high, ``rel_valid`` and ``rel_data`` hold until the
-transfer. Packets of one flow leave in the order in which they were enqueued.
+transfer, with one exception. ``rel_valid`` falls on the first clk_core edge
+after the quarter domain enters reset, and a transfer on that edge still counts.
+A descriptor that was offered and not taken is offered again, with the same
+``rel_data``, after the quarter reset. Packets of one flow leave in the order in
+which they were enqueued.
 
 TDM ports
 ---------
@@ -137,12 +144,23 @@ Until an ingress frame has been written completely after a half-domain reset,
 and while the quarter domain is in reset, the idle code is sent (quarter reset:
 all outputs zero).
 
+A reference fsync that is sampled while T is not at its wrap reloads T in mid
+frame, for example after a write that moves ``TDM_CTRL.ref`` to a direction of
+another frame phase. The egress frames around that jump carry mixed data from
+the ingress frames on both sides of it.
+
 Register map
 ------------
 
-Registers are 32 bits wide at word addresses. Reserved bits read 0. An access
-to an unmapped address, or to a register whose domain is in reset, returns
-SLVERR and changes nothing.
+Registers are 32 bits wide at word addresses. Address bits 1:0 are ignored.
+Reserved bits read 0. An access to an unmapped address, or to a register whose
+domain is in reset, returns SLVERR and changes nothing, and a read answered
+with SLVERR returns 0. A write to a read-only register (``ID``, ``NUM_FLOWS``,
+``CONN_COUNT``, ``CREDITS``, ``FLOW_TOKENS``) returns OKAY and changes nothing.
+Writes to core-domain registers ignore ``wstrb`` and write the whole word.
+Writes to ``TDM_CTRL``, ``XBAR_CTRL`` and ``STATUS`` take effect only with
+``wstrb[0]`` set, since all their writable bits lie in byte 0. ``MAP`` writes
+honour every byte strobe.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +191,8 @@ SLVERR and changes nothing.
      - half
      - RO, W1C
      - [3:0] misaligned ingress fsync per direction (sticky, write 1 to clear);
-       [8] swap pending; [9] count running; [10] copy running; [11] active page
+       [8] swap pending, equal to ``XBAR_CTRL`` bit 0; [9] count running; [10]
+       copy running; [11] active page
        (0: A, 1: B); [16] core domain in reset; [17] quarter domain in reset
    * - 0x0010
      - ``NUM_FLOWS``
@@ -199,7 +218,8 @@ SLVERR and changes nothing.
      - ``CREDITS[d]``
      - core
      - RO
-     - framer credits of direction d, signed, sign-extended
+     - framer credits of direction d, signed, sign-extended, saturating at
+       32,767
    * - 0x0100 + 32d + 4c
      - ``QUANTUM[d][c]``
      - core
@@ -249,7 +269,7 @@ SLVERR and changes nothing.
    * - 0x8000 + 8s + 2d
      - ``MAP[s][d]``
      - half
-     - RW (16-bit lanes)
+     - RW (byte strobes)
      - shadow page entry of egress slot s, direction d: [15] connected; if set
        [10:9] source direction and [8:0] source slot, else [7:0] idle code
 
@@ -293,6 +313,9 @@ Core-domain events are counted in core cycles, and a core register write lands o
    * - AXI map write while a swap is pending (count done, waiting for the frame wrap)
      - The write is accepted at once and restarts the connected-slot count. The swap waits for the new
        count, so the counts in ``CONN_COUNT`` always describe the page that is live.
+   * - AXI map write in the clk_half cycle in which the swap commits
+     - The swap goes first. The write waits until the copy after the swap has ended (about 512 clk_half
+       cycles), and then writes the new shadow page.
    * - Swap request during a copy
      - The request waits for the copy to end, then the count runs and the swap follows.
        ``XBAR_CTRL`` bit 0 reads 1 from the request until the swap. A request while one is pending, or
@@ -314,7 +337,7 @@ Resets of one domain
 
 Each domain enters and leaves reset on its own clock, two to three of its periods after its reset pin
 moves, and each reset may be used alone. The first cycle after a domain leaves reset is an ordinary
-cycle for its ports.
+cycle for its ports, except that ``enq_ready`` is still low in the first cycle after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +351,8 @@ cycle for its ports.
      - ``enq_ready``, ``rel_valid`` and ``enq_drop`` low. Core register accesses return SLVERR.
      - Every queued descriptor, without a report on ``enq_drop``. The release FIFO. All flow, class
        and port configuration, tokens, counters and ``DROP_INVALID``, to their reset values.
-     - ``CREDITS``, the map, ``CONN_COUNT`` and TDM traffic are kept. ``enq_ready`` is high from the
-       first cycle after the reset.
+     - ``CREDITS``, the map, ``CONN_COUNT`` and TDM traffic are kept. ``enq_ready`` rises on the first
+       clk_core edge after the reset ends, so it is low in the first cycle after the reset.
    * - half
      - The AXI ready signals low. Egress sends 0xFF in every slot.
      - ``TDM_CTRL``, ``XBAR_CTRL``, ``STATUS`` bits 11:0, a pending swap, ``CONN_COUNT`` (to 0), and
@@ -338,7 +361,8 @@ cycle for its ports.
        512 clk_half cycles). Connected slots send 0xFF until a full ingress frame has been written.
    * - quarter
      - TDM outputs held at zero, TDM inputs and ``cred_count`` ignored, ``rel_valid`` low.
-     - The frame timers, and ``CREDITS`` (to 0). No frame ticks reach the shaper or the stamps.
+     - The frame timers, and ``CREDITS`` (to 0). No frame ticks reach the shaper or the stamps, except
+       one extra tick when the reset asserts while the internal frame toggle is 1 (a known limitation).
      - Queues, counters, configuration and the map are kept. T runs from 0 until the reference fsync
        loads it. The first egress frame carries the bytes that its page held from before the reset, and
        later frames the frame before, as usual. Descriptors

@@ -119,7 +119,12 @@ from half-domain registers that hold still while it is used.
      - unmapped core address, valid with ``cb_rdata``
 
 A write changes its register on the edge that ends the ``cb_req`` cycle. The
-core units decode their own addresses.
+core units decode their own addresses. For the reads, ``bwm_counters`` takes
+every core register from its owner: ``flow_enable``, ``flow_rate``,
+``flow_burst``, ``flow_tokens``, ``flow_dir``, ``flow_class`` and
+``flow_limit`` from the buckets, ``quantum[511:0]`` from the pickers, and
+``port_capacity[63:0]`` and ``credits[63:0]`` from the port shapers, all
+straight from their registers.
 
 Release pipeline
 ----------------
@@ -127,6 +132,9 @@ Release pipeline
 The pickers, the release stage and the queue share the P stage. The pickers
 offer one flow per direction from registered state, ``bwm_release`` grants one
 direction in the same cycle, and every unit updates on the edge that ends P.
+The top level instantiates one bucket per flow as ``g_bucket[f].u_bucket``, and
+one picker and one port shaper per direction as ``g_direction[d].u_picker`` and
+``g_direction[d].u_port_shaper``.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +146,20 @@ direction in the same cycle, and every unit updates on the edge that ends P.
    * - ``flow_nonempty[NF-1:0]``
      - queue, pickers
      - registered
-     - flow holds descriptors that are not yet picked
+     - flow holds descriptors that are accepted and not yet granted; set by an enqueue in E1, cleared by
+       a grant of the last one: ``enq | (nonempty & ~(grant & count == 1))``
+   * - ``flow_eligible[NF-1:0]``
+     - buckets, pickers
+     - from registers, one gate
+     - flow enabled and its tokens not negative
+   * - ``flow_dir[2*NF-1:0]``, ``flow_class[3*NF-1:0]``
+     - buckets, pickers
+     - registered
+     - direction and class of each flow (``FLOW_CTRL``)
+   * - ``flow_class_select[8*NF-1:0]``
+     - buckets, pickers
+     - from registers, decoded
+     - the class of each flow, one-hot in 8 bits
    * - ``flow_limit[10*NF-1:0]``
      - buckets, queue
      - registered
@@ -160,6 +181,10 @@ direction in the same cycle, and every unit updates on the edge that ends P.
      - queue, release, buckets, pickers, port shapers, counters
      - O, registered
      - a descriptor enters the release FIFO
+   * - ``deq_handle[15:0]``
+     - queue, release
+     - O, registered
+     - buffer handle of that descriptor
    * - ``rel_fire``, ``rel_fire_dir[1:0]``
      - release, port shapers
      - registered
@@ -167,7 +192,50 @@ direction in the same cycle, and every unit updates on the edge that ends P.
    * - ``drop_valid``, ``drop_flow[5:0]``, ``drop_invalid``
      - queue, counters
      - registered
-     - an enqueue was dropped at its flow's limit, or for a flow at or above NF
+     - ``drop_valid`` is high for every dropped enqueue, in the cycle of its ``enq_drop``;
+       ``drop_invalid`` qualifies it as a drop for a flow at or above NF, and ``drop_flow`` is the flow as
+       requested
+
+TDM and crossbar
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Clock
+     - Meaning
+   * - ``ingress_slot[8:0]``, ``ingress_cycle[2:0]``
+     - tdm_rx, xbar and tdm_tx
+     - quarter, registered
+     - ingress frame timer T as slot and cycle (0 to 4) in the slot window
+   * - ``ingress_parity``
+     - tdm_rx, xbar
+     - quarter, registered
+     - parity of the frame in which the current slot window lies
+   * - ``ingress_word[31:0]``
+     - tdm_rx, xbar
+     - quarter, registered
+     - bytes of the current slot window, lane d from direction d, 0xFF where no strobe came; complete
+       while ``ingress_cycle`` is 4
+   * - ``ingress_misaligned[3:0]``
+     - tdm_rx, xbar
+     - quarter, registered
+     - a direction's frame sync sampled away from the frame start
+   * - ``quarter_phase``
+     - tdm_rx, xbar
+     - quarter, registered
+     - toggles every quarter cycle, so that the crossbar takes each quarter event once
+   * - ``reference_direction[1:0]``
+     - xbar, tdm_rx
+     - half, registered
+     - ``TDM_CTRL.ref``
+   * - ``egress_word[31:0]``
+     - xbar, tdm_tx
+     - half, registered
+     - egress bytes of the next slot window, lane d for direction d, loaded by tdm_tx in the first cycle
+       of the window
 
 Crossings into the core domain
 ------------------------------
@@ -177,8 +245,12 @@ wrap of the ingress frame timer. Core units detect a change to count frame
 ticks. ``conn_count[39:0]`` (half, registered in ``bwm_xbar``) holds the four
 connected-slot counts of the page that is live, 10 bits each, and changes only
 at the ingress frame wrap that commits a swap, before ``frame_toggle`` changes.
-``quarter_rst_n`` is sampled by the port shapers, which clear their credit
-counters while it is low, and by ``bwm_release``, which holds ``rel_valid`` low
-while it is low. The port shapers capture
-``cred_count`` in a clk_quarter register of their own and move it into the
-core domain with a toggle.
+``quarter_rst_n`` is the asynchronous clear of the port shapers' credit
+counters, which are clk_core flops, so they stay cleared while it is low. It
+is timed at the edge relation like any other crossing. ``bwm_release`` samples
+it into its ``rel_valid`` flop (``rel_valid`` is the FIFO's next output valid
+and ``quarter_rst_n``), so ``rel_valid`` falls at the first core edge after
+``quarter_rst_n`` falls. The port shapers capture ``cred_count`` in a
+clk_quarter register of their own and move it into the core domain with a
+toggle. ``bwm_axi`` samples ``core_rst_n`` and ``quarter_rst_n`` in clk_half
+for ``STATUS`` bits 16 and 17.
