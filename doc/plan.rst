@@ -19,7 +19,7 @@ cycle and switches all 2,048 slots of every 125 us frame. The ports and register
 Units
 -----
 
-.. list-table::
+.. list-table:: Planned cell counts, before synthesis
    :header-rows: 1
    :widths: 20 10 50 20
 
@@ -73,12 +73,21 @@ Units
      - about 37,700
 
 ``NUM_FLOWS`` sizes the buckets, flow state, counters and picker masks. A bucket whose one-cycle loop
-closes at the slow corner is a carry-save add of tokens, rate and debit and one prefix adder, with the
-test against the burst on a second carry-save row beside it. That is about 330 cells, and with its share
-of queue state, counters and picker masks a flow costs about 550. The full 64 flows would come to about
-46,500 cells, which is (46,500 - 38,000) / 550 = 15.5 flows more than the planned size allows.
-``NUM_FLOWS`` therefore starts at 48 (about 37,700 cells). The first synthesis, counted by unit, sets
-the final value between 40 and 64. The flow field stays 6 bits wide at any ``NUM_FLOWS``.
+closes at the slow corner is one carry-save row over the integer bits of tokens, rate and debit, one
+prefix adder, and a compare of the integer part against the burst. We planned about 330 cells for it, and
+with its share of queue state, counters and picker masks about 550 a flow. At that cost the full 64 flows
+would come to about 46,500 cells, which is (46,500 - 38,000) / 550 = 15.5 flows more than the planned
+size allows, so the plan started at 48 flows (about 37,700 cells).
+
+The first synthesis at 48 flows gave 75,032 cells, about 9,000 that do not depend on the flow count and
+about 1,375 a flow, two and a half times the planned cost (run record *First synthesis and the flow
+count*). The difference lies almost entirely in the per-flow logic. A bucket holds 85 flip-flops and a
+34-bit loop, each flow's head, tail, count and stamp come with their share of the flow-wide read
+multiplexers of the queue, and each of the four pickers searches eight classes over every flow.
+``NUM_FLOWS`` was therefore set to 40 from that synthesis, the smallest count that the requirements
+accept and the one nearest the planned size. Even at 40 flows the block stays well above the planned
+38,000 cells, and the run records hold the cell and area figures of each netlist. The flow field stays 6
+bits wide at any ``NUM_FLOWS``.
 
 TDM and crossbar
 ----------------
@@ -101,6 +110,10 @@ from each SRAM of the active map pair at the slot address, through port 1), then
 connected direction (port 1 of the data page, at most four reads). A connected entry gives source
 direction a and slot b, and the egress byte is lane a of word b. An unconnected entry gives its own idle
 code.
+
+A reference frame sync away from the wrap reloads T in mid frame, for example after a write that moves
+``TDM_CTRL.ref`` to a direction of another frame phase. The page parity and the egress timer follow the
+jump, so the egress frames around it carry mixed data from the ingress frames on both sides of it.
 
 Egress delay and the page races
 ...............................
@@ -143,13 +156,15 @@ Four SRAMs hold two map pages. XM0 and XM1 form page A, XM2 and XM3 page B. One 
 entries of one slot for two egress directions (directions 0 and 1 in the first SRAM of a pair,
 directions 2 and 3 in the second). Bit 15 of an entry marks it connected. Bits 10:9 and 8:0 are then the
 source direction and slot, and otherwise bits 7:0 are the idle code. Egress lookups read the active
-page. AXI writes the shadow page through port 0 of the shadow pair with half-word masks and reads it
+page. AXI writes the shadow page through port 0 of the shadow pair, with a byte mask that follows every
+byte strobe of the write, so a write can change a single byte of an entry. AXI reads the shadow page
 through port 1.
 
 A page swap runs in three steps.
 
-1. Count. The swap request (``XBAR_CTRL`` bit 0) starts a count of the connected entries of each egress
-   direction in the shadow page, through port 1 of the shadow pair, in 512 half cycles (12.5 us).
+1. Count. The swap request (``XBAR_CTRL`` bit 0, and ``STATUS`` bit 8 with it, set from the request
+   until the swap) starts a count of the connected entries of each egress direction in the shadow page,
+   through port 1 of the shadow pair, in 512 half cycles (12.5 us).
 2. Commit. At the first ingress frame wrap after the count ends, the shadow page becomes active. The
    egress frame that starts D cycles later is the first to use it, so every egress frame uses one page.
    The four 10-bit counts (``conn_count``) switch at that wrap, before the frame tick (``frame_toggle``)
@@ -160,36 +175,57 @@ A page swap runs in three steps.
 Map accesses wait while a count or copy runs, since both use the ports that AXI needs. A swap requested
 during a copy waits for the copy to end. Between the end of the count and the commit a swap can wait up
 to one frame, and map writes are accepted in that time. Each such write restarts the count, and the
-commit waits for the new count (rule 2 below).
+commit waits for the new count (rule 2 below). A swap and an accepted map write never fall in one cycle.
+In the half cycle of the commit the swap goes first, and the write waits until the copy has ended.
 
 Descriptor queues
 -----------------
 
-Two SRAMs hold the descriptors. DQ0 holds {length 14, handle 16} and DQ1 holds {arrival stamp 23, next
-9}, both at the descriptor's number. Each flow keeps head, tail, count (0 to 512) and the arrival stamp
-of its tail in flops. A 512-bit bitmap marks the free descriptors.
+Two SRAMs hold the descriptors, both at the descriptor's number. DQ0 holds {length 14, handle 16}. DQ1
+holds the link word {stamp 23, next 9}, in which next is the flow's following descriptor and stamp is the
+arrival stamp of that following descriptor. Each flow keeps head, tail, count (0 to 512) and the arrival
+stamp of its head in flops, and a 512-bit bitmap marks the free descriptors. A flow holds the descriptors
+that it has accepted and not yet granted, and its count is their number.
 
-An enqueue allocates a free descriptor n, writes DQ0[n], and, if the flow already holds descriptors that
-are not yet picked, writes the link of the old tail, DQ1[tail] = {tail stamp, n}. The new tail's own
-stamp waits in the flow's flops until the next enqueue writes its link word. So each SRAM takes at most
-one write and one read a cycle, and all 512 descriptors can hold packets.
+An enqueue takes a free descriptor n and writes DQ0[n]. If the flow holds descriptors, it also writes the
+link word of the old tail, DQ1[tail] = {stamp of n, n}. Otherwise n becomes the head, and its stamp goes
+into the head-stamp flops. The stamp of every descriptor thus sits next to its address, in the flow's
+flops for the head and in the link word that points to it for any other descriptor, so the release
+pipeline has the stamp as soon as it has the address. Each SRAM takes at most one write and one read a
+cycle, and all 512 descriptors can hold packets. The stamp is the frame tick count of the cycle in which
+the enqueue is in E1.
 
-Each flow has a descriptor limit (``FLOW_CTRL`` bits 25:16). An enqueue to a flow that already holds
-its limit of unpicked descriptors is still accepted, then dropped and counted, so one backlogged flow
-cannot take the pool from the others. So is an enqueue to a flow at or above ``NUM_FLOWS``.
+Each flow has a descriptor limit (``FLOW_CTRL`` bits 25:16). An enqueue to a flow that already holds its
+limit is still accepted, then dropped and counted, so one backlogged flow cannot take the pool from the
+others. So is an enqueue to a flow at or above ``NUM_FLOWS``.
 
-The enqueue side has two working stages. E0 holds the input register and checks the limit, counting an
-accepted enqueue of the same flow that is one stage ahead in E1. E1 allocates the descriptor chosen
-from the registered free bitmap, writes DQ0, and either links the old tail or, for a flow with no
-unpicked descriptor, makes the new one its head. Two more stages carry a drop to the port, so a dropped
-enqueue leaves on ``enq_drop`` with its handle exactly three cycles after the transfer (rule 1 below).
-The free count drops at each transfer and rises with each drop and each freed descriptor, and
-``enq_ready`` is low only in a core reset or while that count is zero.
+The enqueue side has two working stages. E0 is the input register and the limit check. The check adds to
+the flow's count an accepted enqueue of the same flow that is still in E1, because that one joins the
+count only at the end of E1. E1 takes the candidate descriptor, writes DQ0, and either links the old tail
+or, for an empty flow, writes the head and its stamp. Two more stages carry a drop to the port, so a
+dropped enqueue leaves on ``enq_drop`` with its handle exactly three cycles after the transfer (rule 1
+below). The counters see the drop in that same cycle. ``drop_valid`` is high for every drop,
+``drop_invalid`` marks one for a flow at or above ``NUM_FLOWS``, and ``drop_flow`` is the flow as
+requested.
+
+A transfer reserves a descriptor at once. A drop returns it at the end of E0, and a release returns one
+at the end of L. ``enq_ready`` is a register that is set when this free count is above zero after the
+edge. It is low in a core reset and still low in the first cycle after one ends, since it rises on the
+first edge after the reset. Otherwise it is low only while every descriptor is reserved.
+
+An enqueue in E1 adds one to its flow's count and a grant in P takes one off, so an enqueue and a grant
+of one flow in one cycle leave the count unchanged. ``flow_nonempty`` is a registered flag per flow, set
+by an enqueue in E1 and cleared by a grant of the last counted descriptor:
+
+   nonempty <= enqueue | (nonempty & ~(grant & count = 1)).
+
+D reads its flow's flag to learn whether the granted descriptor has a successor. By then the flag holds
+the grant itself and every enqueue up to the end of P.
 
 Release pipeline
 ................
 
-A release passes four stages.
+A release passes four stages. A grant is the pick that the release stage takes in P.
 
 .. list-table::
    :header-rows: 1
@@ -201,26 +237,34 @@ A release passes four stages.
      - Each direction's picker offers one eligible flow, the release stage grants one direction, and the
        chosen flow's count and picker pointers update at the end of the cycle, so the next pick sees them.
    * - D
-     - The head is read, or taken from DQ1's output for a flow picked in the cycle before, and both SRAMs
-       are addressed with it.
+     - The head and its stamp are read from the flow's flops, or taken from DQ1's output when L holds the
+       same flow (a flow granted in the cycle before). Both SRAMs are addressed with the head, and the
+       flow's flag tells whether the descriptor has a successor. The address, stamp and flag are
+       registered.
    * - L
-     - The words arrive in the half cycle after the falling edge. The next head is taken from DQ1 and the
-       length from DQ0.
+     - The words arrive in the half cycle after the falling edge. If the descriptor has a successor and D
+       does not hold the same flow, L writes the link word's next and stamp into the flow's head and head
+       stamp. The sojourn, the current frame tick less the registered stamp, is computed. The descriptor
+       returns to the free bitmap at the end of L.
    * - O
-     - The length is registered and debited from the flow's bucket and its class and direction, and the
-       descriptor enters the release FIFO.
+     - Length, handle and sojourn are registered. The length is debited from the flow's bucket and from
+       the direction's capacity bucket, and the descriptor enters the release FIFO. In the next cycle the
+       flow's class is charged and the counters are written.
 
-A flow picked in consecutive cycles needs its new head in D of the second pick, one cycle after D of the
-first. That head comes straight from DQ1's output in the half cycle after the falling edge and
-addresses the next read, so one backlogged flow also releases every cycle. This half-cycle path is the
-tightest one behind the descriptor SRAMs.
+A flow granted in consecutive cycles needs its new head in D of the second grant, one cycle after D of
+the first. That head and its stamp come straight from DQ1's output in the half cycle after the falling
+edge, and the head addresses the next read, so one backlogged flow also releases every cycle. L writes
+the head only when D does not hold the same flow, because D has then used the link word already. This
+half-cycle path is the tightest one behind the descriptor SRAMs. The stamp only passes through it into a
+register, and the subtraction for the sojourn has the whole of L.
 
 Release FIFO depth
 ..................
 
-``rel_ready`` only pops the FIFO. P may pick only while the FIFO's free entries exceed the picks in
-flight, so a fall of ``rel_ready`` at any moment still leaves an entry for every descriptor already
-picked. The depth follows from how long a pick holds its entry.
+The release FIFO has six entries, of which the output register (``rel_data``) is one, and ``rel_ready``
+only pops it. The release stage grants only while the free entries, six less the occupied ones, exceed
+the grants in D, L and O. So a fall of ``rel_ready`` at any moment still leaves an entry for every
+descriptor already granted. The depth follows from how long a grant holds its entry.
 
 .. list-table::
    :header-rows: 1
@@ -232,50 +276,132 @@ picked. The depth follows from how long a pick holds its entry.
      - t+3
      - t+4
      - t+5
-   * - Pick of cycle t
-     - P, entry taken
+   * - Grant of cycle t
+     - P, entry reserved
      - D, in flight
      - L, in flight
      - O, in flight, written at the end
      - on the port, popped at the end
-     - pop seen through ``rel_fire``
+     - entry free
 
-So a pick holds its entry for the five cycles after it, and the entry is free for a pick again in
-t+6. At one pick a cycle, P in cycle c sees three picks in flight (c-1 to c-3) and two used entries
-(c-4 on the port, c-5 whose pop is still on its way through the registered ``rel_fire``). With N
-entries it picks when N - 2 > 3, so six entries is the smallest FIFO that picks every cycle. Five would
-stall one cycle in six (833 releases per 1,000 cycles). Every pick satisfies used + in flight + 1 <= N,
-so no descriptor ever finds the FIFO full.
+So a grant holds its entry in the five cycles t to t+4. The occupancy counts a pop on the edge that pops,
+so at one grant a cycle P in cycle c sees three grants in flight (c-1 to c-3) and one occupied entry (c-4
+on the port). With N entries it grants while N - 1 > 3. Five entries would already grant every cycle
+with ``rel_ready`` high, and the sixth entry is a margin over that. Every grant satisfies occupied + in
+flight + 1 <= 6, so no descriptor ever finds the FIFO full.
+
+``rel_valid`` is a flop of its own, loaded with the FIFO's next output valid and ``quarter_rst_n``. It
+therefore falls at the first core edge after ``quarter_rst_n`` falls, and a transfer on that edge still
+counts. A descriptor that was offered and not taken stays in the output register and is offered again
+after the quarter reset. Apart from a core reset, this is the only case in which ``rel_valid`` falls
+before the transfer.
 
 Queue hazards
 .............
 
-Three cases meet on one flow or one descriptor. None of them needs a forwarding path beyond the one for
-consecutive picks, because the enqueue writes a link word one cycle before any release can read it.
+Four cases meet on one flow or one descriptor. None of them needs a forwarding path beyond the one for
+consecutive grants, because an enqueue writes a link word at least one cycle before any release can
+read it.
 
-Enqueue and release of one flow in one cycle. Both take effect. P takes one from the flow's count and
-E1 adds one. E1 decides between linking the old tail and starting a new head from the count at the
-start of the cycle, so a pick of the flow's last descriptor x in that cycle still finds x linked to the
-new descriptor n. D reads x's link word in the next cycle, one cycle after it was written, and the
-release takes n as the new head in L.
+Enqueue and grant of one flow in one cycle. Both take effect and the count is unchanged. E1 chooses
+between linking the old tail and writing a new head from the flag at the start of the cycle, so a grant
+of the flow's last descriptor x in that cycle still finds x linked to the new descriptor n. D then sees
+the flag set and reads x's link word one cycle after it was written, and L makes n the head, with its
+stamp.
 
-Release of a flow's last descriptor while it is enqueued again. When the pick of x comes first, the flow
-has no unpicked descriptor behind it. D records that and copies the flow's tail stamp, which is still
-x's own. L then takes the stamp from that copy and leaves the head alone, and the enqueue, now seeing a
-count of zero, starts a new list with head = tail = n. When the enqueue comes first, the case above
-applies. The head is never written by the enqueue and the release in one cycle.
+Grant of a flow's last descriptor, then an enqueue to the flow. When the grant of x comes first, D sees
+the flag clear, so x has no successor and L leaves the head alone. The enqueue reaches E1 in D's cycle
+at the earliest, finds the flow empty, and writes head and head stamp for n at the end of that cycle. D
+has read the head register during the cycle, before that write. L writes a head only for a descriptor
+with a successor, so an enqueue's head write and L's head write never fall on one flow in one cycle.
 
-Reuse of a freed descriptor. A released descriptor returns to the free bitmap in L, after both its words
-have been read, and E1 allocates only from the registered bitmap, one cycle later. So an enqueue that
-takes it cannot overwrite words that a release still needs, and E1 never writes a word that D reads in
-the same cycle. A port 1 read of a word that port 0 writes in the same cycle would be undefined.
+Consecutive grants of one flow. D takes the address and stamp from DQ1's output, and L does not write
+the head, as described above. Had L written it, the head would point to the descriptor that D has just
+granted.
 
-The queue protocol is model-checked in Murphi (``make model``) at the smallest size where requests
-collide, 2 flows and 4 descriptors. One model covers the messages between enqueue, pick and release, and
-treats an unexpected message as an error. The other runs the release and enqueue pipelines cycle by
-cycle with the consecutive-pick path and the rules above and no others. Both check that every
-descriptor belongs to exactly one list or to the free bitmap, that data and order hold per flow, and
-that nothing deadlocks.
+Reuse of a freed descriptor. A granted descriptor returns to the free bitmap at the end of L, after both
+its words have been read. The candidate leaves the bitmap when it is chosen, so the encoder works from
+the registered bitmap alone. A freed descriptor can become the candidate on the next edge at the
+earliest and is written in E1 in the cycle after, two edges after it was freed. An enqueue therefore
+never overwrites words that a release still needs, and neither SRAM is read and written at one address
+in one cycle, which the macro leaves undefined.
+
+Model checking
+..............
+
+The queue protocol is model-checked in Murphi at the smallest size at which requests collide, 2 flows and
+4 descriptors (``make model``, with rumur, outside CI). Both models check that every descriptor belongs to
+exactly one list, to the free bitmap or to a read in flight, that every accepted handle comes back exactly
+once, released in order per flow or reported as dropped, and that the queues can always drain.
+
+* ``queue_msg`` covers the messages between the enqueue port, the queue manager, the descriptor reads,
+  the free bitmap, the release FIFO and the switch block. Each unit takes its messages in order from a
+  channel, one rule a message, any interleaving of the units is allowed, and a message that a state
+  does not expect is an error. It leaves out cycle timing and the pipeline's bypasses (``queue_pipe``
+  has them), directions, lengths and stamps, limit writes, and more than one core reset in a run (a
+  second one only reaches states seen after the first). Its output FIFO is cut to three entries, fewer
+  than the five handles of the switch block, so that the stop rule is what keeps it from overflowing.
+* ``queue_pipe`` runs the enqueue and release pipelines cycle by cycle as the RTL registers them, with
+  the flow tables, the free bitmap and candidate, both SRAMs, the six-entry FIFO and only the bypasses
+  above. It also checks the arrival stamp that reaches O and that no SRAM address is read and written in
+  one cycle. It leaves out directions, pickers and shaping (a grant is any flow with descriptors, whenever
+  the FIFO rule allows), lengths and handle bits (tags stand for them), frame ticks, both resets
+  (``rel_ready`` low stands for the quarter reset's hold), limit writes (one fixed limit of 3), and the
+  encoder's priority order. Throughput is not checked here.
+
+.. list-table:: ``make model`` on the models of commit 50851d9, 4 threads (times depend on the machine's load)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``queue_msg``
+     - 2,028,924
+     - 208 s
+     - no error found
+   * - ``queue_pipe``
+     - 721,199
+     - 175 s
+     - no error found
+
+``queue_msg`` found that the head must be read at the grant. If the read takes the head only when it is
+served, the grant of a flow's last descriptor can be followed by an enqueue to the now empty flow, which
+writes a fresh head before the read, and the read then returns the new descriptor instead of the granted
+one. In the pipeline, D reads the head register in the cycle after the grant, and an enqueue that finds
+the flow empty writes the head at the end of that cycle at the earliest. The counterexample and seven
+other cases are kept as stimulus files in ``tests/cases``. Each expects every handle to be released once
+in flow order or reported on ``enq_drop`` exactly three cycles after its transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - What it drives
+   * - ``fresh_head_after_last_pick``
+     - The counterexample: the last descriptor of a flow is granted, and an enqueue to the flow reaches E1
+       while D reads the head.
+   * - ``last_released_while_enqueued``
+     - The only descriptor of a flow is granted in the cycle in which E1 links it to a new one.
+   * - ``head_write_with_fresh_enqueue``
+     - Two grants empty a flow, and an enqueue writes a fresh head while L holds the first grant and D
+       the second, so L must not write the head.
+   * - ``consecutive_picks``
+     - One flow granted in three consecutive cycles, each address from DQ1's output.
+   * - ``back_to_back_at_limit``
+     - Four back-to-back enqueues to a flow with a limit of 3. The fourth is checked in E0 while the
+       third is in E1 and must be dropped.
+   * - ``fifo_full_ready_low``
+     - ``rel_ready`` low while one flow is granted every cycle, then high again.
+   * - ``reset_with_drop_in_flight``
+     - A core reset while a drop is on its way to the port, then an enqueue offered from the first cycle
+       after the reset.
+   * - ``stamps_through_links``
+     - Three packets of one flow enqueued in different frames and granted two cycles apart, so that each
+       stamp after the first comes from a link word.
+
+The top-level testbench does not read these files.
 
 Shaper
 ------
@@ -288,10 +414,11 @@ Each flow's bucket is updated every core cycle,
    T <- min(T + r - l, B),
 
 where r is ``FLOW_RATE``, B is ``FLOW_BURST`` and l is the length registered in O (0 when the flow has
-no debit in that cycle). The test against B adds a second carry-save row beside the first, so the loop
-is two carry-save rows and one prefix adder deep. A flow is eligible while it is enabled, holds an
-unpicked descriptor, and T >= 0. The eligibility bits of all flows fan out to the four pickers, and each
-picker takes the flows of its own direction (``FLOW_CTRL`` bits 5:4).
+no debit in that cycle). The length reaches only the integer bits, so the loop is one carry-save row over
+them, one prefix adder, and a compare of the integer part of the sum against B, which sets T to exactly B
+when the integer part reaches it. A flow is eligible while it is enabled and T >= 0. The eligibility bits
+of all flows fan out to the four pickers, and each picker takes the flows of its own direction
+(``FLOW_CTRL`` bits 5:4) that hold a descriptor.
 
 The rate is 20 bits in units of 2^-16 byte per core cycle. One unit is 81.92 MHz x 8 / 65,536 =
 10 kbit/s, so rates run from 10 kbit/s to 10.49 Gbit/s in 10 kbit/s steps (a 2 Mbit/s flow has rate
@@ -305,6 +432,7 @@ eligible with T = 0 can still be charged four packets, and
 
 The upper end is the burst, 65,535 bytes. The integer part of T therefore needs 17 bits in two's
 complement (-65,536 to 65,535), and with the 16 fraction bits of the rate the token register is 33 bits.
+The sum before saturation takes 34 bits, since a full bucket plus the largest rate passes 2^32.
 In any window of n cycles a flow is debited at most B + n x r + 4 x 16,383 bytes, which test=rates
 checks with maximum-length packets. A write to the burst below the current T takes effect at the next
 update through the min, and a flow's tokens are kept through any configuration write.
@@ -313,49 +441,92 @@ Pickers
 .......
 
 Each direction's picker serves its eight classes by deficit weighted round robin and the flows inside a
-class by round robin. A class is served while its deficit is positive, and it is charged each packet's
-length in O. When its deficit is spent, or it has no eligible flow, the picker moves to the next class
-and adds that class's quantum (``QUANTUM``, 16 bits, reset 1,536 bytes) to its deficit. A class that has
-no eligible flow when its turn comes keeps no positive deficit. Deficits therefore lie between
--4 x 16,383 and 65,535, 17 bits like the tokens. Over a long backlog each class of a direction gets
-bytes in proportion to its quantum.
+class by round robin. A flow is ready for the picker of its direction when it is eligible and holds a
+descriptor. The picker keeps one current class in a register. In P it offers the first ready flow of that
+class above the class's pointer, the last flow granted in the class, or else the lowest-numbered ready
+flow of the class. The pointers start at 63, so the first grant of a class goes to its lowest flow.
+
+* A class that has just become current is offered in its first cycle if its deficit plus its quantum
+  (``QUANTUM``, 16 bits, reset 1,536 bytes) is above zero, and the quantum is added at the end of that
+  cycle.
+* After that the class is offered while its deficit is above zero, and once more in the cycle after the
+  last cycle that found it above zero, because that test is registered.
+* The picker moves on at the end of a cycle in which the current class has no ready flow, or its deficit
+  (with the quantum in its first cycle) is not above zero. It moves to the nearest following class that
+  has a ready flow. Classes without one are skipped and get no quantum, and when the current class is the
+  only one with a ready flow, it becomes current again and takes another quantum. While no class of the
+  direction has a ready flow, the current class stays.
+* While the current class has no ready flow, its deficit is set to zero unless it is negative, so an idle
+  class keeps no credit, but a debt is kept.
+* A released packet is charged to the deficit of its flow's class, in the picker of the direction that it
+  was granted for, one cycle after O, whether that class is current or not. The class is the one that
+  ``FLOW_CTRL`` holds at the time of the charge.
+
+The charge reaches the deficit five cycles after the grant. So after the last cycle c that found a class
+above zero (by at least 1), the class can still be charged for the grants of cycles c-4 to c, and for one
+more in c+1, six packets in all. Deficits therefore lie between 1 - 6 x 16,383 = -98,297 and 65,535, and
+they are held in 18 bits. A class leaves with a deficit of zero or below, so the quantum is the most it
+can bring into a turn. Over a long backlog each class of a direction gets bytes in proportion to its
+quantum. A class whose quantum is 0 is not offered again once its deficit is spent.
 
 Port shapers
 ............
 
 A direction is eligible while its framer credits less its picks in flight are above zero and its
-capacity bucket is not negative. The release stage grants one of the eligible directions that offer a
-flow, in round robin.
+capacity bucket is not negative. ``dir_ok`` is a register that holds exactly this test for the values
+that the credit counter, the picks in flight and the capacity bucket have in the current cycle. The
+release stage grants one of the eligible directions that offer a flow, in round robin from the direction
+after the last grant.
 
 Framer credits count packets. The framer returns 0 to 15 credits per clk_quarter cycle on its four bits
-of ``cred_count``. The port shaper registers them in clk_quarter, adds each cycle's credits once in
-clk_core, and spends a credit when a descriptor of its direction leaves the release port. Picks in flight
-count from P until the descriptor leaves the port, at most six per direction. The counter is signed, 16
-bits wide. A quarter reset clears it while up to six descriptors of that direction are already picked,
-and those still leave afterwards, so the counter can fall to -6 before the framer's first new grants
-arrive. The descriptors already picked are thus charged against the new grants (rule 5 below).
+of ``cred_count``. The port shaper registers them in a clk_quarter register, which toggles a flag with
+every sample, and adds each sample once in clk_core when it sees the flag change. A credit is spent on
+the core edge after its descriptor leaves the release port (through the registered ``rel_fire``). A pick
+counts as in flight from P until that same edge, so a release moves the credits and the picks in flight
+together and leaves their difference alone. The counter is signed, 16 bits wide, and saturates at
+32,767. It and its flag are core flops that only ``quarter_rst_n`` clears, so a core reset keeps them
+and no sample is counted twice. A quarter reset clears the counter while up to six descriptors of that
+direction are already picked. Those still leave afterwards, so the counter can fall to -6 before the
+framer's first new grants arrive, and the descriptors already picked are charged against the new grants
+(rule 5 below).
 
 The capacity bucket limits a direction's packet bytes to what the radio can carry beside its TDM slots.
-With C = max(0, ``PORT_CAPACITY`` - connected slots) bytes per frame (one byte per slot per frame),
-each frame tick sets K <- min(K + C, C), and each descriptor of the direction is debited in O. A
-direction that was idle for a while therefore starts with one frame's credit, never more (rule 4 below).
-A capacity at or below the connected slots gives C = 0, and the direction stops after at most four
-packets. The sign lags the debit as for the flows, so K lies between -65,532 and 65,535, also 17 bits.
-A core reset sets K to 0.
+Every core cycle the port shaper registers the frame credit C = max(0, ``PORT_CAPACITY`` - connected
+slots) bytes (one byte per slot per frame). A frame tick sets K <- min(K + C, C), and a descriptor of the
+direction in O is debited in the same cycle, so a tick and a debit together give K <- min(K + C, C) - l.
+A direction that was idle for a while therefore starts with one frame's credit, never more (rule 4
+below). A capacity at or below the connected slots gives C = 0, and the direction stops after at most
+four packets. The sign that P sees lags the debit as for the flows, so K lies between -65,532 and 65,535.
+It is held in 18 bits, one more than the range needs. A core reset sets K and C to 0.
 
 Control and counters
 --------------------
 
 AXI4-Lite runs on clk_half with 16-bit byte addresses and 32-bit data. The AXI unit serves one access at
-a time. Crossbar registers and the map are served on the half-domain bus, and core registers through a
-one-cycle request into clk_core (``cb_req``), with data that has been stable for two core cycles. Core
-registers fan out from clk_core registers to the ``NUM_FLOWS`` flows, so no configuration path crosses a
-clock and fans out in the same cycle.
+a time. It takes a write once both its address and its data are offered, so a write offered together with
+a read goes first. It answers ``ID`` and ``NUM_FLOWS`` itself, and a write to either returns OKAY and
+changes nothing. Crossbar registers and the map are served on the half-domain bus, and core registers
+through a one-cycle request into clk_core (``cb_req``), with data that has been stable for two core
+cycles. Core registers fan out from clk_core registers to the ``NUM_FLOWS`` flows, so no configuration
+path crosses a clock and fans out in the same cycle.
+
+Address bits 1:0 are decoded nowhere. They are passed only to the crossbar, where the byte strobes select
+the map lanes. The strobes do not reach the core domain, so a core register write is always a whole-word
+write. A crossbar register write takes effect when byte strobe 0 is set, since every writable bit of
+those registers lies in byte 0. A read answered with SLVERR returns 0.
 
 Each flow counts released packets (32 bits, wrapping), released bytes (32 bits, wrapping), dropped
-enqueues (16 bits, saturating) and its longest sojourn (16 bits, saturating). A release is counted when
-its descriptor enters the release FIFO in O. A write to a counter clears it. A clear and an event in one
-cycle leave the counter holding that event, so no event is lost.
+enqueues (16 bits, saturating) and its longest sojourn (16 bits, saturating). One update stage serves all
+flows. A descriptor in O selects its flow's counters, and the new values are written at the end of the
+next cycle, so a release is counted one cycle after its descriptor has entered the release FIFO. That is
+the earliest edge on which the descriptor can leave the release port, so the counts never lag the port.
+A drop is counted in the cycle in which ``enq_drop`` reports it. Any write to a counter clears it,
+whatever the data. A clear and an update of the same counter in one cycle leave it holding that one
+event, and so does a clear in the O cycle of a release, so no event is lost.
+
+A core register read takes the registers as they stand in its ``cb_req`` cycle and registers all 32 bits
+at the end of it. A counter read therefore holds every update written before that cycle and none after
+it, and never mixes two values.
 
 Arrival stamps count frame ticks, 125 us each, in 23 bits, the spare bits of DQ1's word. The range is
 2^23 x 125 us = 1,048.6 s. The sojourn of a released packet is the current tick less its stamp, modulo
@@ -385,6 +556,16 @@ These five rules settle cases found in the second review of this plan.
 5. Framer credit counters are signed. The release output is held (``rel_valid`` low) while the quarter
    domain is in reset, so descriptors picked before the reset leave after it and are charged against the
    new grants.
+
+Known limitations
+-----------------
+
+* A quarter reset that asserts while ``frame_toggle`` is 1 gives the core one extra frame tick, since the
+  reset returns the toggle to 0 and the core sees that change as a tick. The stamp clock and every
+  capacity bucket then count one frame more than the frames that passed.
+* A sojourn longer than the stamp's range of 1,048.6 s is reported modulo that range (see Control and
+  counters).
+* At ``NUM_FLOWS`` = 40 the block stays above the planned 38,000 cells (see Units).
 
 Clocks, modes and resets
 ------------------------
@@ -425,6 +606,8 @@ domain reset.
 makes edge n+1 a common rising edge of both divided clocks, and every fourth edge after it. If the
 divider is out of that phase, it finishes the current clk_quarter period and then holds both clocks low
 until the aligned edge. A resync only stretches, so no divided period is ever shorter than nominal.
+The divider waits in state 0 until an aligned edge, and the phase reference is known only after a sync,
+so in a four-state simulation the divided clocks stay unknown until the first ``div_sync`` pulse.
 
 There are two timing modes. ``func`` holds ``test_mode`` and ``scan_en`` at 0. ``shift`` holds
 ``test_mode`` at 1 with scan_clk as the only clock, and leaves ``scan_en`` free (rule 3).
@@ -450,8 +633,9 @@ from it is ignored on the other side.
      - 24.4 ns
      - Every queue (free bitmap all free), the release pipeline and FIFO, the flow configuration (rate,
        burst, control, quanta, capacities to their reset values), tokens, deficits, capacity buckets,
-       all counters and ``DROP_INVALID``, and the stamp clock. ``enq_ready`` and ``rel_valid`` are low.
-       Core register accesses return SLVERR.
+       all counters and ``DROP_INVALID``, and the stamp clock. ``enq_ready`` and ``rel_valid`` are low,
+       and ``enq_ready`` rises on the first edge after the reset ends. Core register accesses return
+       SLVERR.
      - The framer credit counters, the map and crossbar state, TDM timing. Descriptors lost in the
        reset spend no credits and are not reported on ``enq_drop``.
    * - ``rst_half_n``
@@ -465,8 +649,10 @@ from it is ignored on the other side.
    * - ``rst_quarter_n``
      - 97.7 ns
      - The frame timers and TDM port registers (TDM outputs held at zero), and the framer credit counters.
-       ``rel_valid`` is held low, so P stops for lack of credits and the FIFO keeps its descriptors.
-       No frame ticks reach the core, so capacity is not credited and the stamp clock stops.
+       ``rel_valid`` falls at the first core edge after the reset asserts (a transfer on that edge
+       still counts) and stays low, so P stops for lack of credits and the FIFO keeps its descriptors.
+       No frame ticks reach the core, so capacity is not credited and the stamp clock stops, except for
+       the one extra tick of a reset that asserts with ``frame_toggle`` at 1 (see Known limitations).
      - The queues, flow state and counters, the map, the data pages and the AXI state. After the reset
        T runs from 0 until the reference frame sync aligns it. The first egress frame carries the bytes
        that its page held from before the reset, and later frames carry the frame before as usual.
