@@ -110,8 +110,8 @@ set_input_delay {*}$quarter_ports -min 0.0 [get_ports rst_quarter_n]
 
 # Scan controls and chains
 # Chains 0 to 5 hold clk_core flops, chain 6 clk_half and chain 7 clk_quarter flops, and each scan port
-# counts from its own chain's clock.
-# The muxes keep scan_clk out of functional mode, so its pin is a quiet input with the same budget.
+# counts from its chain's clock. The muxes keep scan_clk out of functional mode, so its pin is a quiet
+# input with the clk_core budget.
 set core_scan_ports [get_ports {scan_clk test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay {*}$core_ports -max [expr {0.5 * $core_period}] $core_scan_ports
 set_input_delay {*}$core_ports -min 0.0 $core_scan_ports
