@@ -39,7 +39,7 @@ stitch: $(RESULTS)/3_2_stitch.odb
 repair: $(RESULTS)/3_3_repair.odb
 detail: $(RESULTS)/3_4_placed.odb
 
-$(RESULTS)/1_synth.v: $(RTL) flow/config.mk constraints/bwm_func.sdc $(SRAM_LIB)
+$(RESULTS)/1_synth.v: $(RTL) flow/config.mk $(SRAM_LIB)
 	mkdir -p $(RESULTS) $(LOGS) $(BWM_BUILD)/reports
 	$(ORFS) clean_synth
 	/usr/bin/time -f "synth: %e s, %M kB" $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
