@@ -92,7 +92,6 @@ module bwm_release (
       store_count <= 3'd0;
       read_index <= 3'd0;
       write_index <= 3'd0;
-      rel_fire <= 1'b0;
     end else begin
       out_valid <= out_next;
 
@@ -107,8 +106,17 @@ module bwm_release (
         store_count <= store_count + 3'd1;
       else if (from_store & ~stored)
         store_count <= store_count - 3'd1;
-      rel_fire <= pop;
     end
+  end
+
+  // Credit spend
+  // A descriptor that leaves on the edge where the core reset asserts has still reached the framer, so
+  // its spend is cleared only with the credit counters, by the quarter reset.
+  always @(posedge core_clk or negedge quarter_rst_n) begin
+    if (!quarter_rst_n)
+      rel_fire <= 1'b0;
+    else
+      rel_fire <= pop;
   end
 
   always @(posedge core_clk) begin
