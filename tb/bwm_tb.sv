@@ -385,6 +385,7 @@ module bwm_tb;
   int gen_length_max = 64;
   int gen_held_limit = 512;
   int gen_flow_cap = 1024;
+  int gen_own_cap [FLOWS_MAX];
   int gen_count = 0;
 
   bit enq_have = 1'b0;
@@ -421,6 +422,7 @@ module bwm_tb;
 
   initial begin
     for (int f = 0; f < FLOWS_MAX; f++) begin
+      gen_own_cap[f] = 0;
       flow_releases[f] = 0;
       flow_bytes[f] = 0;
       flow_last_release[f] = 0;
@@ -454,7 +456,7 @@ module bwm_tb;
         item.flow = gen_flows[gen_position];
         gen_position = (gen_position + 1) % gen_flows.size();
         tries++;
-      end while (item.flow < FLOWS_MAX && queues.flow_held(item.flow) >= gen_flow_cap && tries <= gen_flows.size());
+      end while (item.flow < FLOWS_MAX && queues.flow_held(item.flow) >= (gen_own_cap[item.flow] > 0 ? gen_own_cap[item.flow] : gen_flow_cap) && tries <= gen_flows.size());
       if (tries > gen_flows.size())
         return 0;
       item.length = gen_length_min + int'(mix3(gen_count, 5, 9) % (gen_length_max - gen_length_min + 1));
@@ -1347,6 +1349,22 @@ module bwm_tb;
   // ---------------------------------------------------------------------------------------------------
   // test=limits (R4, rule 1): flow 7 overdriven past its limit while the port keeps one enqueue a cycle
 
+  task automatic fill_pool();
+    int low_cycles;
+    generate_over(0, num_flows - 1, 40, 80);
+    gen_held_limit = DESCRIPTORS + 64;
+    low_cycles = 0;
+    while (low_cycles < 16) begin
+      @(ev_core);
+      low_cycles = enq_ready ? 0 : low_cycles + 1;
+    end
+    gen_on = 0;
+    wait_core(8);
+    $display("limits: the pool filled with %0d descriptors held", queues.held);
+    if (queues.held != DESCRIPTORS)
+      fail($sformatf("enq_ready stayed low with %0d descriptors held, the pool is %0d", queues.held, DESCRIPTORS));
+  endtask
+
   task automatic test_limits();
     int value;
     int overdriven;
@@ -1409,6 +1427,39 @@ module bwm_tb;
     queues.exact[overdriven] = 0;
     set_flow_enable(overdriven, 1);
     drain(20000);
+
+    // every flow disabled at a limit of 3, offered 5: exactly 3 held and 2 dropped each
+    gen_on = 0;
+    for (int f = 0; f < num_flows; f++) begin
+      set_flow_limit(f, 3);
+      set_flow_enable(f, 0);
+      queues.exact[f] = 1;
+    end
+    for (int i = 0; i < 5; i++)
+      for (int f = 0; f < num_flows; f++)
+        enq_script.push_back('{flow: f, length: 64 + f});
+    while (enq_script.size() > 0 || enq_have)
+      @(ev_core);
+    wait_core(8);
+    for (int f = 0; f < num_flows; f++)
+      if (queues.flow_held_decided(f) != 3)
+        fail($sformatf("flow %0d holds %0d descriptors at a limit of 3", f, queues.flow_held_decided(f)));
+
+    // the pool of 512: enq_ready falls exactly when every descriptor is held, twice around a drain
+    for (int f = 0; f < num_flows; f++) begin
+      set_flow_limit(f, DESCRIPTORS);
+      queues.exact[f] = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      fill_pool();
+      for (int f = 0; f < num_flows; f++)
+        set_flow_enable(f, 1);
+      drain(20000);
+      for (int f = 0; f < num_flows; f++)
+        set_flow_enable(f, 0);
+    end
+    for (int f = 0; f < num_flows; f++)
+      set_flow_enable(f, 1);
     if (queues.drop_pkts[overdriven] == 0)
       fail("no drop counted for the overdriven flow");
     check_counters(0, num_flows - 1);
@@ -1624,10 +1675,19 @@ module bwm_tb;
     wait_position(100);
     measure_direction_rates(rates_before);
 
-    // core reset: the queues and picks in flight are lost, the credits stay
+    // core reset: the queues and picks in flight are lost, the credits stay. The FIFO is full when the
+    // pin falls, and rel_ready is high again so that a descriptor leaves on the edge where the core
+    // domain enters reset, and that release spends its credit.
+    rel_ready_next = 0;
+    wait_core(12);
     wait_phase(1);
     rst_core_n = 0;
-    wait_core(4);
+    rel_ready_next = 1;
+    while (!in_reset[CORE])
+      @(ev_core);
+    if (last_release_edge != edge_count)
+      fail("no release on the edge where the core domain entered reset");
+    wait_core(2);
     rst_core_n = 1;
     while (in_reset[CORE])
       @(ev_core);
@@ -1679,8 +1739,11 @@ module bwm_tb;
 
   // rst_quarter_n low for the given quarter periods; no release on the core edge after the domain
   // enters reset, since whether that release is charged before or after the clear is not specified
-  task automatic quarter_reset_pulse(input int phase, input int periods, input bit ready_after);
-    wait_phase(phase);
+  task automatic quarter_reset_pulse(input int phase, input int periods, input bit ready_after, input int position = -1);
+    if (position >= 0)
+      wait_position(position);
+    else
+      wait_phase(phase);
     rst_quarter_n = 0;
     rel_ready_next = 0;
     while (!in_reset[QUARTER])
@@ -1693,6 +1756,20 @@ module bwm_tb;
     rst_quarter_n = 1;
     while (!port_ready(QUARTER))
       @(ev_core);
+  endtask
+
+  // a core reset that enters right after a cycle with enq_drop high
+  task automatic core_reset_after_drop();
+    enq_script.push_back('{flow: 63, length: 10});
+    while (!(enq_fire && enq_flow == 63))
+      @(ev_core);
+    wait_core(3);
+    rst_core_n = 0;
+    wait_core(4);
+    rst_core_n = 1;
+    while (in_reset[CORE])
+      @(ev_core);
+    configure_flows(16, DIRECTIONS);
   endtask
 
   // ---------------------------------------------------------------------------------------------------
@@ -1778,6 +1855,10 @@ module bwm_tb;
       fail($sformatf("STATUS 0x%08h after a half reset: swap, count, copy or page B", value));
     for (int d = 0; d < DIRECTIONS; d++)
       reg_expect(conn_count_addr(d), 0, "CONN_COUNT after a half reset");
+
+    // the core domain keeps its configuration
+    reg_expect(flow_addr(phase, 0), 20'hFFFFF, "FLOW_RATE after a half reset");
+    reg_expect(flow_addr(phase, 2), (DESCRIPTORS << 16) | (((phase / DIRECTIONS) % CLASSES) << 8) | ((phase % DIRECTIONS) << 4) | 1, "FLOW_CTRL after a half reset");
   endtask
 
   task automatic quarter_reset_case(input int phase, input bit long_pulse);
@@ -1814,6 +1895,11 @@ module bwm_tb;
       wait_core(300);
       quarter_reset_case(phase, phase % 2 == 0);
     end
+
+    // resets that take the ports right after an egress frame sync and after an enq_drop
+    quarter_reset_pulse(1, 3, 1, EGRESS_DELAY - 1);
+    wait_core(400);
+    core_reset_after_drop();
     check_credits("after the resets");
 
     // after the last resets the map is idle everywhere, so a new page gives full frames again
@@ -1891,31 +1977,48 @@ module bwm_tb;
 
   // ---------------------------------------------------------------------------------------------------
   // test=stamp (R7): sojourn of several frames read back
+  //
+  // Saturation is not simulated. MAX_SOJOURN saturates at 65,535 frame ticks, 8.2 s or 671 million
+  // core cycles, and the 23-bit stamp wraps after 1,048.6 s. We rely on the specification's range
+  // for both, and this run shows the counter's unit and the subtraction across frame ticks.
 
   task automatic test_stamp();
     int value;
     bring_up();
     set_flow(5, 2, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
-    set_flow(6, 2, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 0);
+    for (int f = 0; f < num_flows; f++)
+      if (f != 5)
+        set_flow(f, f % DIRECTIONS, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 0);
+
+    // every other flow holds packets, disabled, for three frame ticks
     wait_position(1280);
+    for (int f = 0; f < num_flows; f++)
+      if (f != 5)
+        enq_script.push_back('{flow: f, length: 100 + f});
     for (int i = 0; i < 3; i++) begin
-      enq_script.push_back('{flow: 6, length: 100 + i});
+      enq_script.push_back('{flow: 6, length: 200 + i});
       enq_script.push_back('{flow: 5, length: 60 + i});
     end
     wait_frames(3);
     wait_position(1280);
-    set_flow_enable(6, 1);
+    for (int f = 0; f < num_flows; f++)
+      if (f != 5)
+        set_flow_enable(f, 1);
     drain(4000);
     reg_read(counter_addr(6, 3), value);
-    queues.check_counter("MAX_SOJOURN", 6, value);
     if (value != 3)
       fail($sformatf("MAX_SOJOURN[6] reads %0d after three frames held", value));
-    reg_read(counter_addr(5, 3), value);
-    queues.check_counter("MAX_SOJOURN", 5, value);
-    reg_write(counter_addr(6, 3), 0);
-    reg_expect(counter_addr(6, 3), 0, "MAX_SOJOURN[6] after its clear");
-    check_counters(5, 6);
-    $display("stamp: sojourn of 3 frames read back; saturation at 65,535 ticks (8.2 s) is not simulated");
+    check_counters(0, num_flows - 1);
+
+    // a clear leaves 0, and the next release sets the counter again
+    for (int f = 0; f < num_flows; f++)
+      reg_write(counter_addr(f, 3), 0);
+    check_counters(0, num_flows - 1);
+    for (int f = 0; f < num_flows; f++)
+      enq_script.push_back('{flow: f, length: 50});
+    drain(4000);
+    check_counters(0, num_flows - 1);
+    $display("stamp: sojourn of 3 frames read back on %0d flows; saturation at 65,535 ticks (8.2 s) is not simulated", num_flows - 1);
   endtask
 
   // ---------------------------------------------------------------------------------------------------
@@ -1932,6 +2035,7 @@ module bwm_tb;
     longint first_frame;
     longint capacity3;
     longint quanta [3] = '{1536, 4608, 3072};
+    longint shaped_start;
     bring_up();
 
     // token buckets with maximum-length packets
@@ -1957,6 +2061,12 @@ module bwm_tb;
     reg_write(port_capacity_addr(3), capacity3);
     set_flow(12, 3, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
 
+    // every other flow shaped at 1/16 byte a cycle on direction 2, so each bucket is bounded
+    for (int f = 21; f < num_flows; f++) begin
+      set_flow(f, 2, 3, 20'h01000, 1000, DESCRIPTORS, 1);
+      gen_own_cap[f] = 2;
+    end
+
     start_edge = edge_count;
     gen_flows.delete();
     gen_flows = '{16, 17, 18, 19};
@@ -1971,6 +2081,9 @@ module bwm_tb;
     wait_position(1000);
     first_frame = frame_number;
     gen_flows = '{16, 17, 18, 19, 12};
+    for (int f = 21; f < num_flows; f++)
+      gen_flows.push_back(f);
+    shaped_start = edge_count;
     wait_frames(2);
     wait_position(200);
 
@@ -2007,56 +2120,128 @@ module bwm_tb;
     if (flow_bytes[9] < expected - 2 * MAX_LENGTH)
       fail($sformatf("flow 9 released %0d bytes in %0d cycles at 2 bytes a cycle", flow_bytes[9], edge_count - start_edge));
     $display("rates: flow 8 %0d bytes, flow 9 %0d bytes in %0d cycles; bucket margins %0d and %0d bytes", flow_bytes[8], flow_bytes[9], edge_count - start_edge, buckets.margin(8), buckets.margin(9));
+    for (int f = 21; f < num_flows; f++)
+      if (flow_bytes[f] < (edge_count - shaped_start) / 16 - 1000 - 2 * 64)
+        fail($sformatf("flow %0d released %0d bytes in %0d cycles at 1/16 byte a cycle", f, flow_bytes[f], edge_count - shaped_start));
     gen_on = 0;
     set_flow_rate(8, 20'hFFFFF, 16'hFFFF);
     set_flow_rate(9, 20'hFFFFF, 16'hFFFF);
+    for (int f = 21; f < num_flows; f++)
+      set_flow_rate(f, 20'hFFFFF, 16'hFFFF);
     reg_write(port_capacity_addr(3), 16'hFFFF);
     drain(40000);
-    check_counters(8, 19);
+    check_counters(0, num_flows - 1);
   endtask
 
   // ---------------------------------------------------------------------------------------------------
   // test=fifo_stall (R1): rel_ready dropped at every phase of sustained release
 
-  task automatic test_fifo_stall();
+  // Fairness under the release port's limit: every direction serves three classes with quanta
+  // 1 : 2 : 3, and the flows of a class take turns. Flow f runs on direction (f + rotation) mod 4.
+  int fair_quanta [3] = '{64, 128, 192};
+
+  task automatic fairness_window(input int rotation, input bit stalls, input int idle_flow);
+    longint flow_start [FLOWS_MAX];
+    longint class_start [DIRECTIONS][3];
+    longint spread_min;
+    longint spread_max;
+    longint class_total;
+    longint share;
     int cases;
-    bring_up();
-    configure_flows(num_flows, DIRECTIONS);
-    for (int d = 0; d < DIRECTIONS; d++)
-      framer_window[d] = 48;
+    for (int f = 0; f < num_flows - 1; f++)
+      set_flow(f, (f + rotation) % DIRECTIONS, (f / DIRECTIONS) % 3, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
     rel_ready_next = 0;
-    generate_over(0, num_flows - 1, 4, 20);
-    gen_held_limit = 300;
-    wait_core(200);
+    generate_over(0, num_flows - 2, 4, 20);
+    gen_flow_cap = 8;
+    gen_held_limit = 8 * num_flows;
+    wait_core(400);
     rel_ready_next = 1;
     wait_core(100);
+    for (int f = 0; f < FLOWS_MAX; f++)
+      flow_start[f] = flow_releases[f];
+    for (int d = 0; d < DIRECTIONS; d++)
+      for (int c = 0; c < 3; c++)
+        class_start[d][c] = class_bytes[d][c];
     start_measure();
     cases = 0;
-    for (int low = 1; low <= 7; low++)
-      for (int gap = 1; gap <= 8; gap++) begin
-        rel_ready_next = 0;
-        wait_core(low);
-        rel_ready_next = 1;
-        wait_core(gap);
-        cases++;
-      end
-    for (int i = 0; i < 600; i++) begin
-      rel_ready_next = (mix3(i, 3, 3) % 4) != 0;
-      wait_core(1);
+    if (stalls) begin
+      fork
+        begin
+          // rel_ready low for 1 to 7 cycles after 1 to 8 high ones, then at random
+          for (int low = 1; low <= 7; low++)
+            for (int gap = 1; gap <= 8; gap++) begin
+              rel_ready_next = 0;
+              wait_core(low);
+              rel_ready_next = 1;
+              wait_core(gap);
+              cases++;
+            end
+          for (int i = 0; i < 600; i++) begin
+            rel_ready_next = (mix3(i, 3, 3) % 4) != 0;
+            wait_core(1);
+          end
+          rel_ready_next = 1;
+          wait_core(1000);
+        end
+        begin
+          // clears of an idle flow's counters land beside other flows' releases
+          for (int i = 0; i < 6; i++)
+            for (int w = 0; w < 4; w++)
+              reg_write(counter_addr(idle_flow, w), 0);
+        end
+      join
+    end else begin
+      wait_core(1200);
     end
-    rel_ready_next = 1;
-    wait_core(300);
     measuring = 0;
-    $display("fifo_stall: %0d stall cases, %0d cycles with rel_ready high, %0d of them without rel_valid", cases, measure_ready, measure_ready_idle);
-    if (measure_ready_idle != 0)
-      fail($sformatf("rel_valid low in %0d of %0d cycles with rel_ready high under backlog", measure_ready_idle, measure_ready));
-    $display("FIGURE rel_per_kcycle_ready %0d", measure_rel * 1000 / measure_ready);
+    if (stalls) begin
+      $display("fifo_stall: %0d stall cases, %0d cycles with rel_ready high, %0d of them without rel_valid", cases, measure_ready, measure_ready_idle);
+      if (measure_ready_idle != 0)
+        fail($sformatf("rel_valid low in %0d of %0d cycles with rel_ready high under backlog", measure_ready_idle, measure_ready));
+      $display("FIGURE rel_per_kcycle_ready %0d", measure_rel * 1000 / measure_ready);
+    end
+
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      class_total = 0;
+      for (int c = 0; c < 3; c++)
+        class_total += class_bytes[d][c] - class_start[d][c];
+      for (int c = 0; c < 3; c++) begin
+        share = class_total * fair_quanta[c] / 384;
+        if (class_bytes[d][c] - class_start[d][c] > share + 2 * 192 + 4 * 20 || class_bytes[d][c] - class_start[d][c] < share - 2 * 192 - 4 * 20)
+          fail($sformatf("rotation %0d: direction %0d class %0d took %0d of %0d bytes, its quantum share is %0d", rotation, d, c, class_bytes[d][c] - class_start[d][c], class_total, share));
+        spread_min = 1 << 30;
+        spread_max = 0;
+        for (int f = 0; f < num_flows - 1; f++)
+          if ((f + rotation) % DIRECTIONS == d && (f / DIRECTIONS) % 3 == c) begin
+            if (flow_releases[f] - flow_start[f] < spread_min)
+              spread_min = flow_releases[f] - flow_start[f];
+            if (flow_releases[f] - flow_start[f] > spread_max)
+              spread_max = flow_releases[f] - flow_start[f];
+          end
+        if (spread_max - spread_min > 2)
+          fail($sformatf("rotation %0d: direction %0d class %0d: its flows released between %0d and %0d packets in turn", rotation, d, c, spread_min, spread_max));
+      end
+    end
     drain(20000);
+  endtask
+
+  task automatic test_fifo_stall();
+    int idle_flow;
+    bring_up();
+    idle_flow = num_flows - 1;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      framer_window[d] = 48;
+      for (int c = 0; c < 3; c++)
+        reg_write(quantum_addr(d, c), fair_quanta[c]);
+    end
+    for (int rotation = 0; rotation < DIRECTIONS; rotation++)
+      fairness_window(rotation, rotation == 0, idle_flow);
 
     // One flow alone, enqueued and released every cycle: its last descriptor is picked while it is
     // enqueued again, and freed descriptors are taken again at once.
     generate_over(num_flows - 2, num_flows - 2, 4, 8);
     gen_held_limit = DESCRIPTORS;
+    gen_flow_cap = 1024;
     wait_core(60);
     start_measure();
     wait_core(1000);
@@ -2138,6 +2323,35 @@ module bwm_tb;
     queues.direction[3] = 0;
     queues.limit[3] = DESCRIPTORS;
     flow_class[3] = 0;
+
+    // every flow, class and port register holds its own value
+    for (int f = 0; f < num_flows; f++) begin
+      reg_write(flow_addr(f, 0), (f * 4099 + 17) & 20'hFFFFF);
+      reg_write(flow_addr(f, 1), (f * 977 + 5) & 16'hFFFF);
+      reg_write(flow_addr(f, 2), (((f * 7 + 1) % 513) << 16) | ((f % 8) << 8) | ((f % 4) << 4));
+    end
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      reg_write(port_capacity_addr(d), 1000 + 111 * d);
+      for (int c = 0; c < CLASSES; c++)
+        reg_write(quantum_addr(d, c), 200 + 32 * d + c);
+    end
+    for (int f = 0; f < num_flows; f++) begin
+      reg_expect(flow_addr(f, 0), (f * 4099 + 17) & 20'hFFFFF, "FLOW_RATE of every flow");
+      reg_expect(flow_addr(f, 1), (f * 977 + 5) & 16'hFFFF, "FLOW_BURST of every flow");
+      reg_expect(flow_addr(f, 2), (((f * 7 + 1) % 513) << 16) | ((f % 8) << 8) | ((f % 4) << 4), "FLOW_CTRL of every flow");
+    end
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      reg_expect(port_capacity_addr(d), 1000 + 111 * d, "PORT_CAPACITY of every direction");
+      for (int c = 0; c < CLASSES; c++)
+        reg_expect(quantum_addr(d, c), 200 + 32 * d + c, "QUANTUM of every class");
+    end
+    for (int f = 0; f < num_flows; f++) begin
+      reg_write(flow_addr(f, 0), 0);
+      reg_write(flow_addr(f, 1), 0);
+      reg_write(flow_addr(f, 2), DESCRIPTORS << 16);
+    end
+    for (int d = 0; d < DIRECTIONS; d++)
+      reg_write(port_capacity_addr(d), 16'hFFFF);
 
     // unmapped addresses
     unmapped = '{16'h0018, 16'h001C, 16'h0050, 16'h0080, 16'h0180, 16'h0FFC, 16'h2400 + 16 * 64, 16'h4000, 16'h9000, 16'hFFFC};
