@@ -1428,14 +1428,18 @@ module bwm_tb;
     set_flow_enable(overdriven, 1);
     drain(20000);
 
-    // every flow disabled at a limit of 3, offered 5: exactly 3 held and 2 dropped each
+    // every flow disabled at a limit of 3, offered 0 to 3 packets and then 4 more: exactly 3 held,
+    // and the flows' counts differ while their limits are tested
     gen_on = 0;
     for (int f = 0; f < num_flows; f++) begin
       set_flow_limit(f, 3);
       set_flow_enable(f, 0);
       queues.exact[f] = 1;
     end
-    for (int i = 0; i < 5; i++)
+    for (int f = 0; f < num_flows; f++)
+      for (int i = 0; i < int'(mix3(f, 7, 7) % 4); i++)
+        enq_script.push_back('{flow: f, length: 64 + f});
+    for (int i = 0; i < 4; i++)
       for (int f = 0; f < num_flows; f++)
         enq_script.push_back('{flow: f, length: 64 + f});
     while (enq_script.size() > 0 || enq_have)
@@ -1607,9 +1611,8 @@ module bwm_tb;
     reg_write(map_addr(5, 0), {connected((5 >> 1) & 3, 28), late});
     if (frame_number != request_frame)
       fail("the late map write was not answered inside the request frame");
-    reg_read(REG_STATUS, value);
-    if ((value & 32'h300) != 32'h300 && frame_number == request_frame)
-      fail($sformatf("STATUS 0x%08h after a map write while pending: the count did not restart", value));
+
+    // no access until the swap, which must wait one frame for the restarted count
     wait_swap(4);
     swap_frame = xbar.swap_frames[0];
     if (swap_frame != request_frame + 2)
@@ -1758,12 +1761,12 @@ module bwm_tb;
       @(ev_core);
   endtask
 
-  // a core reset that enters right after a cycle with enq_drop high
+  // a core reset that enters on the edge that raises enq_drop for an invalid flow's enqueue
   task automatic core_reset_after_drop();
     enq_script.push_back('{flow: 63, length: 10});
     while (!(enq_fire && enq_flow == 63))
       @(ev_core);
-    wait_core(3);
+    wait_core(2);
     rst_core_n = 0;
     wait_core(4);
     rst_core_n = 1;
@@ -1896,8 +1899,8 @@ module bwm_tb;
       quarter_reset_case(phase, phase % 2 == 0);
     end
 
-    // resets that take the ports right after an egress frame sync and after an enq_drop
-    quarter_reset_pulse(1, 3, 1, EGRESS_DELAY - 1);
+    // resets that enter on the edge that raises an egress frame sync, and one that raises enq_drop
+    quarter_reset_pulse(1, 3, 1, EGRESS_DELAY - 2);
     wait_core(400);
     core_reset_after_drop();
     check_credits("after the resets");
@@ -2036,6 +2039,7 @@ module bwm_tb;
     longint capacity3;
     longint quanta [3] = '{1536, 4608, 3072};
     longint shaped_start;
+    int shaped [$];
     bring_up();
 
     // token buckets with maximum-length packets
@@ -2062,10 +2066,13 @@ module bwm_tb;
     set_flow(12, 3, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
 
     // every other flow shaped at 1/16 byte a cycle on direction 2, so each bucket is bounded
-    for (int f = 21; f < num_flows; f++) begin
-      set_flow(f, 2, 3, 20'h01000, 1000, DESCRIPTORS, 1);
-      gen_own_cap[f] = 2;
-    end
+    shaped.delete();
+    for (int f = 0; f < num_flows; f++)
+      if (!(f inside {8, 9, 12, 16, 17, 18, 19})) begin
+        shaped.push_back(f);
+        set_flow(f, 2, 3, 20'h01000, 1000, DESCRIPTORS, 1);
+        gen_own_cap[f] = 2;
+      end
 
     start_edge = edge_count;
     gen_flows.delete();
@@ -2081,8 +2088,8 @@ module bwm_tb;
     wait_position(1000);
     first_frame = frame_number;
     gen_flows = '{16, 17, 18, 19, 12};
-    for (int f = 21; f < num_flows; f++)
-      gen_flows.push_back(f);
+    foreach (shaped[i])
+      gen_flows.push_back(shaped[i]);
     shaped_start = edge_count;
     wait_frames(2);
     wait_position(200);
@@ -2120,14 +2127,14 @@ module bwm_tb;
     if (flow_bytes[9] < expected - 2 * MAX_LENGTH)
       fail($sformatf("flow 9 released %0d bytes in %0d cycles at 2 bytes a cycle", flow_bytes[9], edge_count - start_edge));
     $display("rates: flow 8 %0d bytes, flow 9 %0d bytes in %0d cycles; bucket margins %0d and %0d bytes", flow_bytes[8], flow_bytes[9], edge_count - start_edge, buckets.margin(8), buckets.margin(9));
-    for (int f = 21; f < num_flows; f++)
-      if (flow_bytes[f] < (edge_count - shaped_start) / 16 - 1000 - 2 * 64)
-        fail($sformatf("flow %0d released %0d bytes in %0d cycles at 1/16 byte a cycle", f, flow_bytes[f], edge_count - shaped_start));
+    foreach (shaped[i])
+      if (flow_bytes[shaped[i]] < (edge_count - shaped_start) / 16 - 1000 - 2 * 64)
+        fail($sformatf("flow %0d released %0d bytes in %0d cycles at 1/16 byte a cycle", shaped[i], flow_bytes[shaped[i]], edge_count - shaped_start));
     gen_on = 0;
     set_flow_rate(8, 20'hFFFFF, 16'hFFFF);
     set_flow_rate(9, 20'hFFFFF, 16'hFFFF);
-    for (int f = 21; f < num_flows; f++)
-      set_flow_rate(f, 20'hFFFFF, 16'hFFFF);
+    foreach (shaped[i])
+      set_flow_rate(shaped[i], 20'hFFFFF, 16'hFFFF);
     reg_write(port_capacity_addr(3), 16'hFFFF);
     drain(40000);
     check_counters(0, num_flows - 1);
