@@ -1428,8 +1428,9 @@ module bwm_tb;
     set_flow_enable(overdriven, 1);
     drain(20000);
 
-    // every flow disabled at a limit of 3, offered 0 to 3 packets and then 4 more: exactly 3 held,
-    // and the flows' counts differ while their limits are tested
+    // Every flow disabled at a limit of 3, offered 0 to 3 packets and then 4 more: exactly 3 held.
+    // The first offer is the flow number's count of ones, modulo 4, so flows whose numbers differ in
+    // one bit hold different counts while their limits are tested.
     gen_on = 0;
     for (int f = 0; f < num_flows; f++) begin
       set_flow_limit(f, 3);
@@ -1437,7 +1438,7 @@ module bwm_tb;
       queues.exact[f] = 1;
     end
     for (int f = 0; f < num_flows; f++)
-      for (int i = 0; i < int'(mix3(f, 7, 7) % 4); i++)
+      for (int i = 0; i < $countones(f) % 4; i++)
         enq_script.push_back('{flow: f, length: 64 + f});
     for (int i = 0; i < 4; i++)
       for (int f = 0; f < num_flows; f++)
@@ -2065,12 +2066,13 @@ module bwm_tb;
     reg_write(port_capacity_addr(3), capacity3);
     set_flow(12, 3, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
 
-    // every other flow shaped at 1/16 byte a cycle on direction 2, so each bucket is bounded
+    // every other flow shaped at 1/16 byte a cycle with a burst of one packet on direction 2, so each
+    // bucket is held to its rate from above and below
     shaped.delete();
     for (int f = 0; f < num_flows; f++)
       if (!(f inside {8, 9, 12, 16, 17, 18, 19})) begin
         shaped.push_back(f);
-        set_flow(f, 2, 3, 20'h01000, 1000, DESCRIPTORS, 1);
+        set_flow(f, 2, 3, 20'h01000, 64, DESCRIPTORS, 1);
         gen_own_cap[f] = 2;
       end
 
@@ -2128,7 +2130,7 @@ module bwm_tb;
       fail($sformatf("flow 9 released %0d bytes in %0d cycles at 2 bytes a cycle", flow_bytes[9], edge_count - start_edge));
     $display("rates: flow 8 %0d bytes, flow 9 %0d bytes in %0d cycles; bucket margins %0d and %0d bytes", flow_bytes[8], flow_bytes[9], edge_count - start_edge, buckets.margin(8), buckets.margin(9));
     foreach (shaped[i])
-      if (flow_bytes[shaped[i]] < (edge_count - shaped_start) / 16 - 1000 - 2 * 64)
+      if (flow_bytes[shaped[i]] < (edge_count - shaped_start) / 16 - 3 * 64)
         fail($sformatf("flow %0d released %0d bytes in %0d cycles at 1/16 byte a cycle", shaped[i], flow_bytes[shaped[i]], edge_count - shaped_start));
     gen_on = 0;
     set_flow_rate(8, 20'hFFFFF, 16'hFFFF);
