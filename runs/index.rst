@@ -1,0 +1,60 @@
+Runs
+====
+
+One row a run, newest last. Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and the
+specification's uncertainty; hold is at the fast corner (ff, -40 C, 1.95 V). Area is the standard-cell
+area beside the eight SRAMs. A dash means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - synth_real1, stock mapping, 48 flows
+     - f88ff74
+     - synthesis
+     - -13.935 (wire load)
+     - -15,710.7
+     - -
+     - -
+     - -
+     - 0.852
+     - *First synthesis and the flow count*; *Synthesis mapping for delay*
+   * - variant_real_C, speed script without adder map, 48 flows
+     - 0cd7eb0
+     - synthesis
+     - -5.741 (wire load)
+     - -1,928.0
+     - -
+     - -
+     - -
+     - 0.786
+     - *Synthesis mapping for delay*
+   * - variant_real_B, delay mapping, 48 flows
+     - 0cd7eb0
+     - synthesis
+     - -0.189 (wire load)
+     - -1.6
+     - -
+     - -
+     - -
+     - 0.779
+     - *Synthesis mapping for delay*
+   * - flow B, delay mapping, 40 flows
+     - ed6cf07
+     - global placement, scan stitched
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.779
+     - *Placement of the full block*
