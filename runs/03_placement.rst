@@ -47,7 +47,7 @@ placement, before any buffering, are dominated by the unbuffered reset and scan-
 13,000 loads each and say nothing about the logic.
 
 The best estimate of the logic's timing is the wire-load timing of the same netlist after fanout
-buffering (*Synthesis mapping for delay*): clk_core -0.189 ns at 48 flows, 20 failing endpoints, all
+buffering (*Synthesis mapping for delay*): clk_core -0.189 ns at 40 flows, 20 failing endpoints, all
 in the pickers' DWRR deficit arithmetic from the current class register.
 
 What follows

@@ -18,7 +18,7 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - DRC
      - Cell area (mm2)
      - Record
-   * - synth_real1, stock mapping, 48 flows
+   * - synth_real3, stock mapping, 48 flows
      - f88ff74
      - synthesis
      - -13.935 (wire load)
@@ -28,7 +28,7 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 0.852
      - *First synthesis and the flow count*; *Synthesis mapping for delay*
-   * - variant_real_C, speed script without adder map, 48 flows
+   * - variant_real_C, speed script without adder map, 40 flows
      - 0cd7eb0
      - synthesis
      - -5.741 (wire load)
@@ -38,7 +38,7 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 0.786
      - *Synthesis mapping for delay*
-   * - variant_real_B, delay mapping, 48 flows
+   * - variant_real_B, delay mapping, 40 flows
      - 0cd7eb0
      - synthesis
      - -0.189 (wire load)
