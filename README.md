@@ -15,13 +15,40 @@ review in `doc/design_review.rst`, and the notes for chip integration in `doc/in
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through detailed placement are
-in; clock tree, routing, GDS and the full sign-off run are not done yet. The table gives each target
+The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through
+global placement and scan stitching are in. Repair after placement is too slow on this netlist to have
+given a placed slack yet, and clock tree, routing, GDS and the whole sign-off run are not done. The
+block is about 2.8 times the planned cell count (*Synthesis mapping for delay* in `runs/`). The table gives each target
 against the latest measured figure, with the run that made it.
 
-TARGETS_TABLE
+| target (specification) | measured | run, commit |
+|---|---|---|
+| one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, b7ed145 |
+| one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, b7ed145 |
+| all 2,048 slots switched every frame | 2,048 | bench test=workload, b7ed145 |
+| bench, coverage 90% of lines and branches | 11 of 11 runs pass; 98.9% lines, 96.2% branches | signoff `--only coverage`, b7ed145 |
+| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% | signoff `--only mutants`, ad7a17c |
+| about 38,000 cells as placed | 106,636 at synthesis, 40 flows (**open**) | flow B synthesis, 0cd7eb0 settings |
+| clk_core setup at ss within 5% at placement (-0.61 ns) | not measured after repair (**open**); -0.189 ns wire-load estimate | variant_real_B, 0cd7eb0 |
+| clk_half, clk_quarter setup at ss within 5% at placement | not measured (**open**) | |
+| hold at ff | not measured (**open**) | |
+| outline 1.6:1 at 44% starting utilization | 3,359.84 x 2,099.84 um, 1.6000:1, 44.02% | check-floorplan on 3_2_stitch, ed6cf07 |
+| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on 3_2_stitch, ed6cf07 |
+| constraints, exceptions, taps before routing | pass (SIGNOFF PARTIAL) | `signoff run --early` on 3_2_stitch, ed6cf07 |
+| insertion 3.5 / 4.0 ns, skew 0.6 ns, crossing skew 0.7 ns | not measured: no clock tree yet | |
+| static IR drop 3% per rail | not measured: not routed yet | |
+| both modes pass sign-off at both corners | not run | |
 
-What is open is listed in `signoff/pending` and `tb/pending`, each row with its figure.
+What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
+
+- Four mutants survive the bench: `ingress_cycle` of `bwm_tdm_rx` without its reset, one stamp bit
+  of one flow's head (a frame count of 2^17, 16 s, which no short run reaches), bit 4 of the enqueue
+  flow in the limit check, and the debit select of flow 15's bucket. Each wants a sharper test.
+- A quarter reset that asserts while `frame_toggle` is high gives the core one extra frame tick
+  (*Known limitations* in the specification).
+- The unit tests that the RTL was developed against are not part of the repository; only the
+  top-level bench and the protocol models are.
+- Scan shift simulation through the chains and the four-state reset simulation are not written yet.
 
 ## Tools
 
