@@ -16,7 +16,7 @@ set scan_enable [[ord::get_db_block] findBTerm scan_en]
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[$scan_enable getNet] getName] \
   -buffer_name input_scan_en -net_name scan_en_buffered
 
-global_placement -density $place_density {*}$place_options
+global_placement -density $place_density
 
 estimate_parasitics -placement
 write_db $results/3_1_global.odb

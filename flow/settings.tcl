@@ -32,11 +32,9 @@ set pin_layer_vertical met2
 # Routing layers
 set signal_layers met1-met4
 set clock_layers met3-met4
-set power_layers {met1 met4 met5}
 
 # Scan: six chains of clk_core flops, one of clk_half and one of clk_quarter
 set scan_chains {clk_core 6 clk_half 1 clk_quarter 1}
 
 # Placement
 set place_density 0.60
-set place_options {}
