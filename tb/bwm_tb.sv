@@ -190,7 +190,6 @@ module bwm_tb;
   longint quarter_next = 4;
   longint half_next = 2;
   longint quarter_last = -100;
-  longint half_last = -100;
   bit quarter_edge = 1'b0;
   bit half_edge = 1'b0;
   longint quarter_ticks = 0;
@@ -207,7 +206,6 @@ module bwm_tb;
   bit in_reset [3] = '{1'b1, 1'b1, 1'b1};
   longint entry_edge [3] = '{0, 0, 0};
   longint exit_edge [3] = '{0, 0, 0};
-  longint pin_activity [3] = '{0, 0, 0};
 
   function automatic bit pin_level(int domain);
     if (domain == CORE)
@@ -229,8 +227,6 @@ module bwm_tb;
     sync2[domain] = sync1[domain];
     sync1[domain] = pin_level(domain);
     in_reset[domain] = !sync2[domain];
-    if (!pin_level(domain) || in_reset[domain])
-      pin_activity[domain] = edge_count;
     if (in_reset[domain] && !was) begin
       entry_edge[domain] = edge_count;
       domain_entry(domain);
@@ -257,8 +253,6 @@ module bwm_tb;
       half_next = edge_count + 2;
       quarter_ticks++;
     end
-    if (half_edge)
-      half_last = edge_count;
     if (div_sync) begin
       aligned = edge_count + 1;
       target = quarter_next;
@@ -300,7 +294,6 @@ module bwm_tb;
       for (int d = 0; d < DIRECTIONS; d++)
         capacity.conn[d] = 0;
       axi_half_reset();
-      tdm_ref = 0;
       half_entry_tick = quarter_ticks;
     end
     if (domain == QUARTER) begin
@@ -315,7 +308,6 @@ module bwm_tb;
   int flow_class [FLOWS_MAX];
   bit flow_enabled [FLOWS_MAX];
   int quantum [DIRECTIONS][CLASSES];
-  int tdm_ref = 0;
   int core_resets = 0;
 
   initial begin
@@ -395,7 +387,6 @@ module bwm_tb;
   int enq_handle = 0;
   int next_handle = 0;
   longint enq_transfers = 0;
-  longint enq_last_edge = 0;
   longint drops_seen = 0;
 
   bit rel_ready_next = 1'b0;
@@ -409,7 +400,6 @@ module bwm_tb;
   longint flow_releases [FLOWS_MAX];
   longint flow_bytes [FLOWS_MAX];
   longint class_bytes [DIRECTIONS][CLASSES];
-  longint flow_last_release [FLOWS_MAX];
   longint last_release_edge = 0;
 
   // measurement window
@@ -425,7 +415,6 @@ module bwm_tb;
       gen_own_cap[f] = 0;
       flow_releases[f] = 0;
       flow_bytes[f] = 0;
-      flow_last_release[f] = 0;
     end
     for (int d = 0; d < DIRECTIONS; d++) begin
       dir_releases[d] = 0;
@@ -490,7 +479,6 @@ module bwm_tb;
     flow_releases[flow]++;
     flow_bytes[flow] += length;
     class_bytes[dir][flow_class[flow]] += length;
-    flow_last_release[flow] = at_edge;
     last_release_edge = at_edge;
     window_bytes[dir] += length;
   endfunction
@@ -536,7 +524,6 @@ module bwm_tb;
       enq_fire = 1;
       queues.enqueue(edge_count + 1, enq_flow, enq_length, enq_handle);
       enq_transfers++;
-      enq_last_edge = edge_count + 1;
       if (measuring)
         measure_enq++;
     end
@@ -820,8 +807,6 @@ module bwm_tb;
   function automatic void mirror_write(int addr, int data, bit [3:0] strobe);
     int f;
     int d;
-    if (addr == REG_TDM_CTRL)
-      tdm_ref = data & 3;
     if (addr == REG_XBAR_CTRL && data[0])
       xbar.request_swap();
     if (addr == REG_DROP_INVALID)
@@ -904,7 +889,6 @@ module bwm_tb;
   longint tdm_frames_full = 0;
   longint window_bytes [DIRECTIONS];
   longint window_log [DIRECTIONS][longint];
-  longint frame_start_edge [longint];
 
   typedef struct {
     longint frame;
@@ -920,7 +904,6 @@ module bwm_tb;
   int framer_drain_every [DIRECTIONS] = '{1, 1, 1, 1};
   bit framer_return [DIRECTIONS] = '{1'b1, 1'b1, 1'b1, 1'b1};
   int framer_buffer [DIRECTIONS] = '{0, 0, 0, 0};
-  longint framer_granted [DIRECTIONS] = '{0, 0, 0, 0};
 
   initial begin
     for (int d = 0; d < DIRECTIONS; d++)
@@ -928,7 +911,6 @@ module bwm_tb;
   end
 
   function automatic void frame_begin();
-    frame_start_edge[frame_number] = edge_count;
     if (port_ready(QUARTER)) begin
       queues.frame_tick(edge_count);
       for (int d = 0; d < DIRECTIONS; d++)
@@ -1073,7 +1055,6 @@ module bwm_tb;
         room = framer_window[d] - int'(credits.balance(d)) - framer_buffer[d];
         grant = room < 0 ? 0 : (room > 15 ? 15 : room);
         credits.grant(d, grant);
-        framer_granted[d] += grant;
       end
       cred_count[4 * d +: 4] = 4'(grant);
     end
@@ -1083,10 +1064,6 @@ module bwm_tb;
 
   task automatic wait_core(input int cycles);
     repeat (cycles) @(ev_core);
-  endtask
-
-  task automatic wait_quarter(input int cycles);
-    repeat (cycles) @(ev_quarter);
   endtask
 
   task automatic wait_position(input int position);
@@ -1291,7 +1268,6 @@ module bwm_tb;
 
   task automatic test_workload();
     int value;
-    longint kcycles;
     frame_result_t full_frame;
     bit found;
     bring_up();
@@ -2032,7 +2008,6 @@ module bwm_tb;
   task automatic test_rates();
     int value;
     longint start_edge;
-    longint start_bytes;
     longint expected;
     longint total;
     longint share;
