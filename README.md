@@ -27,7 +27,7 @@ against the latest measured figure, with the run that made it.
 | one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, b7ed145 |
 | all 2,048 slots switched every frame | 2,048 | bench test=workload, b7ed145 |
 | bench, coverage 90% of lines and branches | 11 of 11 runs pass; 98.9% lines, 96.2% branches | signoff `--only coverage`, b7ed145 |
-| mutants 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 100% | signoff `--only mutants`, ad7a17c |
+| mutants 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% | CI script from a clean clone, c7025a3 |
 | about 38,000 cells as placed | 106,636 at synthesis, 40 flows (**open**) | flow B synthesis, 0cd7eb0 settings |
 | clk_core setup at ss within 5% at placement (-0.61 ns) | not measured after repair (**open**); -0.189 ns wire-load estimate | variant_real_B, 0cd7eb0 |
 | clk_half, clk_quarter setup at ss within 5% at placement | not measured (**open**) | |
@@ -41,9 +41,12 @@ against the latest measured figure, with the run that made it.
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
-- Four mutants survive the bench: `ingress_cycle` of `bwm_tdm_rx` without its reset, one stamp bit
-  of one flow's head (a frame count of 2^17, 16 s, which no short run reaches), bit 4 of the enqueue
-  flow in the limit check, and the debit select of flow 15's bucket. Each wants a sharper test.
+- Two mutants survive the bench: `ingress_cycle` of `bwm_tdm_rx` without its reset, which shows only
+  before the ingress fsync realigns the frame timer after a quarter reset, and one stamp bit of one
+  flow's head, which needs 2^17 frame ticks (16 s). Each wants a sharper test.
+- The stimulus files in `tests/cases/` (the queue model's counterexample and seven hazard cases) were
+  replayed by the queue's unit bench, which is not in the repository; the top-level bench does not
+  read them yet.
 - A quarter reset that asserts while `frame_toggle` is high gives the core one extra frame tick
   (*Known limitations* in the specification).
 - The unit tests that the RTL was developed against are not part of the repository; only the
