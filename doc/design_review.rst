@@ -139,7 +139,8 @@ run that checks the fix.
      - medium
      - ``scan_en`` stays free in the shift-mode constraints. scan_clk's branch to the divided muxes gets
        the delay of the tap and divider flop.
-     - sign-off timing in shift mode, scan shift simulation
+     - sign-off timing in shift mode, scan shift simulation; neither has run yet, since the clock
+       tree is not built, so the case stays open
    * - S4
      - Capacity bucket without an upper limit. An idle direction at 1,500 bytes a frame collected
        12 MB of credit in one second, more than the bucket can hold, and could then release far beyond
