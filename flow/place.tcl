@@ -16,6 +16,12 @@ set scan_enable [[ord::get_db_block] findBTerm scan_en]
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[$scan_enable getNet] getName] \
   -buffer_name input_scan_en -net_name scan_en_buffered
 
+# Fanout trees
+# Resets and scan enable reach every flop of a domain. Repair after placement strings such a net into a
+# chain of some 70 buffers (21 ns of recovery failure on clk_core), so we build gain trees for the large
+# nets first and let the placer place them with their loads.
+repair_design -pre_placement -buffer_gain 4.0 -match_cell_footprint
+
 global_placement -density $place_density
 
 estimate_parasitics -placement
