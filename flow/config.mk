@@ -31,7 +31,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Mapping for delay: the stock adder map and Yosys's own ABC pass leave ripple chains of ha_1 and fa_1.
 # With both off and the ABC script that maps for delay, the slowest clk_core path after fanout buffering
-# went from -13.9 ns to -0.2 ns, for 1.5 times the cells and 9% less cell area.
+# went from -13.9 ns to -0.2 ns; at 40 flows that costs 1.8 times the cells and 8% more cell area.
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc

@@ -9,12 +9,14 @@ global_placement -skip_io -skip_nesterov_place -density $place_density
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
 
 # Port buffers
-# buffer_ports leaves out inputs under case analysis. scan_en switches in scan shift, so it gets its
-# buffer by hand; test_mode is constant in every mode.
+# buffer_ports leaves out test_mode, which is under case analysis and constant in every mode.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
-set scan_enable [[ord::get_db_block] findBTerm scan_en]
-insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[$scan_enable getNet] getName] \
-  -buffer_name input_scan_en -net_name scan_en_buffered
+
+# Fanout trees
+# Resets and scan enable reach every flop of a domain. Repair after placement strings such a net into a
+# chain of some 70 buffers (21 ns of recovery failure on clk_core), so we build gain trees for the large
+# nets first and let the placer place them with their loads.
+repair_design -pre_placement -buffer_gain 4.0 -match_cell_footprint
 
 global_placement -density $place_density
 

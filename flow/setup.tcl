@@ -32,6 +32,11 @@ proc read_constraints {} {
   if {[regexp {WARNING|ERROR} $said]} {
     error "constraints: a name in bwm_func.sdc matches nothing in the design"
   }
+
+  # Sign-off holds scan_en low in functional mode. The flow leaves it free, so that repair buffers the
+  # scan enable nets, which are constant otherwise, and sees the shift paths.
+  unset_case_analysis [get_ports scan_en]
+
   utl::teeStringBegin
   check_setup -verbose
   set said [utl::teeStringEnd]
