@@ -28,7 +28,7 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 RTL := $(wildcard rtl/*.v)
 COMMON := flow/setup.tcl flow/settings.tcl constraints/bwm_func.sdc $(SRAM_LIB)
 
-.PHONY: synth floorplan pins scan pdn place stitch repair detail
+.PHONY: synth floorplan pins scan pdn place stitch repair detail cts cts_trim cts_repair grt route final gds
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pins: $(RESULTS)/2_2_pins.odb
@@ -38,6 +38,13 @@ place: $(RESULTS)/3_1_global.odb
 stitch: $(RESULTS)/3_2_stitch.odb
 repair: $(RESULTS)/3_3_repair.odb
 detail: $(RESULTS)/3_4_placed.odb
+cts: $(RESULTS)/4_0_trees.odb
+cts_trim: $(RESULTS)/4_1_cts.odb
+cts_repair: $(RESULTS)/4_2_cts_repair.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.v: $(RTL) flow/config.mk $(SRAM_LIB)
 	mkdir -p $(RESULTS) $(LOGS) $(BWM_BUILD)/reports
@@ -75,6 +82,42 @@ $(RESULTS)/3_3_repair.odb: $(RESULTS)/3_2_stitch.odb flow/repair.tcl $(COMMON)
 
 $(RESULTS)/3_4_placed.odb: $(RESULTS)/3_3_repair.odb flow/detail.tcl $(COMMON)
 	$(call stage,detail)
+
+# Stages after placement also read their own settings.
+LATE := $(COMMON) flow/settings_clock_route.tcl
+
+$(RESULTS)/4_0_trees.odb: $(RESULTS)/3_4_placed.odb flow/cts.tcl $(LATE)
+	$(call stage,cts)
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/4_0_trees.odb flow/cts_trim.tcl flow/clock_arrivals.tcl $(LATE)
+	$(call stage,cts_trim)
+
+$(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl $(LATE)
+	$(call stage,cts_repair)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/grt.tcl $(LATE)
+	$(call stage,grt)
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route.tcl $(LATE)
+	$(call stage,route)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/final.tcl $(LATE)
+	$(call stage,final)
+
+# GDS streamed by KLayout from the final DEF, with the cells' and the SRAM's layouts merged in. The
+# technology file is written beside the DEF, since its LEF paths count from the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KLAYOUT_TECH := $(RESULTS)/klayout.lyt
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $(KLAYOUT_TECH) --reference-dir $(RESULTS) \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+	/usr/bin/time -f "gds: %e s, %M kB" klayout -zz -rd design_name=bwm -rd in_def=$(RESULTS)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 
 # Floorplan and scan targets on a placed database (PLACED), against the floorplan it started from
 PLACED ?= $(RESULTS)/3_4_placed.odb

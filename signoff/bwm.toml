@@ -1,4 +1,4 @@
-include = "signoff/bwm.limits.toml"
+include = ["signoff/bwm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -23,3 +23,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# The SRAM view limits its address and mask pins to a 0.04 ns transition, the end of its characterized
+# table, which no cell of the kit drives; the constraints hold them to 0.5 ns like every other net.
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns limit on address and mask pins lies below every cell's output transition"

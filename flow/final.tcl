@@ -1,0 +1,22 @@
+# Filler cells, supplies, and the final database, DEF and netlist
+
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/settings_clock_route.tcl
+set ::clock_tree_built 1
+open_stage 5_2_route.odb
+set_propagated_clock [all_clocks]
+
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+
+# Timing on extracted parasitics, for the run record; sign-off extracts again on its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+report_stage 6_final

@@ -1,0 +1,35 @@
+# Global routing, repair on its parasitics, and antenna diodes
+
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/settings_clock_route.tcl
+set ::clock_tree_built 1
+open_stage 4_2_cts_repair.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Each layer keeps part of its capacity back for the detailed router.
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# Repair on the routed estimate, then reroute what detailed placement moved
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# Antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/5_1_antennas.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+write_db $results/5_1_grt.odb

@@ -1,0 +1,25 @@
+# Detailed routing on met1 to met4
+
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/settings_clock_route.tcl
+set ::clock_tree_built 1
+open_stage 5_1_grt.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+if {![grt::have_routes]} {
+  error "route: the database holds no global routes"
+}
+
+detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $results/5_2_maze.log \
+  -bottom_routing_layer met1 -top_routing_layer met4 -drc_report_iter_step 5 -verbose 1
+
+# Antenna repair can cost another detailed route, so it runs only where the routed wires break the rule.
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  incr round
+}
+check_antennas -report_file $reports/5_2_antennas.rpt
+write_db $results/5_2_route.odb

@@ -1,0 +1,28 @@
+# Clock tree, timing repair and routing settings, read by the stages after placement
+
+# Clock trees
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Insertion targets at the slow corner, pin to sink, with the root mux of each clock
+set clock_insertion_targets {
+  clk_core    u_clocks/u_core_mux    3.5
+  clk_half    u_clocks/u_half_mux    4.0
+  clk_quarter u_clocks/u_quarter_mux 4.0
+}
+set clock_insertion_tolerance 0.2
+set clock_skew_limit 0.6
+set crossing_skew_limit 0.7
+
+# Root delay cells, coarse while more than clock_delay_fine_above ns are missing
+set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set clock_delay_fine_cell sky130_fd_sc_hd__clkbuf_1
+set clock_delay_fine_above 0.4
+set clock_delay_cells_max 12
+
+# Timing repair margins after the tree
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Global routing: capacity kept back on each layer for the detailed router
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.15 met4 0.1}
