@@ -54,7 +54,16 @@
       "tb/bwm_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/back_to_back_at_limit.txt",
+      "tests/cases/consecutive_picks.txt",
+      "tests/cases/fifo_full_ready_low.txt",
+      "tests/cases/fresh_head_after_last_pick.txt",
+      "tests/cases/head_write_with_fresh_enqueue.txt",
+      "tests/cases/last_released_while_enqueued.txt",
+      "tests/cases/reset_with_drop_in_flight.txt",
+      "tests/cases/stamps_through_links.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -67,7 +76,8 @@
       "+test=stamp",
       "+test=rates",
       "+test=fifo_stall",
-      "+test=axi"
+      "+test=axi",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",

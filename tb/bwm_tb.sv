@@ -117,6 +117,8 @@ module bwm_tb;
   localparam int RESP_SLVERR = 2;
   localparam int RESP_ABANDONED = -1;
 
+  localparam int RELEASE_FIFO = 6;
+
   localparam int CORE = 0;
   localparam int HALF = 1;
   localparam int QUARTER = 2;
@@ -236,6 +238,10 @@ module bwm_tb;
       if (domain == QUARTER) begin
         queues.quarter_reset_tick(edge_count);
         capacity.extra_tick();
+        quarter_exit_tick = quarter_ticks;
+        partial_pins.delete();
+        partial_open = 1;
+        partial_ready = 0;
       end
     end
   endfunction
@@ -290,6 +296,7 @@ module bwm_tb;
       core_resets++;
     end
     if (domain == HALF) begin
+      tdm_reference = 0;
       xbar.clear();
       for (int d = 0; d < DIRECTIONS; d++)
         capacity.conn[d] = 0;
@@ -434,9 +441,32 @@ module bwm_tb;
     return 0;
   endfunction
 
+  // enqueues of a stimulus file: each is offered from its cycle on, with the file's handle
+  typedef struct {
+    longint at;
+    int flow;
+    int length;
+    int handle;
+  } case_item_t;
+
+  case_item_t case_enq[$];
+  bit case_running = 1'b0;
+  bit case_ready_level = 1'b0;
+  bit case_ready_at[longint];
+  bit case_pop_at[longint];
+
   function automatic bit next_item();
     item_t item;
     int tries;
+    if (case_enq.size() > 0) begin
+      if (case_enq[0].at > edge_count)
+        return 0;
+      enq_flow = case_enq[0].flow;
+      enq_length = case_enq[0].length;
+      enq_handle = case_enq[0].handle;
+      void'(case_enq.pop_front());
+      return 1;
+    end
     if (enq_script.size() > 0) begin
       item = enq_script.pop_front();
     end else if (gen_on && gen_flows.size() > 0 && queues.held < gen_held_limit) begin
@@ -530,6 +560,11 @@ module bwm_tb;
 
     // release consumer
     rel_ready = rel_ready_next;
+    if (case_running) begin
+      if (case_ready_at.exists(edge_count))
+        case_ready_level = case_ready_at[edge_count];
+      rel_ready = case_ready_level || case_pop_at.exists(edge_count);
+    end
     rel_fire = rel_valid && rel_ready;
     if (rel_fire) begin
       record_release(edge_count + 1, rel_data);
@@ -807,6 +842,8 @@ module bwm_tb;
   function automatic void mirror_write(int addr, int data, bit [3:0] strobe);
     int f;
     int d;
+    if (addr == REG_TDM_CTRL && strobe[0])
+      tdm_reference = data & 3;
     if (addr == REG_XBAR_CTRL && data[0])
       xbar.request_swap();
     if (addr == REG_DROP_INVALID)
@@ -920,6 +957,7 @@ module bwm_tb;
         aligned = 1;
         aligned_frame = frame_number;
         capacity.extra_tick();
+        partial_close();
       end
     end
     for (int d = 0; d < DIRECTIONS; d++)
@@ -962,8 +1000,10 @@ module bwm_tb;
       frame_open = 0;
       return;
     end
-    if (!aligned)
+    if (!aligned) begin
+      restart_grid_check();
       return;
+    end
     e = (frame_position - EGRESS_DELAY + FRAME_QUARTER) % FRAME_QUARTER;
     eframe = (frame_position >= EGRESS_DELAY) ? frame_number : frame_number - 1;
     if (eframe < aligned_frame)
@@ -1002,6 +1042,7 @@ module bwm_tb;
         if (tdm_out_data != 32'hFFFFFFFF)
           fail($sformatf("egress slot %0d carried 0x%08h during a half reset, expected 0xFF in every slot", slot, tdm_out_data));
       end else if (idle_valid && frame_open) begin
+        partial_check(eframe, slot);
         for (int d = 0; d < DIRECTIONS; d++)
           xbar.egress_byte(eframe, d, slot, tdm_out_data[8 * d +: 8], data_valid);
         frame_checked++;
@@ -1028,6 +1069,81 @@ module bwm_tb;
     end
   endfunction
 
+  // After a quarter reset T runs from 0 in the first cycle out of reset until an ingress fsync loads it.
+  // T lags the pins by two cycles (the fsync is registered at the port, and T is loaded in the cycle in
+  // which it is sampled high), so the egress fsync leaves EGRESS_DELAY - 2 cycles after the exit. A slot
+  // phase that the reset left behind shows here, before the framers' next fsync realigns the timer.
+  localparam int TIMER_LAG = 2;
+  longint quarter_exit_tick = -1;
+  longint last_fsync_tick = -1;
+  longint restart_cycles_checked = 0;
+
+  function automatic void restart_grid_check();
+    longint k;
+    int e;
+    logic [3:0] strobe_expected;
+    logic [3:0] fsync_expected;
+    if (quarter_exit_tick < 0 || last_fsync_tick >= quarter_exit_tick)
+      return;
+    k = quarter_ticks - quarter_exit_tick;
+    if (k < EGRESS_DELAY - TIMER_LAG)
+      return;
+    e = int'((k - EGRESS_DELAY + TIMER_LAG) % FRAME_QUARTER);
+    strobe_expected = (e % 5 == 0) ? 4'hF : 4'h0;
+    fsync_expected = (e == 0) ? 4'hF : 4'h0;
+    if (tdm_out_strobe != strobe_expected || tdm_out_fsync != fsync_expected)
+      fail($sformatf("egress cycle %0d after the quarter reset (T from 0 at the exit): strobe %b fsync %b, expected %b %b", e, tdm_out_strobe, tdm_out_fsync, strobe_expected, fsync_expected));
+    restart_cycles_checked++;
+  endfunction
+
+  // The ingress frame after a quarter reset. From the first cycle out of reset to the reference fsync that
+  // aligns T again, slot p of T takes the pins of cycles 5p - 2 to 5p + 2 after the exit (T lags the pins
+  // by two cycles, and the port registers are still clear in the first cycle). The slots whose window
+  // ended before the fsync's load are written, and the egress frame after the realignment carries them.
+  int tdm_reference = 0;
+  bit partial_open = 1'b0;
+  bit partial_ready = 1'b0;
+  longint partial_frame = 0;
+  int partial_slots = 0;
+  longint partial_checked = 0;
+  logic [35:0] partial_pins[$];
+
+  function automatic void partial_close();
+    longint fsync_at;
+    if (!partial_open)
+      return;
+    partial_open = 0;
+    fsync_at = quarter_ticks - quarter_exit_tick;
+    if (fsync_position[tdm_reference] != 0 || fsync_at < 4 || fsync_at != partial_pins.size())
+      return;
+    partial_ready = 1;
+    partial_frame = frame_number;
+    partial_slots = int'((fsync_at - 4) / 5) + 1;
+  endfunction
+
+  function automatic bit [7:0] partial_byte(int dir, int slot);
+    bit [7:0] value;
+    value = 8'hFF;
+    for (int k = 5 * slot - 2; k <= 5 * slot + 2; k++)
+      if (k >= 0 && k < partial_pins.size() && partial_pins[k][32 + dir])
+        value = partial_pins[k][8 * dir +: 8];
+    return value;
+  endfunction
+
+  function automatic void partial_check(longint eframe, int slot);
+    bit [15:0] entry;
+    if (!partial_ready || eframe != partial_frame || xbar.swap_pending || half_activity_frame >= eframe - 1)
+      return;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      entry = xbar.active[slot * DIRECTIONS + d];
+      if (entry[15] && entry[8:0] < partial_slots) begin
+        partial_checked++;
+        if (tdm_out_data[8 * d +: 8] != partial_byte(entry[10:9], entry[8:0]))
+          fail($sformatf("egress frame %0d slot %0d direction %0d carried 0x%02h, expected 0x%02h from slot %0d of direction %0d in the ingress frame after the quarter reset", eframe, slot, d, tdm_out_data[8 * d +: 8], partial_byte(entry[10:9], entry[8:0]), entry[8:0], entry[10:9]));
+      end
+    end
+  endfunction
+
   function automatic void ingress_drive();
     int slot;
     int cycle;
@@ -1040,6 +1156,12 @@ module bwm_tb;
       tdm_in_data[8 * d +: 8] = bwm_ref_xbar::ingress_byte(frame_number, d, slot, cycle);
       tdm_in_fsync[d] = (frame_position == fsync_position[d]);
     end
+    if (tdm_in_fsync != 4'h0)
+      last_fsync_tick = quarter_ticks;
+    if (partial_open && !in_reset[QUARTER] && tdm_in_fsync[tdm_reference])
+      partial_open = 0;
+    if (partial_open && !in_reset[QUARTER] && partial_pins.size() < 2 * FRAME_QUARTER)
+      partial_pins.push_back({tdm_in_strobe, tdm_in_data});
   endfunction
 
   // each framer keeps at most its window of packets and credits outstanding, and drains one packet
@@ -1460,6 +1582,7 @@ module bwm_tb;
 
   task automatic test_tdm_edges();
     int value;
+    longint checked_before;
     bit [15:0] entry [DIRECTIONS];
     longint first;
     int edge_matches;
@@ -1536,6 +1659,27 @@ module bwm_tb;
     reg_read(REG_STATUS, value);
     if ((value & 32'hF) != 0)
       fail($sformatf("STATUS misaligned bits 0x%0h with every fsync aligned", value & 32'hF));
+
+    // Quarter resets in mid frame: T restarts from 0 and the slot windows follow it until the next
+    // fsync, so egress slots 20 to 99 read sources of the first 250 slots of that ingress frame. The two
+    // pulses differ by one period, so a window phase that a reset left behind shows in one of them.
+    for (int s = 20; s < 100; s++) begin
+      for (int d = 0; d < DIRECTIONS; d++)
+        entry[d] = connected((s + d) % 4, (s * 7 + d * 61) % 250);
+      write_map_pair(s, 0, entry[0], entry[1]);
+      write_map_pair(s, 1, entry[2], entry[3]);
+    end
+    swap_map();
+    wait_swap(3);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      checked_before = partial_checked;
+      quarter_reset_pulse(0, 3 + pulse, 1, 900 + 37 * pulse);
+      wait_frames(1);
+      wait_position(EGRESS_DELAY + 5 * 100 + 10);
+      $display("tdm_edges: quarter reset of %0d periods, %0d egress bytes checked from the ingress frame after it", 3 + pulse, partial_checked - checked_before);
+      if (partial_checked - checked_before < 200)
+        fail($sformatf("only %0d egress bytes checked from the ingress frame after a quarter reset", partial_checked - checked_before));
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------------
@@ -2420,6 +2564,266 @@ module bwm_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------
+  // test=cases: the queue hazard cases and the queue model's counterexample, replayed from tests/cases
+  //
+  // Cycle 0 of a file is the first cycle of its replay. The file's enqueues are offered from their cycles
+  // with their handles. A grant can't be ordered at the ports, so the release FIFO is first filled with
+  // six descriptors of a filler flow on direction 1 while rel_ready is low. P can then grant only in the
+  // cycle after a pop, and a grant line of cycle g becomes a pop in cycle g - 1, so the flow is offered
+  // in exactly that cycle. A file that drives rel_ready itself runs without the filler, and its flows
+  // are offered in every cycle. The case flows run on direction 0, class 0, at full rate. A core reset
+  // clears the configuration, so after one the bench writes it again and sets rel_ready high; grants
+  // after a reset come when the flow is ready again.
+
+  typedef struct {
+    int cycle;
+    string kind;
+    int flow;
+    int value;
+    int handle;
+  } case_event_t;
+
+  string case_files [8] = '{
+    "tests/cases/back_to_back_at_limit.txt",
+    "tests/cases/consecutive_picks.txt",
+    "tests/cases/fifo_full_ready_low.txt",
+    "tests/cases/fresh_head_after_last_pick.txt",
+    "tests/cases/head_write_with_fresh_enqueue.txt",
+    "tests/cases/last_released_while_enqueued.txt",
+    "tests/cases/stamps_through_links.txt",
+    "tests/cases/reset_with_drop_in_flight.txt"
+  };
+
+  task automatic read_case(input string path, output case_event_t events[$]);
+    int fd;
+    int fields;
+    string line;
+    string kind;
+    int cycle;
+    int a;
+    int b;
+    int c;
+    case_event_t event_line;
+    events.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("stimulus file %s can't be read", path));
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == "\r")
+        continue;
+      kind = "";
+      fields = $sscanf(line, "%d %s", cycle, kind);
+      event_line.cycle = cycle;
+      event_line.kind = kind;
+      event_line.flow = 0;
+      event_line.value = 0;
+      event_line.handle = 0;
+      if (fields == 2 && kind == "enq") begin
+        fields = $sscanf(line, "%d %s %d %d %h", cycle, kind, a, b, c);
+        event_line.flow = a;
+        event_line.value = b;
+        event_line.handle = c;
+        fields = (fields == 5) ? 2 : 0;
+      end else if (fields == 2 && kind == "limit") begin
+        fields = $sscanf(line, "%d %s %d %d", cycle, kind, a, b);
+        event_line.flow = a;
+        event_line.value = b;
+        fields = (fields == 4) ? 2 : 0;
+      end else if (fields == 2 && (kind == "grant" || kind == "ready" || kind == "reset")) begin
+        fields = $sscanf(line, "%d %s %d", cycle, kind, a);
+        event_line.flow = a;
+        event_line.value = a;
+        fields = (fields == 3) ? 2 : 0;
+      end else begin
+        fields = 0;
+      end
+      if (fields != 2 || cycle < 0) begin
+        fail($sformatf("%s: line not understood: %s", path, line));
+        continue;
+      end
+      events.push_back(event_line);
+    end
+    $fclose(fd);
+    if (events.size() == 0)
+      fail($sformatf("stimulus file %s holds no events", path));
+  endtask
+
+  task automatic case_flows_up(input bit [63:0] used, input int limits [FLOWS_MAX]);
+    reg_write(quantum_addr(0, 0), 16'hFFFF);
+    quantum[0][0] = 16'hFFFF;
+    for (int f = 0; f < num_flows; f++)
+      if (used[f])
+        set_flow(f, 0, 0, 20'hFFFFF, 16'hFFFF, limits[f], 1);
+  endtask
+
+  task automatic replay_case(input string path);
+    case_event_t events[$];
+    case_item_t item;
+    bit [63:0] used;
+    int limits [FLOWS_MAX];
+    bit gated;
+    int filler;
+    longint base;
+    longint shift;
+    longint last;
+    longint reset_at;
+    int reset_cycles;
+    int last_enq [FLOWS_MAX];
+    int first_grant [FLOWS_MAX];
+    longint enq_before;
+    longint rel_before;
+    longint drops_before;
+    string how;
+    read_case(path, events);
+    if (events.size() == 0)
+      return;
+
+    // flows, limits of cycle 0, and whether the file drives rel_ready
+    used = 0;
+    gated = 1;
+    reset_at = -1;
+    reset_cycles = 0;
+    for (int f = 0; f < FLOWS_MAX; f++) begin
+      limits[f] = DESCRIPTORS;
+      last_enq[f] = -1;
+      first_grant[f] = 1 << 30;
+    end
+    foreach (events[i]) begin
+      if (events[i].kind != "ready" && events[i].kind != "reset") begin
+        if (events[i].flow >= num_flows - 1)
+          fail($sformatf("%s: flow %0d is not free for a case beside the filler flow", path, events[i].flow));
+        else
+          used[events[i].flow] = 1;
+      end
+      if (events[i].kind == "ready")
+        gated = 0;
+      if (events[i].kind == "limit" && events[i].cycle == 0)
+        limits[events[i].flow] = events[i].value;
+      if (events[i].kind == "enq" && events[i].cycle > last_enq[events[i].flow])
+        last_enq[events[i].flow] = events[i].cycle;
+      if (events[i].kind == "grant" && events[i].cycle < first_grant[events[i].flow])
+        first_grant[events[i].flow] = events[i].cycle;
+      if (events[i].kind == "reset") begin
+        if (reset_at >= 0 || events[i].cycle < 2)
+          fail($sformatf("%s: one core reset from cycle 2 on is supported", path));
+        reset_at = events[i].cycle;
+        reset_cycles = events[i].value;
+      end
+    end
+    case_flows_up(used, limits);
+
+    // a flow whose every enqueue is decided before its first grant is held to its limit exactly
+    for (int f = 0; f < num_flows; f++)
+      if (used[f] && limits[f] < DESCRIPTORS && last_enq[f] + DROP_DELAY < first_grant[f])
+        queues.exact[f] = 1;
+
+    // the filler: six descriptors granted with rel_ready low fill the FIFO
+    rel_ready_next = 0;
+    filler = num_flows - 1;
+    if (gated) begin
+      set_flow(filler, 1, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+      for (int i = 0; i < RELEASE_FIFO; i++)
+        enq_script.push_back('{flow: filler, length: 64});
+      while (enq_script.size() > 0 || enq_have)
+        @(ev_core);
+      wait_core(16);
+      if (!rel_valid)
+        fail($sformatf("%s: release FIFO not filled by the filler flow", path));
+    end
+
+    // schedule every event from the cycle after the next edge; cycles after the reset wait for it
+    enq_before = enq_transfers;
+    rel_before = rel_transfers;
+    drops_before = drops_seen;
+    case_ready_at.delete();
+    case_pop_at.delete();
+    case_ready_level = gated ? 1'b0 : 1'b1;
+    base = edge_count + 2;
+    last = 0;
+    foreach (events[i]) begin
+      shift = (reset_at >= 0 && events[i].cycle > reset_at) ? reset_cycles : 0;
+      if (events[i].cycle + shift > last)
+        last = events[i].cycle + shift;
+      case (events[i].kind)
+        "enq": begin
+          item.at = base + events[i].cycle + shift;
+          item.flow = events[i].flow;
+          item.length = events[i].value;
+          item.handle = events[i].handle;
+          case_enq.push_back(item);
+        end
+        "grant":
+          if (gated && (reset_at < 0 || events[i].cycle < reset_at))
+            case_pop_at[base + events[i].cycle + shift - 1] = 1;
+        "ready":
+          case_ready_at[base + events[i].cycle + shift] = events[i].value != 0;
+        default: ;
+      endcase
+    end
+    if (reset_at >= 0)
+      case_ready_at[base + reset_at + reset_cycles] = 1;
+    case_running = 1;
+
+    // limits after cycle 0 are written at their cycle, so they land some AXI latency later
+    foreach (events[i])
+      if (events[i].kind == "limit" && events[i].cycle > 0) begin
+        while (edge_count < base + events[i].cycle)
+          @(ev_core);
+        set_flow_limit(events[i].flow, events[i].value);
+      end
+
+    // the core reset: pin low two edges ahead, so the domain is in reset from the file's cycle on
+    if (reset_at >= 0) begin
+      while (edge_count < base + reset_at - 2)
+        @(ev_core);
+      rst_core_n = 0;
+      while (edge_count < base + reset_at - 2 + reset_cycles)
+        @(ev_core);
+      rst_core_n = 1;
+      while (in_reset[CORE])
+        @(ev_core);
+      case_flows_up(used, limits);
+    end
+    while (edge_count < base + last + 16)
+      @(ev_core);
+    case_running = 0;
+    if (case_enq.size() > 0)
+      fail($sformatf("%s: %0d enqueues never offered", path, case_enq.size()));
+    case_enq.delete();
+    drain(20000);
+    for (int f = 0; f < num_flows; f++)
+      queues.exact[f] = 0;
+    if (gated)
+      how = "grants through the full FIFO";
+    else
+      how = "rel_ready from the file";
+    $display("cases: %s, %0d enqueues, %0d releases, %0d drops, %s", path, enq_transfers - enq_before, rel_transfers - rel_before, drops_seen - drops_before, how);
+    check_counters(0, 1);
+
+    // the filler's sojourn ends at its grant, and its descriptors then wait in the FIFO for the case
+    queues.sojourn_lo[filler] = 0;
+    check_counters(filler, filler);
+    for (int f = 0; f < num_flows; f++)
+      if (used[f])
+        set_flow(f, 0, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 0);
+  endtask
+
+  task automatic test_cases();
+    bring_up();
+    next_handle = 16'hF000;
+    for (int d = 0; d < DIRECTIONS; d++)
+      framer_window[d] = 48;
+
+    // capacity is credited at a frame tick after the core reset of the bring-up
+    wait_frames(1);
+    wait_position(40);
+    foreach (case_files[i])
+      replay_case(case_files[i]);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
   // Run, watchdog and verdict
 
   longint watchdog_limit = 400000;
@@ -2440,6 +2844,7 @@ module bwm_tb;
       "rates": test_rates();
       "fifo_stall": test_fifo_stall();
       "axi": test_axi();
+      "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     verdict();
@@ -2458,7 +2863,7 @@ module bwm_tb;
       return;
     verdict_given = 1;
     final_checks();
-    $display("%s: %0d core cycles, %0d enqueues, %0d releases, %0d drops, %0d AXI accesses, %0d egress frames checked", test_name, edge_count, enq_transfers, rel_transfers, drops_seen, axi_accesses, tdm_frames_checked);
+    $display("%s: %0d core cycles, %0d enqueues, %0d releases, %0d drops, %0d AXI accesses, %0d egress frames checked, %0d egress cycles and %0d bytes checked after quarter resets", test_name, edge_count, enq_transfers, rel_transfers, drops_seen, axi_accesses, tdm_frames_checked, restart_cycles_checked, partial_checked);
     if (bwm_ref_log::errors == 0)
       $display("BENCH PASS");
     else
