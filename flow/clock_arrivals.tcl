@@ -30,8 +30,9 @@ proc pin_clock {pin} {
   return [get_name [lindex $clocks 0]]
 }
 
-# Rising arrival at a pin for one corner, midway between the early and late figures, in ns
-proc rise_arrival {pin corner} {
+# Rising arrival at a pin for one corner, midway between the early and late figures, in ns; with a clock
+# named, only that clock's arrivals count.
+proc rise_arrival {pin corner {clock ""}} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
   foreach side {min max} {
@@ -41,7 +42,7 @@ proc rise_arrival {pin corner} {
       if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]} {
         continue
       }
-      if {$path_corner ne $corner} {
+      if {$path_corner ne $corner || ($clock ne "" && $path_clock ne $clock)} {
         continue
       }
       set edge [[sta::find_clock $path_clock] time rise]
@@ -64,11 +65,13 @@ proc arrival_summary {clock corner {sinks {}}} {
   if {![llength $sinks]} {
     error "clock arrival: $clock has no sinks"
   }
+  # Arrivals are searched only on demand, so a slack query brings them up to date first.
+  sta::worst_slack_cmd max
   set total 0.0
   set low 1e9
   set high -1e9
   foreach pin $sinks {
-    set time [rise_arrival $pin $corner]
+    set time [rise_arrival $pin $corner $clock]
     set total [expr {$total + $time}]
     set low [expr {min($low, $time)}]
     set high [expr {max($high, $time)}]

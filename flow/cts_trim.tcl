@@ -35,12 +35,14 @@ proc mux_location {mux} {
   return [list [expr {[$box xMax] / 1000.0 + 5.0}] [expr {[$box yMin] / 1000.0}]]
 }
 
+# Loads of a root mux that the delay chain goes in front of: the tree, not the divider flops or the
+# divided muxes' scan inputs on the core mux's output.
 proc tree_inputs {mux} {
   set loads {}
   foreach term [[[[ord::get_db_block] findITerm $mux/X] getNet] getITerms] {
     if {[$term isInputSignal] || [$term isClocked]} {
       set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-      if {![string match u_clocks/divider* $name]} {
+      if {![string match u_clocks/* $name]} {
         lappend loads $name
       }
     }
@@ -48,12 +50,34 @@ proc tree_inputs {mux} {
   return $loads
 }
 
+# Every twentieth sink stands in for the clock's mean while the chains grow; the report after
+# legalisation takes every sink.
+proc sample {pins} {
+  set every [expr {max(1, [llength $pins] / 600)}]
+  set chosen {}
+  for {set index 0} {$index < [llength $pins]} {incr index $every} {
+    lappend chosen [lindex $pins $index]
+  }
+  return $chosen
+}
+
+proc add_delay {mux loads short name} {
+  global clock_delay_cell clock_delay_fine_cell clock_delay_fine_above
+  set cell [expr {$short > $clock_delay_fine_above ? $clock_delay_cell : $clock_delay_fine_cell}]
+  set buffer_name [string map {/ _} $name]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location [mux_location $mux] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  estimate_parasitics -placement
+}
+
+array set sampled {}
 foreach {clock mux target} $clock_insertion_targets {
+  set sampled($clock) [sample [clock_sinks $clock]]
   set count 0
   while {1} {
-    lassign [arrival_summary $clock slow] sinks mean low high
-    puts [format "root delay: %-12s %2d cells, mean %.3f ns, range %.3f to %.3f ns, target %.2f ns" \
-      $clock $count $mean $low $high $target]
+    lassign [arrival_summary $clock slow $sampled($clock)] sinks mean low high
+    puts [format "root delay: %-12s %2d cells, mean %.3f ns over %d sinks, target %.2f ns" \
+      $clock $count $mean $sinks $target]
     set short [expr {$target - $mean}]
     if {$short < 0.1} {
       break
@@ -61,12 +85,8 @@ foreach {clock mux target} $clock_insertion_targets {
     if {$count >= $clock_delay_cells_max} {
       error "root delay: $clock still $short ns short of its insertion target after $count cells"
     }
-    set cell [expr {$short > $clock_delay_fine_above ? $clock_delay_cell : $clock_delay_fine_cell}]
-    set buffer_name [string map {/ _} "${clock}_root_delay_$count"]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins [tree_inputs $mux]] \
-      -location [mux_location $mux] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    add_delay $mux [tree_inputs $mux] $short ${clock}_root_delay_$count
     incr count
-    estimate_parasitics -placement
   }
 }
 
@@ -81,4 +101,37 @@ foreach {clock mux target} $clock_insertion_targets {
 }
 
 report_stage 4_1_cts
+
+# Scan clock branches
+# In shift mode scan_clk reaches the divided muxes from the core mux's output, without the divider flop
+# that delays the functional clock there. Delay cells on those two branches keep the divided sinks
+# behind the core sinks by the functional 0.5 ns, so that paths between the domains see the same skew
+# in shift mode as in functional mode.
+# The divided clocks are defined on the muxes' outputs and would stop scan_clk there, so this last step
+# works without them and after the functional report.
+delete_generated_clock [get_clocks {clk_half clk_quarter}]
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_branch -period 50.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_branch]
+lassign [arrival_summary scan_branch slow $sampled(clk_core)] sinks core_mean low high
+foreach {clock mux} {clk_half u_clocks/u_half_mux clk_quarter u_clocks/u_quarter_mux} {
+  set count 0
+  while {1} {
+    lassign [arrival_summary scan_branch slow $sampled($clock)] sinks mean low high
+    puts [format "scan branch: %-12s %2d cells, mean %.3f ns against %.3f ns on the core sinks" \
+      $clock $count $mean $core_mean]
+    set short [expr {$core_mean + 0.5 - $mean}]
+    if {$short < 0.1} {
+      break
+    }
+    if {$count >= $clock_delay_cells_max} {
+      error "scan branch: $clock still $short ns short after $count cells"
+    }
+    add_delay $mux [list $mux/A1] $short ${clock}_scan_delay_$count
+    incr count
+  }
+}
+
+detailed_placement
+check_placement -verbose
 write_db $results/4_1_cts.odb

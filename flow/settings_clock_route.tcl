@@ -18,7 +18,7 @@ set crossing_skew_limit 0.7
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set clock_delay_fine_cell sky130_fd_sc_hd__clkbuf_1
 set clock_delay_fine_above 0.4
-set clock_delay_cells_max 12
+set clock_delay_cells_max 16
 
 # Timing repair margins after the tree
 set setup_margin 0.05

@@ -58,16 +58,18 @@ module bwm_clocks (
   end
 
   // Divided clock muxes
+  // In test mode the divided muxes take scan_clk from the core mux's output, so that in shift mode the
+  // divided trees start behind the core mux, as they do in functional mode.
   sky130_fd_sc_hd__mux2_2 u_half_mux (
     .A0 (divider[0]),
-    .A1 (scan_clk),
+    .A1 (core_clk),
     .S  (test_mode),
     .X  (half_clk)
   );
 
   sky130_fd_sc_hd__mux2_2 u_quarter_mux (
     .A0 (divider[1]),
-    .A1 (scan_clk),
+    .A1 (core_clk),
     .S  (test_mode),
     .X  (quarter_clk)
   );

@@ -58,3 +58,13 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 0.779
      - *Placement of the full block*
+   * - runA, gain trees and free scan_en, 40 flows
+     - f06cec3
+     - detailed placement
+     - -2.889 (func)
+     - -965.9
+     - +0.048
+     - -
+     - -
+     - 1.261
+     - *Placed timing of the full block*

@@ -64,6 +64,7 @@ line ""
 # The insertion target holds at the slow corner; skew holds at both.
 line [format "%-12s %7s %9s %9s %9s %9s  %-6s %-6s" clock sinks "mean(ns)" "min(ns)" "max(ns)" "skew(ns)" insert skew]
 array set arrivals {}
+sta::worst_slack_cmd max
 foreach {clock mux target} $clock_insertion_targets {
   set sinks [clock_sinks $clock]
   set times {}
