@@ -140,6 +140,33 @@ check-floorplan-fault: $(PLACED)
 early: $(PLACED)
 	signoff run signoff/bwm.toml --early $(PLACED) -j $(NUM_CORES)
 
+# Clock report of a database with built trees, at each corner (our own insertion, skew and crossing figures)
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?=
+.PHONY: clock-report
+clock-report: $(CLOCK_DB)
+	for corner in slow fast; do \
+	  ODB=$(CLOCK_DB) CORNER=$$corner SPEF=$(CLOCK_SPEF) REPORT=$(BWM_BUILD)/reports/clocks_$$corner.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || exit 1; \
+	done
+
+# Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and our own checks.
+# Each step runs even when one before it fails, and the summary lists every result.
+SUMMARY := $(BWM_BUILD)/signoff_summary.txt
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	rm -f $(SUMMARY)
+	for step in "signoff run signoff/bwm.toml -j $(NUM_CORES)" \
+	    "$(MAKE) --no-print-directory clock-report CLOCK_SPEF=$(RESULTS)/6_final.spef" \
+	    "$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb" \
+	    "$(MAKE) --no-print-directory scan-sim ODB=$(RESULTS)/6_final.odb" \
+	    "$(MAKE) --no-print-directory reset-sim"; do \
+	  if $$step > $(LOGS)/step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$result  $$step" >> $(SUMMARY); tail -3 $(LOGS)/step.log >> $(SUMMARY); \
+	done
+	cat $(SUMMARY)
+	! grep -q '^FAIL' $(SUMMARY)
+
 # Murphi models of the queue protocol, outside CI
 .PHONY: model
 model:
@@ -165,3 +192,6 @@ ci-early: ci-flow
 .PHONY: clean
 clean:
 	rm -rf $(BWM_BUILD)/results $(BWM_BUILD)/logs $(BWM_BUILD)/reports $(ORFS_WORK)
+
+# Scan shift and four-state reset simulations
+-include scripts/checks.mk

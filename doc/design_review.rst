@@ -137,10 +137,11 @@ run that checks the fix.
        divider output does, so in capture the divided flops were clocked about 1 ns before the core
        flops, and short paths from the divided domains into the core missed hold.
      - medium
-     - ``scan_en`` stays free in the shift-mode constraints. scan_clk's branch to the divided muxes gets
-       the delay of the tap and divider flop.
-     - sign-off timing in shift mode, scan shift simulation; neither has run yet, since the clock
-       tree is not built, so the case stays open
+     - ``scan_en`` stays free in the shift-mode constraints. In test mode the divided muxes take
+       scan_clk from the core mux's output, and the clock tree stage puts delay cells on that branch
+       until the divided sinks again arrive 0.5 ns after the core sinks, as in functional mode.
+     - sign-off timing in shift mode on the routed block, which has not run yet, so the case stays
+       open
    * - S4
      - Capacity bucket without an upper limit. An idle direction at 1,500 bytes a frame collected
        12 MB of credit in one second, more than the bucket can hold, and could then release far beyond

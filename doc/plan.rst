@@ -597,7 +597,7 @@ Clocks, modes and resets
 Each clock root is a ``sky130_fd_sc_hd__mux2_2`` selected by ``test_mode``: ``u_core_mux`` ahead of
 everything, and ``u_half_mux`` and ``u_quarter_mux`` after the divider. The generated clocks are created
 on those mux outputs, so only the four clock names above exist in any SDC. The divider is a two-bit
-down-counter (3, 2, 1, 0) on an early tap of the core tree. The half clock is bit 0 and the quarter
+down-counter (3, 2, 1, 0) clocked from the output of ``u_core_mux``, ahead of the core tree. The half clock is bit 0 and the quarter
 clock bit 1, so both rise on the core edge that enters state 3, and every divided edge falls on a core
 rising edge. The divider flops drive only the two muxes and have no reset, so they run through every
 domain reset.
@@ -725,18 +725,15 @@ Liberty delays at light load, and the tree's own delay takes what is left.
    * - pin and root mux ``u_core_mux``
      - 0.4 ns
      - 0.4 ns (shared)
-   * - core trunk to the divider tap
-     -
-     - 0.7 ns (tap at 1.1 ns)
    * - divider flop clock to output
      -
      - 0.66 ns
    * - divided-clock mux
      -
      - 0.39 ns
-   * - tree to the sinks, with root delay on clk_core
+   * - tree to the sinks, with root delay
      - 3.1 ns
-     - 1.85 ns
+     - 2.55 ns
    * - insertion
      - 3.5 ns
      - 4.0 ns
@@ -744,10 +741,11 @@ Liberty delays at light load, and the tree's own delay takes what is left.
      - 0.6 ns
      - 0.6 ns
 
-The divider flops are clock-generation flops. They sit near the clock pins on the early tap, are left
+The divider flops are clock-generation flops. They take the clock at the root mux's output, are left
 out of the core domain's skew and of the port registers, and take nothing from ``div_sync`` directly.
 The ``div_sync`` register sits on the main tree at the core mean, like every other port register. The
-core tree gets root delay to reach 3.5 ns, since its natural depth is well below that.
+core tree gets root delay to reach 3.5 ns where its own depth is below that, and each divided tree
+likewise to reach 4.0 ns.
 
 At the flops of every crossing, launch and capture must be within 0.7 ns of each other. The targets
 already place the divided sinks 0.5 ns after the core sinks, which leaves 0.2 ns, less than the 0.6 ns
@@ -757,9 +755,10 @@ between 3.85 and 4.05 ns at ss. Every core pair is then 0.2 to 0.6 ns apart, and
 most 0.2 ns. The SRAMs' clock pins are balanced with the flops that they talk to. Our own scripts measure
 insertion, skew and crossing skew per clock at both corners.
 
-In shift mode scan_clk enters both ``u_core_mux`` and the divided-clock muxes. Its branch to the divided
-muxes gets the delay of the tap and divider flop, about 1.76 ns, so that the divided sinks again arrive
-0.5 ns after the core sinks and capture paths between domains keep the functional windows (rule 3).
+In test mode the divided-clock muxes take scan_clk from the output of ``u_core_mux``, the same point
+where the divider flops take the functional clock. Their branch then lacks only the divider flop's clock
+to output, so the clock tree stage puts delay cells on it until the divided sinks again arrive 0.5 ns
+after the core sinks, and capture paths between domains keep the functional windows (rule 3).
 
 Timing budgets
 --------------
