@@ -71,6 +71,8 @@ module bwm_queue #(
   // Pipeline registers
   reg        e0_valid;
   reg [5:0]  e0_flow;
+  reg [NF-1:0] e0_select;
+  reg        e0_invalid;
   reg [13:0] e0_length;
   reg [15:0] e0_handle;
 
@@ -78,6 +80,7 @@ module bwm_queue #(
   reg        e1_drop;
   reg        e1_invalid;
   reg [5:0]  e1_flow;
+  reg [NF-1:0] e1_select;
   reg [13:0] e1_length;
   reg [15:0] e1_handle;
 
@@ -89,6 +92,8 @@ module bwm_queue #(
   reg        d_valid;
   reg [1:0]  d_dir;
   reg [5:0]  d_flow;
+  reg [NF-1:0] d_select;
+  reg        d_follow;
 
   reg        l_valid;
   reg [1:0]  l_dir;
@@ -96,6 +101,8 @@ module bwm_queue #(
   reg [8:0]  l_desc;
   reg        l_has_next;
   reg [22:0] l_stamp;
+
+  wire [NF-1:0] grant_select;
 
   reg [9:0]  free_count;
   reg [511:0] free_map;
@@ -108,20 +115,25 @@ module bwm_queue #(
   wire [22:0] link_stamp = dq1_rdata[31:9];
 
   // E0: limit check, counting an accepted enqueue of the same flow still in E1
-  wire       e0_invalid = (e0_flow >= NF);
-  reg  [9:0] e0_count;
-  reg  [9:0] e0_limit;
+  wire [9:0] e0_count;
+  wire [9:0] e0_limit;
 
-  always @(*) begin
-    e0_count = 10'd0;
-    e0_limit = 10'd0;
-    for (i = 0; i < NF; i = i + 1) begin
-      if (e0_flow == i) begin
-        e0_count = count_all[10*i +: 10];
-        e0_limit = flow_limit[10*i +: 10];
+  genvar b;
+  genvar f;
+  generate
+    for (b = 0; b < 10; b = b + 1) begin : g_e0_bit
+      wire [NF-1:0] count_column;
+      wire [NF-1:0] limit_column;
+
+      for (f = 0; f < NF; f = f + 1) begin : g_column
+        assign count_column[f] = count_all[10*f + b];
+        assign limit_column[f] = flow_limit[10*f + b];
       end
+
+      assign e0_count[b] = |(count_column & e0_select);
+      assign e0_limit[b] = |(limit_column & e0_select);
     end
-  end
+  endgenerate
 
   wire        e1_accept = e1_valid & ~e1_drop;
   wire        e0_pending = e1_accept & (e1_flow == e0_flow);
@@ -129,47 +141,55 @@ module bwm_queue #(
   wire        e0_drop = e0_invalid | (e0_held >= {1'b0, e0_limit});
 
   // E1: the old tail of the enqueued flow
-  reg        e1_nonempty;
-  reg [8:0]  e1_tail;
+  wire       e1_nonempty = |(e1_select & flow_nonempty);
+  wire [8:0] e1_tail;
 
-  always @(*) begin
-    e1_nonempty = 1'b0;
-    e1_tail = 9'd0;
-    for (i = 0; i < NF; i = i + 1) begin
-      if (e1_flow == i) begin
-        e1_nonempty = flow_nonempty[i];
-        e1_tail = tail_all[9*i +: 9];
+  generate
+    for (b = 0; b < 9; b = b + 1) begin : g_e1_bit
+      wire [NF-1:0] tail_column;
+
+      for (f = 0; f < NF; f = f + 1) begin : g_column
+        assign tail_column[f] = tail_all[9*f + b];
       end
+
+      assign e1_tail[b] = |(tail_column & e1_select);
     end
-  end
+  endgenerate
 
   // D: head, or DQ1's next pointer when L holds the same flow
-  reg        d_nonempty;
-  reg [8:0]  d_head;
-  reg [22:0] d_head_stamp;
+  wire        d_nonempty = |(d_select & flow_nonempty);
+  wire [8:0]  d_head;
+  wire [22:0] d_head_stamp;
 
-  always @(*) begin
-    d_nonempty = 1'b0;
-    d_head = 9'd0;
-    d_head_stamp = 23'd0;
-    for (i = 0; i < NF; i = i + 1) begin
-      if (d_flow == i) begin
-        d_nonempty = flow_nonempty[i];
-        d_head = head_all[9*i +: 9];
-        d_head_stamp = head_stamp_all[23*i +: 23];
+  generate
+    for (b = 0; b < 9; b = b + 1) begin : g_head_bit
+      wire [NF-1:0] head_column;
+
+      for (f = 0; f < NF; f = f + 1) begin : g_column
+        assign head_column[f] = head_all[9*f + b];
       end
-    end
-  end
 
-  wire        d_follow = l_valid & (l_flow == d_flow);
+      assign d_head[b] = |(head_column & d_select);
+    end
+
+    for (b = 0; b < 23; b = b + 1) begin : g_stamp_bit
+      wire [NF-1:0] stamp_column;
+
+      for (f = 0; f < NF; f = f + 1) begin : g_column
+        assign stamp_column[f] = head_stamp_all[23*f + b];
+      end
+
+      assign d_head_stamp[b] = |(stamp_column & d_select);
+    end
+  endgenerate
+
   wire [8:0]  d_address = d_follow ? link_next : d_head;
   wire [22:0] d_stamp = d_follow ? link_stamp : d_head_stamp;
 
   // L: the next head is written unless D already follows it
-  wire l_link = l_valid & l_has_next & ~(d_valid & (d_flow == l_flow));
+  wire l_link = l_valid & l_has_next & ~(d_valid & d_follow);
 
   // Flow tables
-  genvar f;
   generate
     for (f = 0; f < NF; f = f + 1) begin : g_flow
       reg [8:0]  head;
@@ -178,19 +198,22 @@ module bwm_queue #(
       reg [9:0]  count;
       reg        nonempty;
 
-      wire enq_hit = e1_accept & (e1_flow == f);
-      wire pick_hit = grant_valid & (grant_flow == f);
+      wire enq_hit = e1_accept & e1_select[f];
+      wire pick_hit = grant_select[f];
       wire link_hit = l_link & (l_flow == f);
+
+      // Both steps come from the register, so the late grant only selects
+      wire [9:0] count_up = count + 10'd1;
+      wire [9:0] count_down = count - 10'd1;
+      wire [9:0] count_picked = enq_hit ? count : count_down;
+      wire [9:0] count_kept = enq_hit ? count_up : count;
 
       always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           count <= 10'd0;
           nonempty <= 1'b0;
         end else begin
-          if (enq_hit & ~pick_hit)
-            count <= count + 10'd1;
-          else if (pick_hit & ~enq_hit)
-            count <= count - 10'd1;
+          count <= pick_hit ? count_picked : count_kept;
           nonempty <= enq_hit | (nonempty & ~(pick_hit & count_one[f]));
         end
       end
@@ -214,6 +237,7 @@ module bwm_queue #(
       assign head_stamp_all[23*f +: 23] = head_stamp;
       assign count_one[f] = (count == 10'd1);
       assign flow_nonempty[f] = nonempty;
+      assign grant_select[f] = grant_valid & (grant_flow == f);
     end
   endgenerate
 
@@ -242,10 +266,14 @@ module bwm_queue #(
 
   always @(posedge core_clk) begin
     e0_flow <= enq_data[35:30];
+    e0_invalid <= (enq_data[35:30] >= NF);
     e0_length <= enq_data[29:16];
     e0_handle <= enq_data[15:0];
+    for (i = 0; i < NF; i = i + 1)
+      e0_select[i] <= (enq_data[35:30] == i);
     e1_invalid <= e0_invalid;
     e1_flow <= e0_flow;
+    e1_select <= e0_select;
     e1_length <= e0_length;
     e1_handle <= e0_handle;
     e2_invalid <= e1_invalid;
@@ -255,96 +283,119 @@ module bwm_queue #(
     drop_flow <= e2_flow;
   end
 
-  // Free count: a transfer reserves a descriptor, a drop or a release returns one
+  // Free count: a transfer reserves a descriptor, a drop or a release returns one.
+  // Each sum and compare comes from the registers, so the late drop and the
+  // transfer only select.
   wire       return_drop = e0_valid & e0_drop;
-  wire [9:0] available = free_count + {9'd0, return_drop} + {9'd0, l_valid};
+  wire [9:0] free_less = free_count - 10'd1;
+  wire [9:0] free_more = free_count + 10'd1;
+  wire [9:0] free_more_two = free_count + 10'd2;
+  wire       free_any = |free_count;
+  wire       free_many = |free_count[9:1];
+
+  wire [9:0] released = l_valid ? free_more : free_count;
+  wire [9:0] released_less = l_valid ? free_count : free_less;
+  wire [9:0] released_more = l_valid ? free_more_two : free_more;
+  wire       released_any = free_any | l_valid;
+  wire       released_many = free_many | (free_any & l_valid);
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       free_count <= 10'd512;
       enq_ready <= 1'b0;
     end else if (transfer) begin
-      free_count <= available - 10'd1;
-      enq_ready <= (available >= 10'd2);
+      free_count <= return_drop ? released : released_less;
+      enq_ready <= return_drop ? released_any : released_many;
     end else begin
-      free_count <= available;
-      enq_ready <= (available != 10'd0);
+      free_count <= return_drop ? released_more : released;
+      enq_ready <= return_drop | released_any;
     end
   end
 
   // Free bitmap and candidate. The candidate leaves the bitmap when it is
   // chosen, so the next one is encoded straight from the registered bitmap.
-  wire [511:0] release_bit;
-  wire [511:0] first_bit;
-  wire [63:0]  group_any;
-  wire [63:0]  group_below;
-  wire [191:0] group_low;
-  wire [7:0]   block_any;
-  wire [7:0]   block_below;
-  wire [23:0]  block_low;
-
-  function [2:0] first8;
+  // The search finds the lowest free bit of every group of 8 and the lowest
+  // free group of every block of 64 at once, and the lowest free block selects.
+  function [7:0] lowest8;
     input [7:0] bits;
     begin
-      if (bits[0])
-        first8 = 3'd0;
-      else if (bits[1])
-        first8 = 3'd1;
-      else if (bits[2])
-        first8 = 3'd2;
-      else if (bits[3])
-        first8 = 3'd3;
-      else if (bits[4])
-        first8 = 3'd4;
-      else if (bits[5])
-        first8 = 3'd5;
-      else if (bits[6])
-        first8 = 3'd6;
-      else
-        first8 = 3'd7;
+      lowest8[0] = bits[0];
+      lowest8[1] = bits[1] & ~bits[0];
+      lowest8[2] = bits[2] & ~|bits[1:0];
+      lowest8[3] = bits[3] & ~|bits[2:0];
+      lowest8[4] = bits[4] & ~|bits[3:0];
+      lowest8[5] = bits[5] & ~|bits[4:0];
+      lowest8[6] = bits[6] & ~|bits[5:0];
+      lowest8[7] = bits[7] & ~|bits[6:0];
     end
   endfunction
+
+  function [2:0] encode8;
+    input [7:0] onehot;
+    begin
+      encode8[2] = |onehot[7:4];
+      encode8[1] = |{onehot[7:6], onehot[3:2]};
+      encode8[0] = |{onehot[7], onehot[5], onehot[3], onehot[1]};
+    end
+  endfunction
+
+  function [2:0] select8;
+    input [7:0]  onehot;
+    input [23:0] values;
+    integer n;
+    begin
+      select8 = 3'd0;
+      for (n = 0; n < 8; n = n + 1)
+        select8 = select8 | (values[3*n +: 3] & {3{onehot[n]}});
+    end
+  endfunction
+
+  wire [511:0] release_bit;
+  wire [511:0] chosen_bit;
+
+  // Groups of 8 descriptors
+  wire [63:0]  group_any;
+  wire [511:0] group_lowest;
+  wire [191:0] group_bit;
+
+  // Blocks of 8 groups
+  wire [7:0]   block_any;
+  wire [63:0]  block_lowest;
+  wire [23:0]  block_group;
+  wire [23:0]  block_bit;
+
+  // Whole bitmap
+  wire [7:0]   lowest_block = lowest8(block_any);
+  wire         free_found = |block_any;
+  wire         choose = e1_accept | ~candidate_valid;
+  wire [7:0]   chosen_block = lowest_block & {8{choose}};
+  wire [8:0]   free_first;
+
+  assign free_first[8:6] = encode8(lowest_block);
+  assign free_first[5:3] = select8(lowest_block, block_group);
+  assign free_first[2:0] = select8(lowest_block, block_bit);
 
   genvar g;
   genvar k;
   generate
-    for (g = 0; g < 8; g = g + 1) begin : g_block
-      assign block_any[g] = |group_any[8*g +: 8];
-      assign block_low[3*g +: 3] = first8(group_any[8*g +: 8]);
-      if (g == 0) begin : g_first
-        assign block_below[g] = 1'b0;
-      end else begin : g_rest
-        assign block_below[g] = |block_any[g-1:0];
-      end
-    end
-
     for (g = 0; g < 64; g = g + 1) begin : g_group
       assign group_any[g] = |free_map[8*g +: 8];
-      assign group_low[3*g +: 3] = first8(free_map[8*g +: 8]);
-      if (g % 8 == 0) begin : g_first
-        assign group_below[g] = block_below[g/8];
-      end else begin : g_rest
-        assign group_below[g] = block_below[g/8] | (|group_any[g-1:8*(g/8)]);
-      end
+      assign group_lowest[8*g +: 8] = lowest8(free_map[8*g +: 8]);
+      assign group_bit[3*g +: 3] = encode8(group_lowest[8*g +: 8]);
+    end
+
+    for (g = 0; g < 8; g = g + 1) begin : g_block
+      assign block_any[g] = |group_any[8*g +: 8];
+      assign block_lowest[8*g +: 8] = lowest8(group_any[8*g +: 8]);
+      assign block_group[3*g +: 3] = encode8(block_lowest[8*g +: 8]);
+      assign block_bit[3*g +: 3] = select8(block_lowest[8*g +: 8], group_bit[24*g +: 24]);
     end
 
     for (k = 0; k < 512; k = k + 1) begin : g_bit
       assign release_bit[k] = l_valid & (l_desc == k);
-      if (k % 8 == 0) begin : g_first
-        assign first_bit[k] = free_map[k] & ~group_below[k/8];
-      end else begin : g_rest
-        assign first_bit[k] = free_map[k] & ~group_below[k/8] & ~(|free_map[k-1:8*(k/8)]);
-      end
+      assign chosen_bit[k] = chosen_block[k/64] & block_lowest[k/8] & group_lowest[k];
     end
   endgenerate
-
-  wire       free_found = |block_any;
-  wire [2:0] free_block = first8(block_any);
-  wire [2:0] free_group = block_low[3*free_block +: 3];
-  wire [5:0] free_group_index = {free_block, free_group};
-  wire [2:0] free_bit = group_low[3*free_group_index +: 3];
-  wire       choose = e1_accept | ~candidate_valid;
-  wire [511:0] chosen_bit = choose ? first_bit : 512'd0;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -355,7 +406,7 @@ module bwm_queue #(
       free_map <= (free_map & ~chosen_bit) | release_bit;
       if (choose) begin
         candidate_valid <= free_found;
-        candidate <= {free_group_index, free_bit};
+        candidate <= free_first;
       end
     end
   end
@@ -364,10 +415,12 @@ module bwm_queue #(
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       d_valid <= 1'b0;
+      d_follow <= 1'b0;
       l_valid <= 1'b0;
       deq_valid <= 1'b0;
     end else begin
       d_valid <= grant_valid;
+      d_follow <= d_valid & (d_flow == grant_flow);
       l_valid <= d_valid;
       deq_valid <= l_valid;
     end
@@ -376,6 +429,7 @@ module bwm_queue #(
   always @(posedge core_clk) begin
     d_dir <= grant_dir;
     d_flow <= grant_flow;
+    d_select <= grant_select;
     l_dir <= d_dir;
     l_flow <= d_flow;
     l_desc <= d_address;
@@ -383,18 +437,24 @@ module bwm_queue #(
     l_stamp <= d_stamp;
   end
 
-  // O registers: length and handle from DQ0, sojourn from the stamp taken in D
-  wire [22:0] sojourn = stamp_now - l_stamp;
+  // O registers: length and handle from DQ0, sojourn from the stamp taken in D.
+  // The sojourn saturates unless the high stamp bits are equal, or one apart
+  // with a borrow out of the low 16 bits.
+  wire [16:0] sojourn_low = {1'b0, stamp_now[15:0]} - {1'b0, l_stamp[15:0]};
+  wire        sojourn_borrow = sojourn_low[16];
+  wire        high_same = (stamp_now[22:16] == l_stamp[22:16]);
+  wire        high_next = (stamp_now[22:16] == l_stamp[22:16] + 7'd1);
+  wire        sojourn_saturated = sojourn_borrow ? ~high_next : ~high_same;
 
   always @(posedge core_clk) begin
     deq_dir <= l_dir;
     deq_flow <= l_flow;
     deq_length <= dq0_rdata[29:16];
     deq_handle <= dq0_rdata[15:0];
-    if (|sojourn[22:16])
+    if (sojourn_saturated)
       deq_sojourn <= 16'hFFFF;
     else
-      deq_sojourn <= sojourn[15:0];
+      deq_sojourn <= sojourn_low[15:0];
   end
 
   // Descriptor SRAMs
