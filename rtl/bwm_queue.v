@@ -189,6 +189,17 @@ module bwm_queue #(
   // L: the next head is written unless D already follows it
   wire l_link = l_valid & l_has_next & ~(d_valid & d_follow);
 
+  // Grant decode in two halves, so that each grant bit drives few gates
+  wire [7:0] grant_high;
+  wire [7:0] grant_low;
+
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_grant
+      assign grant_high[b] = grant_valid & (grant_flow[5:3] == b);
+      assign grant_low[b] = (grant_flow[2:0] == b);
+    end
+  endgenerate
+
   // Flow tables
   generate
     for (f = 0; f < NF; f = f + 1) begin : g_flow
@@ -237,7 +248,7 @@ module bwm_queue #(
       assign head_stamp_all[23*f +: 23] = head_stamp;
       assign count_one[f] = (count == 10'd1);
       assign flow_nonempty[f] = nonempty;
-      assign grant_select[f] = grant_valid & (grant_flow == f);
+      assign grant_select[f] = grant_high[f/8] & grant_low[f%8];
     end
   endgenerate
 
