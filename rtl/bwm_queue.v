@@ -115,6 +115,7 @@ module bwm_queue #(
   wire [22:0] link_stamp = dq1_rdata[31:9];
 
   // E0: limit check, counting an accepted enqueue of the same flow still in E1
+  // and leaving out a grant of the flow in D
   wire [9:0] e0_count;
   wire [9:0] e0_limit;
 
@@ -137,7 +138,8 @@ module bwm_queue #(
 
   wire        e1_accept = e1_valid & ~e1_drop;
   wire        e0_pending = e1_accept & (e1_flow == e0_flow);
-  wire [10:0] e0_held = {1'b0, e0_count} + {10'd0, e0_pending};
+  wire        e0_taken = |(d_select & e0_select);
+  wire [10:0] e0_held = {1'b0, e0_count} + {10'd0, e0_pending} - {10'd0, e0_taken};
   wire        e0_drop = e0_invalid | (e0_held >= {1'b0, e0_limit});
 
   // E1: the old tail of the enqueued flow
@@ -211,20 +213,21 @@ module bwm_queue #(
 
       wire enq_hit = e1_accept & e1_select[f];
       wire pick_hit = grant_select[f];
+      wire take_hit = d_select[f];
       wire link_hit = l_link & (l_flow == f);
 
-      // Both steps come from the register, so the late grant only selects
-      wire [9:0] count_up = count + 10'd1;
-      wire [9:0] count_down = count - 10'd1;
-      wire [9:0] count_picked = enq_hit ? count : count_down;
-      wire [9:0] count_kept = enq_hit ? count_up : count;
-
+      // A grant comes off the count at the end of D, away from the late grant,
+      // so the register is one high while the grant is in D. The flag and the
+      // limit check allow for it.
       always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           count <= 10'd0;
           nonempty <= 1'b0;
         end else begin
-          count <= pick_hit ? count_picked : count_kept;
+          if (enq_hit & ~take_hit)
+            count <= count + 10'd1;
+          else if (take_hit & ~enq_hit)
+            count <= count - 10'd1;
           nonempty <= enq_hit | (nonempty & ~(pick_hit & count_one[f]));
         end
       end
@@ -246,7 +249,7 @@ module bwm_queue #(
       assign tail_all[9*f +: 9] = tail;
       assign count_all[10*f +: 10] = count;
       assign head_stamp_all[23*f +: 23] = head_stamp;
-      assign count_one[f] = (count == 10'd1);
+      assign count_one[f] = take_hit ? (count == 10'd2) : (count == 10'd1);
       assign flow_nonempty[f] = nonempty;
       assign grant_select[f] = grant_high[f/8] & grant_low[f%8];
     end
@@ -426,11 +429,13 @@ module bwm_queue #(
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       d_valid <= 1'b0;
+      d_select <= {NF{1'b0}};
       d_follow <= 1'b0;
       l_valid <= 1'b0;
       deq_valid <= 1'b0;
     end else begin
       d_valid <= grant_valid;
+      d_select <= grant_select;
       d_follow <= d_valid & (d_flow == grant_flow);
       l_valid <= d_valid;
       deq_valid <= l_valid;
@@ -440,7 +445,6 @@ module bwm_queue #(
   always @(posedge core_clk) begin
     d_dir <= grant_dir;
     d_flow <= grant_flow;
-    d_select <= grant_select;
     l_dir <= d_dir;
     l_flow <= d_flow;
     l_desc <= d_address;
