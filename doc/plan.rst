@@ -201,7 +201,8 @@ others. So is an enqueue to a flow at or above ``NUM_FLOWS``.
 
 The enqueue side has two working stages. E0 is the input register and the limit check. The check adds to
 the flow's count an accepted enqueue of the same flow that is still in E1, because that one joins the
-count only at the end of E1. E1 takes the candidate descriptor, writes DQ0, and either links the old tail
+count only at the end of E1, and takes off a grant of the flow that is in D, which leaves the count only
+at the end of D. E1 takes the candidate descriptor, writes DQ0, and either links the old tail
 or, for an empty flow, writes the head and its stamp. Two more stages carry a drop to the port, so a
 dropped enqueue leaves on ``enq_drop`` with its handle exactly three cycles after the transfer (rule 1
 below). The counters see the drop in that same cycle. ``drop_valid`` is high for every drop,
@@ -213,11 +214,13 @@ at the end of L. ``enq_ready`` is a register that is set when this free count is
 edge. It is low in a core reset and still low in the first cycle after one ends, since it rises on the
 first edge after the reset. Otherwise it is low only while every descriptor is reserved.
 
-An enqueue in E1 adds one to its flow's count and a grant in P takes one off, so an enqueue and a grant
-of one flow in one cycle leave the count unchanged. ``flow_nonempty`` is a registered flag per flow, set
-by an enqueue in E1 and cleared by a grant of the last counted descriptor:
+An enqueue in E1 adds one to its flow's count, and a grant takes one off at the end of its D cycle, from
+the one-hot flow register of D, so the grant, which is settled late in P, never reaches the 40 count
+registers. An enqueue in E1 and a grant in D of one flow in one cycle leave the count unchanged.
+``flow_nonempty`` is a registered flag per flow, set by an enqueue in E1 and cleared in P by a grant of
+the last counted descriptor, where the counted descriptors are the count less a grant of the flow in D:
 
-   nonempty <= enqueue | (nonempty & ~(grant & count = 1)).
+   nonempty <= enqueue | (nonempty & ~(grant & (count - grant_in_d) = 1)).
 
 D reads its flow's flag to learn whether the granted descriptor has a successor. By then the flag holds
 the grant itself and every enqueue up to the end of P.
@@ -235,7 +238,8 @@ A release passes four stages. A grant is the pick that the release stage takes i
      - Work
    * - P
      - Each direction's picker offers one eligible flow, the release stage grants one direction, and the
-       chosen flow's count and picker pointers update at the end of the cycle, so the next pick sees them.
+       chosen flow's flag and picker pointers update at the end of the cycle, so the next pick sees them.
+       Its count follows at the end of D.
    * - D
      - The head and its stamp are read from the flow's flops, or taken from DQ1's output when L holds the
        same flow (a flow granted in the cycle before). Both SRAMs are addressed with the head, and the
@@ -303,7 +307,8 @@ Four cases meet on one flow or one descriptor. None of them needs a forwarding p
 consecutive grants, because an enqueue writes a link word at least one cycle before any release can
 read it.
 
-Enqueue and grant of one flow in one cycle. Both take effect and the count is unchanged. E1 chooses
+Enqueue and grant of one flow in one cycle. Both take effect: the count gains the enqueue at the end of
+E1 and loses the grant at the end of its D cycle. E1 chooses
 between linking the old tail and writing a new head from the flag at the start of the cycle, so a grant
 of the flow's last descriptor x in that cycle still finds x linked to the new descriptor n. D then sees
 the flag set and reads x's link word one cycle after it was written, and L makes n the head, with its

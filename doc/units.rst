@@ -147,7 +147,8 @@ one picker and one port shaper per direction as ``g_direction[d].u_picker`` and
      - queue, pickers
      - registered
      - flow holds descriptors that are accepted and not yet granted; set by an enqueue in E1, cleared by
-       a grant of the last one: ``enq | (nonempty & ~(grant & count == 1))``
+       a grant of the last one: ``enq | (nonempty & ~(grant & count == 1))``, where count excludes a grant of
+       the flow in D
    * - ``flow_eligible[NF-1:0]``
      - buckets, pickers
      - from registers, one gate
