@@ -34,8 +34,13 @@ proc read_constraints {} {
   }
 
   # Sign-off holds scan_en low in functional mode. The flow leaves it free, so that repair buffers the
-  # scan enable nets, which are constant otherwise, and sees the shift paths.
+  # scan enable nets, which are constant otherwise, and sees the shift paths from each flop to the next.
+  # Its own paths get two core periods here. In shift mode they have half of the 50 ns scan_clk period,
+  # and at one core period they would ask for the whole scan enable tree, up to the clock gates' early
+  # clock pins, in the 6 ns after its input delay. Sign-off times them in each mode as the mode has them.
   unset_case_analysis [get_ports scan_en]
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  set_multicycle_path 1 -hold -from [get_ports scan_en]
 
   utl::teeStringBegin
   check_setup -verbose
