@@ -660,6 +660,10 @@ module bwm_tb;
     r_fire = 0;
   endfunction
 
+  int axi_response_hold = 0;
+  int response_waited = 0;
+  logic [38:0] held_response = 39'd0;
+
   function automatic void half_tick();
     axi_request_t request;
     if (reset_checks_on && in_reset[HALF] && (s_axi_awready || s_axi_wready || s_axi_arready))
@@ -739,11 +743,30 @@ module bwm_tb;
       end
     end
 
+    // a response held off by bready or rready stays unchanged until it is taken
+    if (s_axi_bvalid || s_axi_rvalid) begin
+      if (response_waited > 0 && {s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rvalid ? s_axi_rdata : 32'd0} != held_response)
+        fail("an AXI response changed while bready or rready was low");
+      held_response = {s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rvalid ? s_axi_rdata : 32'd0};
+      if (response_waited < axi_response_hold) begin
+        response_waited++;
+        s_axi_bready = 0;
+        s_axi_rready = 0;
+      end else begin
+        s_axi_bready = 1;
+        s_axi_rready = 1;
+      end
+    end else begin
+      response_waited = 0;
+      s_axi_bready = 1;
+      s_axi_rready = 1;
+    end
+
     // transfers of the next edge
     aw_fire = s_axi_awvalid && s_axi_awready;
     w_fire = s_axi_wvalid && s_axi_wready;
     ar_fire = s_axi_arvalid && s_axi_arready;
-    if (s_axi_bvalid && reset_checks_on) begin
+    if (s_axi_bvalid && s_axi_bready && reset_checks_on) begin
       if (!(axi_busy && axi_write && aw_done && w_done && !pair_b_seen))
         fail("AXI write response without a write");
       else begin
@@ -751,7 +774,7 @@ module bwm_tb;
         axi_resp_seen = s_axi_bresp;
       end
     end
-    if (s_axi_rvalid && reset_checks_on) begin
+    if (s_axi_rvalid && s_axi_rready && reset_checks_on) begin
       if (!(axi_busy && (!axi_write || axi_pair) && ar_done && !pair_r_seen))
         fail("AXI read response without a read");
       else begin
@@ -760,6 +783,8 @@ module bwm_tb;
         axi_data_seen = s_axi_rdata;
       end
     end
+    if (b_fire || r_fire)
+      response_waited = 0;
     if (axi_busy && edge_count - axi_started > 40000) begin
       fail($sformatf("AXI access to 0x%04h took no response", axi_write ? s_axi_awaddr : s_axi_araddr));
       axi_complete(RESP_ABANDONED, 0);
@@ -1607,6 +1632,14 @@ module bwm_tb;
     write_map_pair(510, 1, entry[2], entry[3]);
     write_sparse_map(5, 2, 9);
     write_sparse_map(6, 502, 509);
+
+    // slots 20 to 99 for the quarter resets at the end
+    for (int s = 20; s < 100; s++) begin
+      for (int d = 0; d < DIRECTIONS; d++)
+        entry[d] = connected((s + d) % 4, (s * 7 + d * 61) % 250);
+      write_map_pair(s, 0, entry[0], entry[1]);
+      write_map_pair(s, 1, entry[2], entry[3]);
+    end
     swap_map();
     wait_swap(3);
     first = xbar.swap_frames[0];
@@ -1661,16 +1694,8 @@ module bwm_tb;
       fail($sformatf("STATUS misaligned bits 0x%0h with every fsync aligned", value & 32'hF));
 
     // Quarter resets in mid frame: T restarts from 0 and the slot windows follow it until the next
-    // fsync, so egress slots 20 to 99 read sources of the first 250 slots of that ingress frame. The two
+    // fsync, and egress slots 20 to 99 read sources among the first 250 slots of that ingress frame. The two
     // pulses differ by one period, so a window phase that a reset left behind shows in one of them.
-    for (int s = 20; s < 100; s++) begin
-      for (int d = 0; d < DIRECTIONS; d++)
-        entry[d] = connected((s + d) % 4, (s * 7 + d * 61) % 250);
-      write_map_pair(s, 0, entry[0], entry[1]);
-      write_map_pair(s, 1, entry[2], entry[3]);
-    end
-    swap_map();
-    wait_swap(3);
     for (int pulse = 0; pulse < 2; pulse++) begin
       checked_before = partial_checked;
       quarter_reset_pulse(0, 3 + pulse, 1, 900 + 37 * pulse);
@@ -1695,6 +1720,7 @@ module bwm_tb;
     longint tolerance;
     bit [15:0] late;
     int conn0;
+    longint stopped_from;
     bring_up();
     for (int f = 20; f < 24; f++)
       set_flow(f, 1, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
@@ -1767,6 +1793,21 @@ module bwm_tb;
       if (k >= swap_frame && (window_log[1][k] > new_credit + tolerance || window_log[1][k] < new_credit - tolerance))
         fail($sformatf("frame %0d on the new page: %0d bytes, capacity less 512 connected slots is %0d", k, window_log[1][k], new_credit));
     end
+
+    // A capacity below the connected slots gives no credit, so the backlogged direction stops once its
+    // bucket is spent. The mirror holds 512, since the model counts capacity less slots without a floor.
+    reg_write(port_capacity_addr(1), 300);
+    capacity.capacity[1] = SLOTS;
+    wait_frames(1);
+    wait_position(100);
+    stopped_from = dir_releases[1];
+    wait_position(1280);
+    $display("swap: direction 1 released %0d packets in half a frame at a capacity of 300 bytes with 512 slots connected", dir_releases[1] - stopped_from);
+    if (dir_releases[1] != stopped_from)
+      fail($sformatf("direction 1 released %0d packets in half a frame with its capacity below its connected slots", dir_releases[1] - stopped_from));
+
+    // written in mid frame, so that the design's frame tick and the scoreboard's agree on the credit
+    reg_write(port_capacity_addr(1), 20000);
     drain(40000);
     check_counters(20, 23);
   endtask
@@ -2520,6 +2561,24 @@ module bwm_tb;
     reg_write(counter_addr(4, 1), 0);
     reg_expect(counter_addr(4, 0), 0, "REL_PKTS[4] after its clear");
     reg_expect(counter_addr(4, 1), 0, "REL_BYTES[4] after its clear");
+    enq_script.push_back('{flow: 4, length: 77});
+    enq_script.push_back('{flow: 4, length: 88});
+    drain(2000);
+    reg_expect(counter_addr(4, 0), 2, "REL_PKTS[4] counting again after its clear");
+    reg_expect(counter_addr(4, 1), 165, "REL_BYTES[4] counting again after its clear");
+    check_counters(4, 4);
+
+    // responses held off by bready and rready for three half cycles
+    axi_response_hold = 3;
+    reg_expect(REG_ID, 32'h42574D01, "ID with rready held low");
+    reg_write(port_capacity_addr(0), 1234);
+    reg_expect(port_capacity_addr(0), 1234, "PORT_CAPACITY[0] with bready and rready held low");
+    reg_write(map_addr(3, 0), 32'h8203_0077);
+    reg_expect(map_addr(3, 0), 32'h8203_0077, "MAP[3] with bready and rready held low");
+    expect_slverr(0, 16'h0018);
+    expect_slverr(1, 16'h0018);
+    axi_response_hold = 0;
+    reg_write(port_capacity_addr(0), 16'hFFFF);
     reg_read(REG_DROP_INVALID, value);
     queues.check_counter("DROP_INVALID", 0, value);
 
@@ -2546,6 +2605,14 @@ module bwm_tb;
       reg_read(REG_STATUS, value);
     while (value[16]);
     reg_expect(flow_addr(2, 0), 0, "FLOW_RATE[2] after a core reset");
+
+    // Credits saturate at 32,767: direction 3's framer returns 15 a cycle while nothing is released.
+    // The quarter reset below clears the counter and the framer's credit interface together.
+    framer_window[3] = 40000;
+    repeat (2400)
+      @(ev_quarter);
+    reg_expect(credits_addr(3), 32767, "CREDITS[3] after 36,000 credits returned");
+    framer_window[3] = 32;
 
     // quarter reset shows in STATUS
     rst_quarter_n = 0;
