@@ -28,7 +28,7 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 RTL := $(wildcard rtl/*.v)
 COMMON := flow/setup.tcl flow/settings.tcl constraints/bwm_func.sdc $(SRAM_LIB)
 
-.PHONY: synth floorplan pins scan pdn place stitch repair detail cts cts_trim cts_repair grt route final gds
+.PHONY: synth floorplan pins scan pdn place stitch repair detail cts cts_trim cts_repair cts_hold grt route final gds
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pins: $(RESULTS)/2_2_pins.odb
@@ -41,6 +41,7 @@ detail: $(RESULTS)/3_4_placed.odb
 cts: $(RESULTS)/4_0_trees.odb
 cts_trim: $(RESULTS)/4_1_cts.odb
 cts_repair: $(RESULTS)/4_2_cts_repair.odb
+cts_hold: $(RESULTS)/4_3_cts_hold.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 final: $(RESULTS)/6_final.odb
@@ -95,7 +96,10 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/4_0_trees.odb flow/cts_trim.tcl flow/clock_ar
 $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl $(LATE)
 	$(call stage,cts_repair)
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_cts_repair.odb flow/grt.tcl $(LATE)
+$(RESULTS)/4_3_cts_hold.odb: $(RESULTS)/4_2_cts_repair.odb flow/cts_hold.tcl $(LATE)
+	$(call stage,cts_hold)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_3_cts_hold.odb flow/grt.tcl $(LATE)
 	$(call stage,grt)
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route.tcl $(LATE)

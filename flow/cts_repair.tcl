@@ -1,5 +1,6 @@
-# Timing repair on the built trees: port budgets from the mean clock arrival, then setup and hold
+# Setup repair on the built trees, at the slow corner alone, with port budgets from the mean clock arrival
 
+set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 
@@ -15,7 +16,6 @@ report_stage 4_2_before_repair
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,6 @@
 # Filler cells, supplies, and the final database, DEF and netlist
 
+set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 set ::clock_tree_built 1
@@ -14,7 +15,8 @@ write_db $results/6_final.odb
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 
-# Timing on extracted parasitics, for the run record; sign-off extracts again on its own.
+# Setup timing on extracted parasitics, for the run record; hold at the fast corner comes from the clock
+# report, one corner a session, and sign-off extracts again on its own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef

@@ -1,9 +1,10 @@
 # Global routing, repair on its parasitics, and antenna diodes
 
+set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 set ::clock_tree_built 1
-open_stage 4_2_cts_repair.odb
+open_stage 4_3_cts_hold.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -18,10 +19,10 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
-# Repair on the routed estimate, then reroute what detailed placement moved
+# Setup repair on the routed estimate, then reroute what detailed placement moved. Hold was repaired
+# at the fast corner after the tree.
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin $hold_margin -match_cell_footprint
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

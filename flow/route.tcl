@@ -1,5 +1,6 @@
 # Detailed routing on met1 to met4
 
+set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 set ::clock_tree_built 1

@@ -12,11 +12,18 @@ set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 # The SRAM has only a typical view, which stands in at both corners with a 10% derate from the constraints.
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_lib $build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-define_corners slow fast
-read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
-read_liberty -corner fast $sram_lib
+# A stage may load one corner alone (stage_corners): with both loaded, a divided clock takes the slow
+# corner's latency up to its divider at the fast corner too, and hold repair then mends misses that
+# sign-off, which times one corner a session, does not see.
+set corner_libs {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib}
+if {![info exists stage_corners]} {
+  set stage_corners {slow fast}
+}
+define_corners {*}$stage_corners
+foreach corner $stage_corners {
+  read_liberty -corner $corner $cell_libs/[dict get $corner_libs $corner]
+  read_liberty -corner $corner $sram_lib
+}
 
 source $root/flow/settings.tcl
 
@@ -40,7 +47,7 @@ proc read_constraints {} {
   # clock pins, in the 6 ns after its input delay. Sign-off times them in each mode as the mode has them.
   unset_case_analysis [get_ports scan_en]
   set_multicycle_path 2 -setup -from [get_ports scan_en]
-  set_multicycle_path 1 -hold -from [get_ports scan_en]
+  set_multicycle_path 1 -hold -end -from [get_ports scan_en]
 
   utl::teeStringBegin
   check_setup -verbose
@@ -89,9 +96,13 @@ proc report_stage {name} {
   }
   close $file
   report_design_area >> $reports/$name.rpt
-  report_checks -corner slow -path_delay max -group_path_count 1 -format end >> $reports/$name.rpt
-  report_checks -corner fast -path_delay min -group_path_count 1 -format end >> $reports/$name.rpt
-  report_checks -corner slow -path_delay max -group_path_count 1 -fields {slew cap fanout} >> $reports/$name.rpt
+  global stage_corners
+  set setup_corner [lindex $stage_corners 0]
+  set hold_corner [lindex $stage_corners end]
+  report_checks -corner $setup_corner -path_delay max -group_path_count 1 -format end >> $reports/$name.rpt
+  report_checks -corner $hold_corner -path_delay min -group_path_count 1 -format end >> $reports/$name.rpt
+  report_checks -corner $setup_corner -path_delay max -group_path_count 1 -fields {slew cap fanout} >> $reports/$name.rpt
+  report_checks -corner $hold_corner -path_delay min -group_path_count 1 -fields {slew cap fanout} >> $reports/$name.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/$name.rpt
   puts [exec cat $reports/$name.rpt]
 }
