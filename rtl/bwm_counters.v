@@ -49,27 +49,63 @@ module bwm_counters #(
   wire test_enable = test_mode | scan_en;
 
   // Address decode
-  wire [5:0] address_flow = cb_addr[9:4];
-  wire [1:0] address_word = cb_addr[3:2];
-  wire       flow_in_range = cb_addr[11:4] < FLOW_COUNT;
+  // cb_addr and cb_we hold still from two core cycles before cb_req, so they are decoded into core flops
+  // that settle before cb_req, and the clears and the read selection start from those flops.
+  reg                 address_write;
+  reg [5:0]           address_flow;
+  reg [1:0]           address_word;
+  reg [4:0]           address_index;
+  reg [NUM_FLOWS-1:0] address_select;
+  reg                 flow_region;
+  reg                 counter_region;
+  reg                 invalid_address;
+  reg                 capacity_address;
+  reg                 credits_address;
+  reg                 quantum_address;
 
-  wire flow_region = (cb_addr[15:12] == 4'h1) & flow_in_range;
-  wire counter_region = (cb_addr[15:12] == 4'h2) & flow_in_range;
-  wire invalid_address = cb_addr[15:2] == 14'h0005;
-  wire capacity_address = cb_addr[15:4] == 12'h002;
-  wire credits_address = cb_addr[15:4] == 12'h004;
-  wire quantum_address = cb_addr[15:7] == 9'h002;
+  wire flow_in_range = cb_addr[11:4] < FLOW_COUNT;
+
+  integer select_flow;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      address_write <= 1'b0;
+      address_flow <= 6'd0;
+      address_word <= 2'd0;
+      address_index <= 5'd0;
+      address_select <= {NUM_FLOWS{1'b0}};
+      flow_region <= 1'b0;
+      counter_region <= 1'b0;
+      invalid_address <= 1'b0;
+      capacity_address <= 1'b0;
+      credits_address <= 1'b0;
+      quantum_address <= 1'b0;
+    end else begin
+      address_write <= cb_we;
+      address_flow <= cb_addr[9:4];
+      address_word <= cb_addr[3:2];
+      address_index <= cb_addr[6:2];
+      for (select_flow = 0; select_flow < NUM_FLOWS; select_flow = select_flow + 1)
+        address_select[select_flow] <= cb_addr[11:4] == select_flow[7:0];
+      flow_region <= (cb_addr[15:12] == 4'h1) & flow_in_range;
+      counter_region <= (cb_addr[15:12] == 4'h2) & flow_in_range;
+      invalid_address <= cb_addr[15:2] == 14'h0005;
+      capacity_address <= cb_addr[15:4] == 12'h002;
+      credits_address <= cb_addr[15:4] == 12'h004;
+      quantum_address <= cb_addr[15:7] == 9'h002;
+    end
+  end
 
   wire mapped = flow_region | counter_region | invalid_address | capacity_address | credits_address
               | quantum_address;
 
   // Counter clears
-  wire counter_write = cb_req & cb_we & counter_region;
+  wire counter_write = cb_req & address_write & counter_region;
   wire clear_packets = counter_write & (address_word == 2'd0);
   wire clear_bytes = counter_write & (address_word == 2'd1);
   wire clear_drops = counter_write & (address_word == 2'd2);
   wire clear_sojourn = counter_write & (address_word == 2'd3);
-  wire clear_invalid = cb_req & cb_we & invalid_address;
+  wire clear_invalid = cb_req & address_write & invalid_address;
 
   // Stored counters and their clear flags, one bus per counter
   wire [32*NUM_FLOWS-1:0] packets_stored;
@@ -169,7 +205,7 @@ module bwm_counters #(
     for (flow = 0; flow < NUM_FLOWS; flow = flow + 1) begin : flow_counters
       wire       update_hit = update_valid & (update_flow == flow);
       wire       drop_hit = drop_event & (drop_flow == flow);
-      wire       clear_hit = address_flow == flow;
+      wire       clear_hit = address_select[flow];
       wire       release_clk;
       wire       drop_clk;
       reg [31:0] packets;
@@ -271,10 +307,47 @@ module bwm_counters #(
 
   // Read selection
   // A read takes the registers as they stand in its cb_req cycle, before the updates of that cycle's edge.
-  wire [31:0] control_word = {6'd0, flow_limit[10*address_flow +: 10], 5'd0, flow_class[3*address_flow +: 3],
-                              2'd0, flow_dir[2*address_flow +: 2], 3'd0, flow_enable[address_flow]};
-  wire [16:0] tokens_word = flow_tokens[17*address_flow +: 17];
-  wire [15:0] credits_word = credits[16*cb_addr[3:2] +: 16];
+  // Each flow's words are gated by its own decoded select and ORed over the flows.
+  reg [19:0] rate_word;
+  reg [15:0] burst_word;
+  reg [15:0] control_word;
+  reg [16:0] tokens_word;
+  reg [31:0] packets_word;
+  reg [31:0] bytes_word;
+  reg [15:0] drops_word;
+  reg [15:0] sojourn_word;
+
+  integer read_flow;
+
+  always @(*) begin
+    rate_word = 20'd0;
+    burst_word = 16'd0;
+    control_word = 16'd0;
+    tokens_word = 17'd0;
+    packets_word = 32'd0;
+    bytes_word = 32'd0;
+    drops_word = 16'd0;
+    sojourn_word = 16'd0;
+    for (read_flow = 0; read_flow < NUM_FLOWS; read_flow = read_flow + 1) begin
+      if (address_select[read_flow]) begin
+        rate_word = rate_word | flow_rate[20*read_flow +: 20];
+        burst_word = burst_word | flow_burst[16*read_flow +: 16];
+        control_word = control_word | {flow_limit[10*read_flow +: 10], flow_class[3*read_flow +: 3],
+                                       flow_dir[2*read_flow +: 2], flow_enable[read_flow]};
+        tokens_word = tokens_word | flow_tokens[17*read_flow +: 17];
+      end
+      if (address_select[read_flow] && !packets_zero[read_flow])
+        packets_word = packets_word | packets_stored[32*read_flow +: 32];
+      if (address_select[read_flow] && !bytes_zero[read_flow])
+        bytes_word = bytes_word | bytes_stored[32*read_flow +: 32];
+      if (address_select[read_flow] && !drops_zero[read_flow])
+        drops_word = drops_word | drops_stored[16*read_flow +: 16];
+      if (address_select[read_flow] && !sojourn_zero[read_flow])
+        sojourn_word = sojourn_word | sojourn_stored[16*read_flow +: 16];
+    end
+  end
+
+  wire [15:0] credits_word = credits[16*address_index[1:0] +: 16];
 
   reg [31:0] read_value;
 
@@ -282,26 +355,27 @@ module bwm_counters #(
     read_value = 32'd0;
     if (flow_region) begin
       case (address_word)
-        2'd0: read_value = {12'd0, flow_rate[20*address_flow +: 20]};
-        2'd1: read_value = {16'd0, flow_burst[16*address_flow +: 16]};
-        2'd2: read_value = control_word;
+        2'd0: read_value = {12'd0, rate_word};
+        2'd1: read_value = {16'd0, burst_word};
+        2'd2: read_value = {6'd0, control_word[15:6], 5'd0, control_word[5:3], 2'd0, control_word[2:1], 3'd0,
+                            control_word[0]};
         default: read_value = {{15{tokens_word[16]}}, tokens_word};
       endcase
     end else if (counter_region) begin
       case (address_word)
-        2'd0: read_value = packets_zero[address_flow] ? 32'd0 : packets_stored[32*address_flow +: 32];
-        2'd1: read_value = bytes_zero[address_flow] ? 32'd0 : bytes_stored[32*address_flow +: 32];
-        2'd2: read_value = drops_zero[address_flow] ? 32'd0 : {16'd0, drops_stored[16*address_flow +: 16]};
-        default: read_value = sojourn_zero[address_flow] ? 32'd0 : {16'd0, sojourn_stored[16*address_flow +: 16]};
+        2'd0: read_value = packets_word;
+        2'd1: read_value = bytes_word;
+        2'd2: read_value = {16'd0, drops_word};
+        default: read_value = {16'd0, sojourn_word};
       endcase
     end else if (invalid_address) begin
       read_value = {16'd0, invalid_drops};
     end else if (capacity_address) begin
-      read_value = {16'd0, port_capacity[16*cb_addr[3:2] +: 16]};
+      read_value = {16'd0, port_capacity[16*address_index[1:0] +: 16]};
     end else if (credits_address) begin
       read_value = {{16{credits_word[15]}}, credits_word};
     end else if (quantum_address) begin
-      read_value = {16'd0, quantum[16*cb_addr[6:2] +: 16]};
+      read_value = {16'd0, quantum[16*address_index +: 16]};
     end
   end
 

@@ -1,8 +1,8 @@
 // Deficit weighted round robin over the eight classes of one direction, and round robin among the flows of
-// a class. The class to serve is chosen a cycle ahead and held in a register, so the offer in stage P is only
-// the ready flows of that class and a search from its pointer. A class gets its quantum in the cycle after it
-// becomes current, is served while its deficit is positive, and is charged each packet's length a cycle after
-// stage O.
+// a class. The class to serve, and whether its deficit allows an offer, are decided a cycle ahead and held in
+// registers, so the offer in stage P is only the ready flows of that class and a search from its pointer. A
+// class gets its quantum in its first cycle as current, is served while its deficit is positive, and is
+// charged each packet's length a cycle after stage O.
 module bwm_picker #(
   parameter DIR = 0,
   parameter NUM_FLOWS = 40
@@ -79,16 +79,18 @@ module bwm_picker #(
 
   // Picker state
   reg [2:0]  current_class;
+  reg [7:0]  current_select;
   reg        pending;
+  reg        serving;
+  reg        positive;
+  reg [15:0] turn_quantum;
   reg [5:0]  current_pointer;
   wire [47:0]  pointer;
   wire [143:0] deficit;
 
   // Ready flows of this direction
-  // Each bucket sends its class both as a number and decoded, so that the eight class masks here are plain
-  // AND terms.
-  wire [7:0] current_select = 8'd1 << current_class;
-
+  // Each bucket sends its class both as a number and decoded, and the current class is held decoded too, so
+  // that the eight class masks here are plain AND terms.
   reg [NUM_FLOWS-1:0] ready;
   reg [NUM_FLOWS-1:0] candidate;
   reg [NUM_FLOWS-1:0] above_pointer;
@@ -112,54 +114,35 @@ module bwm_picker #(
   end
 
   // Round-robin search
-  // The first candidate after the pointer wins, else the first candidate from flow 0. A candidate is first
-  // when no candidate lies below it, which a prefix OR of six steps tells.
-  wire [NUM_FLOWS-1:0] upper = candidate & above_pointer;
-
-  reg [NUM_FLOWS-1:0] upper_below;
-  reg [NUM_FLOWS-1:0] lower_below;
-  integer span;
+  // The first candidate after the pointer wins, else the first candidate from flow 0. Both searches are one:
+  // the lowest set bit of the candidates above the pointer followed by all candidates, found by a tree that
+  // carries the index of the lowest set bit of each subtree.
+  reg [127:0] node_found;
+  reg [895:0] node_index;
+  integer level;
+  integer node;
 
   always @(*) begin
-    upper_below = {upper[NUM_FLOWS-2:0], 1'b0};
-    lower_below = {candidate[NUM_FLOWS-2:0], 1'b0};
-    for (span = 1; span < NUM_FLOWS; span = span * 2) begin
-      upper_below = upper_below | (upper_below << span);
-      lower_below = lower_below | (lower_below << span);
+    node_found = 128'd0;
+    node_found[NUM_FLOWS-1:0] = candidate & above_pointer;
+    node_found[64 +: NUM_FLOWS] = candidate;
+    node_index = 896'd0;
+    for (level = 0; level < 7; level = level + 1) begin
+      for (node = 0; node < (64 >> level); node = node + 1) begin
+        node_index[7*node +: 7] = node_found[2*node] ? node_index[14*node +: 7]
+                                                     : (node_index[14*node+7 +: 7] | (7'd1 << level));
+        node_found[node] = node_found[2*node] | node_found[2*node+1];
+      end
     end
   end
 
-  wire [NUM_FLOWS-1:0] upper_first = upper & ~upper_below;
-  wire [NUM_FLOWS-1:0] lower_first = candidate & ~lower_below;
-  wire [NUM_FLOWS-1:0] chosen = (|upper) ? upper_first : lower_first;
-
-  reg [5:0] chosen_flow;
-
-  integer encode_flow;
-
-  always @(*) begin
-    chosen_flow = 6'd0;
-    for (encode_flow = 0; encode_flow < NUM_FLOWS; encode_flow = encode_flow + 1) begin
-      if (chosen[encode_flow])
-        chosen_flow = chosen_flow | encode_flow[5:0];
-    end
-  end
-
-  // Deficit of the current class
-  wire [17:0] current_deficit = deficit[18*current_class +: 18];
-  wire [15:0] current_quantum = quantum[16*current_class +: 16];
-  wire [18:0] deficit_with_quantum = {current_deficit[17], current_deficit} + {3'd0, current_quantum};
-
-  wire deficit_positive = ~current_deficit[17] & (|current_deficit);
-  wire quantum_positive = ~deficit_with_quantum[18] & (|deficit_with_quantum);
+  wire [5:0] chosen_flow = node_index[5:0];
 
   // Offer
-  // A class that has just become current is offered only if its quantum brings the deficit above zero.
-  // Otherwise it is offered while its deficit is positive, and in the one cycle after we decided to stay,
-  // since that decision saw the deficit a cycle earlier.
-  reg serving;
-
-  wire offer_allowed = pending ? quantum_positive : (serving | deficit_positive);
+  // The registered test is the quantum test in a class's first cycle and the deficit test after that. A
+  // class is offered once more in the cycle after the last one that passed, since that decision was made a
+  // cycle before its deficit was seen.
+  wire offer_allowed = positive | serving;
 
   assign pick_valid = (|candidate) & offer_allowed;
   assign pick_flow = chosen_flow;
@@ -167,8 +150,8 @@ module bwm_picker #(
   wire grant_hit = grant_valid & (grant_dir == DIR_INDEX);
 
   // Class for the next cycle
-  wire current_active = active[current_class];
-  wire stay = current_active & (pending ? quantum_positive : deficit_positive);
+  wire current_active = |(active & current_select);
+  wire stay = current_active & positive;
   wire switch_class = ~stay & (|active);
 
   reg [2:0] next_class;
@@ -208,8 +191,9 @@ module bwm_picker #(
   // The current class takes its quantum, its own charge and, while none of its flows is ready, a limit at
   // zero. A charge to any other class is applied on its own.
   // The charge is added as its complement, and the carry vector's free low bit adds the one.
+  wire [17:0] current_deficit = deficit[18*current_class +: 18];
   wire        charge_current = charge_valid & (charge_class == current_class);
-  wire [17:0] quantum_term = pending ? {2'd0, current_quantum} : 18'd0;
+  wire [17:0] quantum_term = pending ? {2'd0, turn_quantum} : 18'd0;
   wire [17:0] charge_term = charge_current ? ~{4'd0, charge_length} : 18'd0;
   wire [17:0] deficit_sum_row = current_deficit ^ quantum_term ^ charge_term;
   wire [16:0] deficit_carry_row = (current_deficit[16:0] & quantum_term[16:0])
@@ -221,9 +205,26 @@ module bwm_picker #(
   wire [17:0] charged_deficit = deficit[18*charge_class +: 18];
   wire [17:0] charged_next = charged_deficit - {4'd0, charge_length};
 
+  // Test for the next cycle
+  // The deficit that the following class will hold after this edge, with its quantum if it becomes current
+  // now. The quantum is taken here for the whole turn, so a QUANTUM write on this edge counts from the
+  // class's next turn.
+  wire [2:0]  following_class = switch_class ? next_class : current_class;
+  wire        following_current = following_class == current_class;
+  wire        following_charged = charge_valid & (charge_class == following_class);
+  wire [17:0] stored_deficit = deficit[18*following_class +: 18];
+  wire [17:0] following_deficit = following_current ? current_next :
+                                  following_charged ? charged_next :
+                                  stored_deficit;
+  wire [15:0] following_quantum = quantum[16*following_class +: 16];
+  wire [18:0] following_sum = {following_deficit[17], following_deficit} + {3'd0, following_quantum};
+
+  wire deficit_positive = ~following_deficit[17] & (|following_deficit);
+  wire quantum_positive = ~following_sum[18] & (|following_sum);
+
   generate
     for (class_number = 0; class_number < 8; class_number = class_number + 1) begin : class_state
-      wire       is_current = current_class == class_number;
+      wire       is_current = current_select[class_number];
       wire       is_charged = charge_valid & (charge_class == class_number);
       wire       deficit_clk;
       wire       pointer_clk;
@@ -266,12 +267,16 @@ module bwm_picker #(
     end
   endgenerate
 
-  // Class and pointers
+  // Class, test and pointers
+  // The reset test is the quantum test of class 0 with a zero deficit and the reset quantum.
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       current_class <= 3'd0;
+      current_select <= 8'd1;
       pending <= 1'b1;
       serving <= 1'b0;
+      positive <= 1'b1;
+      turn_quantum <= 16'd1536;
       current_pointer <= 6'd63;
     end else begin
       if (switch_class && (next_class != current_class))
@@ -279,11 +284,15 @@ module bwm_picker #(
       else if (grant_hit)
         current_pointer <= chosen_flow;
 
-      if (switch_class)
+      if (switch_class) begin
         current_class <= next_class;
+        current_select <= 8'd1 << next_class;
+        turn_quantum <= following_quantum;
+      end
 
       pending <= switch_class;
       serving <= stay;
+      positive <= switch_class ? quantum_positive : deficit_positive;
     end
   end
 

@@ -43,18 +43,34 @@ module bwm_release (
   wire       room = (vacant > in_flight);
 
   // Round robin from the direction after the last grant
+  // The order depends only on the last grant, so a direction wins when it requests and no direction ahead
+  // of it in that order does, and the flow is taken straight from the winner.
   reg  [1:0] last_dir;
   wire [3:0] request = pick_valid & dir_ok;
-  wire [7:0] request_twice = {request, request};
-  wire [2:0] rotated = request_twice[last_dir + 3'd1 +: 3];
-  wire [1:0] offset = rotated[0] ? 2'd0 :
-                      rotated[1] ? 2'd1 :
-                      rotated[2] ? 2'd2 :
-                      2'd3;
+
+  reg [15:0] ahead;
+  reg [3:0]  win;
+  reg [5:0]  win_flow;
+  integer direction;
+  integer other;
+
+  always @(*) begin
+    for (direction = 0; direction < 4; direction = direction + 1) begin
+      for (other = 0; other < 4; other = other + 1)
+        ahead[4*direction + other] = ((other[1:0] - last_dir - 2'd1) < (direction[1:0] - last_dir - 2'd1));
+      win[direction] = request[direction] & ~(|(request & ahead[4*direction +: 4]));
+    end
+
+    win_flow = 6'd0;
+    for (direction = 0; direction < 4; direction = direction + 1) begin
+      if (win[direction])
+        win_flow = win_flow | pick_flow[6*direction +: 6];
+    end
+  end
 
   assign grant_valid = room & (|request);
-  assign grant_dir = last_dir + 2'd1 + offset;
-  assign grant_flow = pick_flow[6*grant_dir +: 6];
+  assign grant_dir = {win[2] | win[3], win[1] | win[3]};
+  assign grant_flow = win_flow;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
