@@ -295,6 +295,9 @@ Core-domain events are counted in core cycles, and a core register write lands o
        new burst at the next update. A ``FLOW_CTRL`` write acts on picks and enqueues from the next core
        cycle, and descriptors already picked keep the direction they were picked for. A lower descriptor
        limit removes no descriptor, and enqueues are dropped until the flow is below it.
+   * - ``QUANTUM`` write and the class becoming current in one cycle
+     - The class takes the quantum that ``QUANTUM`` held before the write for this turn, and the new one
+       from its next turn.
    * - Counter read while the counter counts
      - The read returns the counter as it stood in one core cycle during the access, with every event
        before that cycle and none after it, never a mix of two values. ``REL_PKTS`` and ``REL_BYTES``

@@ -453,7 +453,9 @@ flow of the class. The pointers start at 63, so the first grant of a class goes 
 
 * A class that has just become current is offered in its first cycle if its deficit plus its quantum
   (``QUANTUM``, 16 bits, reset 1,536 bytes) is above zero, and the quantum is added at the end of that
-  cycle.
+  cycle. The test is made a cycle ahead, for the class that is about to become current, with the
+  quantum that ``QUANTUM`` held then, so a write that lands on the edge where the class becomes current
+  counts from the class's next turn.
 * After that the class is offered while its deficit is above zero, and once more in the cycle after the
   last cycle that found it above zero, because that test is registered.
 * The picker moves on at the end of a cycle in which the current class has no ready flow, or its deficit
