@@ -305,10 +305,18 @@ module bwm_tb;
     end
     if (domain == QUARTER) begin
       credits.quarter_reset();
+      pre_reset_left = queues.held < RELEASE_FIFO ? queues.held : RELEASE_FIFO;
+      for (int d = 0; d < DIRECTIONS; d++)
+        pre_reset_allowance[d] = 0;
       aligned = 0;
       last_strobe_edge = 0;
     end
   endfunction
+
+  // Credits at the release port. After a quarter reset the descriptors picked before it, at most a
+  // FIFO's worth and ahead of every later pick, may leave on no credit; every other release needs one.
+  int pre_reset_left = 0;
+  int pre_reset_allowance [DIRECTIONS] = '{0, 0, 0, 0};
 
   // Configuration mirrors
 
@@ -500,6 +508,12 @@ module bwm_tb;
     handle = data[15:0];
     queues.release_packet(at_edge, dir, flow, length, handle);
     credits.spend(dir);
+    if (pre_reset_left > 0) begin
+      pre_reset_left--;
+      pre_reset_allowance[dir]++;
+    end
+    if (credits.released[dir] > credits.granted[dir] + pre_reset_allowance[dir])
+      fail($sformatf("direction %0d released %0d packets on %0d framer credits and %0d descriptors picked before the quarter reset", dir, credits.released[dir], credits.granted[dir], pre_reset_allowance[dir]));
     framer_buffer[dir]++;
     buckets.debit(flow, length, at_edge);
     capacity.debit(dir, length);
@@ -1608,6 +1622,8 @@ module bwm_tb;
   task automatic test_tdm_edges();
     int value;
     longint checked_before;
+    int swaps_before;
+    longint swap_wait_from;
     bit [15:0] entry [DIRECTIONS];
     longint first;
     int edge_matches;
@@ -1633,13 +1649,6 @@ module bwm_tb;
     write_sparse_map(5, 2, 9);
     write_sparse_map(6, 502, 509);
 
-    // slots 20 to 99 for the quarter resets at the end
-    for (int s = 20; s < 100; s++) begin
-      for (int d = 0; d < DIRECTIONS; d++)
-        entry[d] = connected((s + d) % 4, (s * 7 + d * 61) % 250);
-      write_map_pair(s, 0, entry[0], entry[1]);
-      write_map_pair(s, 1, entry[2], entry[3]);
-    end
     swap_map();
     wait_swap(3);
     first = xbar.swap_frames[0];
@@ -1659,6 +1668,17 @@ module bwm_tb;
     if (edge_matches < 2)
       fail($sformatf("only %0d egress frames checked on the edge map", edge_matches));
     $display("tdm_edges: %0d frames with slot 511 to 0 and 0 to 511 on every direction", edge_matches);
+
+    // A second swap, which counts page A while page B is live, runs beside the fsync checks below. It
+    // connects egress slots 20 to 99 for the quarter resets at the end.
+    for (int s = 20; s < 100; s++) begin
+      for (int d = 0; d < DIRECTIONS; d++)
+        entry[d] = connected((s + d) % 4, (s * 7 + d * 61) % 250);
+      write_map_pair(s, 0, entry[0], entry[1]);
+      write_map_pair(s, 1, entry[2], entry[3]);
+    end
+    swaps_before = xbar.swap_frames.size();
+    swap_map();
 
     // misaligned fsync of direction 2, and of direction 0 with direction 1 as reference
     reg_write(REG_STATUS, 32'hF);
@@ -1696,6 +1716,13 @@ module bwm_tb;
     // Quarter resets in mid frame: T restarts from 0 and the slot windows follow it until the next
     // fsync, and egress slots 20 to 99 read sources among the first 250 slots of that ingress frame. The two
     // pulses differ by one period, so a window phase that a reset left behind shows in one of them.
+    swap_wait_from = frame_number;
+    while (xbar.swap_frames.size() == swaps_before && frame_number - swap_wait_from < 3)
+      @(ev_quarter);
+    if (xbar.swap_frames.size() == swaps_before)
+      fail("no egress frame used page A again after the second swap");
+    for (int d = 0; d < DIRECTIONS; d++)
+      reg_expect(conn_count_addr(d), xbar.conn_count(d), "CONN_COUNT after a swap back to page A");
     for (int pulse = 0; pulse < 2; pulse++) begin
       checked_before = partial_checked;
       quarter_reset_pulse(0, 3 + pulse, 1, 900 + 37 * pulse);
@@ -2438,7 +2465,14 @@ module bwm_tb;
     int resp;
     int i_resp;
     int unmapped [$];
+    longint saturate_from;
     bring_up();
+
+    // Credits saturate at 32,767: direction 3's framer returns 15 a cycle while nothing is released,
+    // through every register test below. The quarter reset at the end clears the counter and the
+    // framer's credit interface together.
+    framer_window[3] = 40000;
+    saturate_from = quarter_ticks;
 
     // reset values
     reg_expect(REG_TDM_CTRL, 0, "TDM_CTRL");
@@ -2606,10 +2640,8 @@ module bwm_tb;
     while (value[16]);
     reg_expect(flow_addr(2, 0), 0, "FLOW_RATE[2] after a core reset");
 
-    // Credits saturate at 32,767: direction 3's framer returns 15 a cycle while nothing is released.
-    // The quarter reset below clears the counter and the framer's credit interface together.
-    framer_window[3] = 40000;
-    repeat (2400)
+    // 36,000 credits returned to direction 3
+    while (quarter_ticks - saturate_from < 2400)
       @(ev_quarter);
     reg_expect(credits_addr(3), 32767, "CREDITS[3] after 36,000 credits returned");
     framer_window[3] = 32;
