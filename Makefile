@@ -183,7 +183,7 @@ CI_PLACED := $(RESULTS)/3_2_stitch.odb
 ci: ci-bench ci-flow ci-check ci-early
 
 ci-bench:
-	signoff run signoff/bwm.toml --only lock,design,bench,mutants -j $(NUM_CORES)
+	signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 
 ci-flow: $(CI_PLACED)
 

@@ -63,7 +63,7 @@ package) for the protocol models.
 ## Test command
 
 ```
-signoff run signoff/bwm.toml --only lock,design,bench,mutants
+signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants
 ```
 
 CI (`.ci/run`) runs it, then the flow through global placement and scan stitching, the floorplan and
