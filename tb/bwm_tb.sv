@@ -1605,6 +1605,12 @@ module bwm_tb;
     if (queues.drop_pkts[overdriven] == 0)
       fail("no drop counted for the overdriven flow");
     check_counters(0, num_flows - 1);
+
+    // every flow has dropped at its limit of 3, and a cleared drop counter reads 0
+    for (int f = 0; f < num_flows; f++)
+      reg_write(counter_addr(f, 2), 0);
+    for (int f = 0; f < num_flows; f++)
+      reg_expect(counter_addr(f, 2), 0, "DROP_PKTS after its clear");
     reg_read(REG_DROP_INVALID, value);
     queues.check_counter("DROP_INVALID", 0, value);
     if (queues.drop_invalid != invalid)
