@@ -406,7 +406,12 @@ in flow order or reported on ``enq_drop`` exactly three cycles after its transfe
      - Three packets of one flow enqueued in different frames and granted two cycles apart, so that each
        stamp after the first comes from a link word.
 
-The top-level testbench does not read these files.
+The testbench replays every file in its run ``test=cases`` through the block's ports, with the reference
+model as scoreboard. The ports cannot order a grant directly, so the bench first fills the release FIFO
+with six descriptors of another flow. A grant that a file places in cycle g then becomes one pop of
+``rel_ready`` in cycle g-1, after which the block can grant only in cycle g. Only outcomes are checked
+(order, each handle once, drops three cycles after the transfer), since the cycle of a grant does not
+show at the ports.
 
 Shaper
 ------
