@@ -68,3 +68,13 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 1.261
      - *Placed timing of the full block*
+   * - runB, queue, picker, release and counter timing changes
+     - 04e7d4a
+     - detailed placement
+     - -1.477 (func)
+     - -24.9
+     - +0.047
+     - -
+     - -
+     - 1.260
+     - *RTL changes for the placed timing*
