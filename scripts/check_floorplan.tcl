@@ -319,7 +319,8 @@ proc from_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match *__buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] && [regexp {__(buf|bufbuf|clkbuf)_[0-9]+$} $master]} {
       return [from_port [[$inst findITerm A] getNet] $port]
     }
   }
