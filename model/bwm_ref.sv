@@ -15,6 +15,8 @@ package bwm_ref_pkg;
   localparam int OVERDRAW_PACKETS = 4;
   localparam int TICK_MARGIN = 64;
   localparam int TICK_LAG = 24;
+  localparam int STAGE_L_LEAD = 2;
+  localparam int GRANT_LEAD = 4;
 
   // Error log
 
@@ -84,6 +86,13 @@ package bwm_ref_pkg;
     longint tick_edges[$];
     longint quarter_resets[$];
 
+    // release port as sampled after each edge, for the edge of stage L
+    longint offered_at;
+    bit offered_direct;
+    bit last_valid;
+    longint hold_last;
+    longint release_edges[$];
+
     function new();
       num_flows = 48;
       held = 0;
@@ -92,6 +101,10 @@ package bwm_ref_pkg;
       dropped_total = 0;
       lost_total = 0;
       drop_invalid = 0;
+      offered_at = -1;
+      offered_direct = 0;
+      last_valid = 0;
+      hold_last = 0;
       for (int h = 0; h < 65536; h++) begin
         in_use[h] = 0;
         lost[h] = 0;
@@ -136,7 +149,23 @@ package bwm_ref_pkg;
       end
       pending.delete();
       held = 0;
+      offered_at = -1;
+      last_valid = 0;
+      release_edges.delete();
       clear_counters();
+    endfunction
+
+    // The sojourn is taken in stage L, two edges before the descriptor enters the release FIFO. The
+    // ports show that edge only for a descriptor that reached an empty output register; one that
+    // waited behind others was granted after the sixth release before it had left.
+    function void port_sample(longint at_edge, bit valid, bit hold);
+      if (hold)
+        hold_last = at_edge;
+      if (valid && offered_at < 0) begin
+        offered_at = at_edge;
+        offered_direct = !last_valid && hold_last < at_edge - GRANT_LEAD;
+      end
+      last_valid = valid;
     endfunction
 
     function bit handle_free(int handle);
@@ -262,6 +291,27 @@ package bwm_ref_pkg;
       packet_t p;
       int lo;
       int hi;
+      longint stage_l_first;
+      longint stage_l_last;
+
+      // stage L lies between a bound from the grant and the edge before the output register
+      if (offered_at < 0) begin
+        model_error($sformatf("release of handle %0d that the release port never offered", handle));
+        offered_at = at_edge - 1;
+        offered_direct = 0;
+      end
+      stage_l_last = offered_at - STAGE_L_LEAD;
+      if (offered_direct)
+        stage_l_first = stage_l_last;
+      else if (release_edges.size() == IN_FLIGHT)
+        stage_l_first = release_edges[0] - GRANT_LEAD;
+      else
+        stage_l_first = 0;
+      offered_at = -1;
+      release_edges.push_back(at_edge);
+      if (release_edges.size() > IN_FLIGHT)
+        void'(release_edges.pop_front());
+
       if (lost[handle]) begin
         model_error($sformatf("release of handle %0d that a core reset emptied", handle));
         return;
@@ -291,8 +341,11 @@ package bwm_ref_pkg;
       released_total++;
       rel_pkts[flow]++;
       rel_bytes[flow] += length;
-      lo = ticks_between(p.at_edge + TICK_MARGIN, at_edge - TICK_MARGIN);
-      hi = ticks_between(p.at_edge - TICK_MARGIN, at_edge + TICK_MARGIN) + extra_ticks(p.at_edge - TICK_MARGIN, at_edge + TICK_MARGIN);
+
+      if (stage_l_first < p.at_edge)
+        stage_l_first = p.at_edge;
+      lo = ticks_between(p.at_edge + TICK_MARGIN, stage_l_first - TICK_MARGIN);
+      hi = ticks_between(p.at_edge - TICK_MARGIN, stage_l_last + TICK_MARGIN) + extra_ticks(p.at_edge - TICK_MARGIN, stage_l_last + TICK_MARGIN);
       if (lo > 65535)
         lo = 65535;
       if (hi > 65535)
@@ -432,28 +485,57 @@ package bwm_ref_pkg;
     endfunction
   endclass
 
-  // Framer credits: no more releases to a direction than credits returned
+  // Framer credits: no more releases to a direction than credits returned. A quarter reset clears the
+  // count while descriptors are already picked. They leave ahead of every later pick and are charged
+  // against the new credits, so once a later pick leaves, the releases since the reset are within them.
 
   class bwm_ref_credits;
     longint granted[DIRECTIONS];
     longint released[DIRECTIONS];
-    int allowance[DIRECTIONS];
+    int picked_before[DIRECTIONS];
+    int picked_before_total;
 
     function new();
       for (int d = 0; d < DIRECTIONS; d++) begin
         granted[d] = 0;
         released[d] = 0;
-        allowance[d] = 0;
+        picked_before[d] = 0;
       end
+      picked_before_total = 0;
     endfunction
 
-    // the framer's credit interface and the counters restart together
-    function void quarter_reset();
+    // A direction picks only while its credits exceed its picks in flight, so it holds no more picks
+    // than its balance, and the FIFO and the descriptors held bound them all.
+    function void quarter_reset(int held);
+      int total;
+      total = 0;
       for (int d = 0; d < DIRECTIONS; d++) begin
+        if (granted[d] > released[d])
+          picked_before[d] += int'(granted[d] - released[d]);
+        if (picked_before[d] > IN_FLIGHT)
+          picked_before[d] = IN_FLIGHT;
+        total += picked_before[d];
         granted[d] = 0;
         released[d] = 0;
-        allowance[d] = IN_FLIGHT;
       end
+      if (total > held)
+        total = held;
+      if (total > IN_FLIGHT)
+        total = IN_FLIGHT;
+      picked_before_total = total;
+      if (total == 0)
+        end_picked_before();
+    endfunction
+
+    // a core reset loses the descriptors picked before a quarter reset
+    function void core_reset();
+      end_picked_before();
+    endfunction
+
+    function void end_picked_before();
+      picked_before_total = 0;
+      for (int d = 0; d < DIRECTIONS; d++)
+        picked_before[d] = 0;
     endfunction
 
     function void grant(int d, int count);
@@ -462,8 +544,16 @@ package bwm_ref_pkg;
 
     function void spend(int d);
       released[d]++;
-      if (released[d] > granted[d] + allowance[d])
-        model_error($sformatf("direction %0d released %0d packets on %0d credits", d, released[d], granted[d]));
+      if (picked_before_total > 0 && picked_before[d] > 0) begin
+        picked_before_total--;
+        picked_before[d]--;
+        if (picked_before_total == 0)
+          end_picked_before();
+        return;
+      end
+      end_picked_before();
+      if (released[d] > granted[d])
+        model_error($sformatf("direction %0d released %0d packets on %0d framer credits since the quarter reset", d, released[d], granted[d]));
     endfunction
 
     function longint balance(int d);

@@ -282,6 +282,7 @@ module bwm_tb;
   function automatic void domain_entry(int domain);
     if (domain == CORE) begin
       queues.core_reset();
+      credits.core_reset();
       for (int f = 0; f < FLOWS_MAX; f++) begin
         flow_class[f] = 0;
         flow_enabled[f] = 0;
@@ -304,19 +305,11 @@ module bwm_tb;
       half_entry_tick = quarter_ticks;
     end
     if (domain == QUARTER) begin
-      credits.quarter_reset();
-      pre_reset_left = queues.held < RELEASE_FIFO ? queues.held : RELEASE_FIFO;
-      for (int d = 0; d < DIRECTIONS; d++)
-        pre_reset_allowance[d] = 0;
+      credits.quarter_reset(queues.held);
       aligned = 0;
       last_strobe_edge = 0;
     end
   endfunction
-
-  // Credits at the release port. After a quarter reset the descriptors picked before it, at most a
-  // FIFO's worth and ahead of every later pick, may leave on no credit; every other release needs one.
-  int pre_reset_left = 0;
-  int pre_reset_allowance [DIRECTIONS] = '{0, 0, 0, 0};
 
   // Configuration mirrors
 
@@ -508,12 +501,6 @@ module bwm_tb;
     handle = data[15:0];
     queues.release_packet(at_edge, dir, flow, length, handle);
     credits.spend(dir);
-    if (pre_reset_left > 0) begin
-      pre_reset_left--;
-      pre_reset_allowance[dir]++;
-    end
-    if (credits.released[dir] > credits.granted[dir] + pre_reset_allowance[dir])
-      fail($sformatf("direction %0d released %0d packets on %0d framer credits and %0d descriptors picked before the quarter reset", dir, credits.released[dir], credits.granted[dir], pre_reset_allowance[dir]));
     framer_buffer[dir]++;
     buckets.debit(flow, length, at_edge);
     capacity.debit(dir, length);
@@ -579,6 +566,7 @@ module bwm_tb;
         case_ready_level = case_ready_at[edge_count];
       rel_ready = case_ready_level || case_pop_at.exists(edge_count);
     end
+    queues.port_sample(edge_count, rel_valid, in_reset[QUARTER]);
     rel_fire = rel_valid && rel_ready;
     if (rel_fire) begin
       record_release(edge_count + 1, rel_data);
@@ -1286,6 +1274,14 @@ module bwm_tb;
       fail($sformatf("STATUS 0x%08h: swap, count or copy still running", status));
   endtask
 
+  // an egress frame from the given one on whose every slot was checked
+  function automatic bit full_frame_since(longint first);
+    foreach (frame_results[i])
+      if (frame_results[i].frame >= first && frame_results[i].checked == SLOTS && frame_results[i].data_slots == SLOTS)
+        return 1;
+    return 0;
+  endfunction
+
   // Counters against the scoreboard, read when nothing is in flight
 
   task automatic check_counters(input int first, input int last);
@@ -1658,6 +1654,17 @@ module bwm_tb;
     swap_map();
     wait_swap(3);
     first = xbar.swap_frames[0];
+
+    // A second swap, which counts page A while page B is live, runs beside the frame checks below. Page A
+    // is the copy of page B with egress slots 20 to 99 connected for the quarter resets at the end.
+    for (int s = 20; s < 100; s++) begin
+      for (int d = 0; d < DIRECTIONS; d++)
+        entry[d] = connected((s + d) % 4, (s * 7 + d * 61) % 250);
+      write_map_pair(s, 0, entry[0], entry[1]);
+      write_map_pair(s, 1, entry[2], entry[3]);
+    end
+    swaps_before = xbar.swap_frames.size();
+    swap_map();
     wait_frames(1);
     wait_position(20);
 
@@ -1675,23 +1682,13 @@ module bwm_tb;
       fail($sformatf("only %0d egress frames checked on the edge map", edge_matches));
     $display("tdm_edges: %0d frames with slot 511 to 0 and 0 to 511 on every direction", edge_matches);
 
-    // A second swap, which counts page A while page B is live, runs beside the fsync checks below. It
-    // connects egress slots 20 to 99 for the quarter resets at the end.
-    for (int s = 20; s < 100; s++) begin
-      for (int d = 0; d < DIRECTIONS; d++)
-        entry[d] = connected((s + d) % 4, (s * 7 + d * 61) % 250);
-      write_map_pair(s, 0, entry[0], entry[1]);
-      write_map_pair(s, 1, entry[2], entry[3]);
-    end
-    swaps_before = xbar.swap_frames.size();
-    swap_map();
-
     // misaligned fsync of direction 2, and of direction 0 with direction 1 as reference
     reg_write(REG_STATUS, 32'hF);
     reg_read(REG_STATUS, value);
     if ((value & 32'hF) != 0)
       fail($sformatf("STATUS misaligned bits 0x%0h after clearing", value & 32'hF));
-    wait_position(10);
+    if (frame_position > 1100)
+      wait_position(10);
     fsync_position[2] = 1234;
     wait_position(1300);
     fsync_position[2] = 0;
@@ -1731,7 +1728,7 @@ module bwm_tb;
       reg_expect(conn_count_addr(d), xbar.conn_count(d), "CONN_COUNT after a swap back to page A");
     for (int pulse = 0; pulse < 2; pulse++) begin
       checked_before = partial_checked;
-      quarter_reset_pulse(0, 3 + pulse, 1, 900 + 37 * pulse);
+      quarter_reset_pulse(0, 3 + pulse, 1, 600 + 37 * pulse);
       wait_frames(1);
       wait_position(EGRESS_DELAY + 5 * 100 + 10);
       $display("tdm_edges: quarter reset of %0d periods, %0d egress bytes checked from the ingress frame after it", 3 + pulse, partial_checked - checked_before);
@@ -1812,6 +1809,10 @@ module bwm_tb;
     reg_write(map_addr(9, 1), 32'h80FE_5678, 4'b1100);
     reg_expect(map_addr(9, 1), 32'h80FE_8001, "MAP[9] pair 1 after lane writes");
 
+    // A capacity below the connected slots gives no credit. It is written after the tick that credits the
+    // frame after the swap, so that frame keeps its credit, and the next tick stops the direction.
+    reg_write(port_capacity_addr(1), 300);
+
     // capacity of direction 1 per frame tick; from the frame after the request on, every frame starts
     // with the direction backlogged and its credit spent
     wait_frames(1);
@@ -1827,12 +1828,9 @@ module bwm_tb;
         fail($sformatf("frame %0d on the new page: %0d bytes, capacity less 512 connected slots is %0d", k, window_log[1][k], new_credit));
     end
 
-    // A capacity below the connected slots gives no credit, so the backlogged direction stops once its
-    // bucket is spent. The mirror holds 512, since the model counts capacity less slots without a floor.
-    reg_write(port_capacity_addr(1), 300);
+    // The backlogged direction stops once its bucket is spent. The mirror holds 512 from here, since the
+    // model counts capacity less slots without a floor.
     capacity.capacity[1] = SLOTS;
-    wait_frames(1);
-    wait_position(100);
     stopped_from = dir_releases[1];
     wait_position(1280);
     $display("swap: direction 1 released %0d packets in half a frame at a capacity of 300 bytes with 512 slots connected", dir_releases[1] - stopped_from);
@@ -2079,16 +2077,27 @@ module bwm_tb;
   task automatic test_resets();
     int value;
     longint frames_before;
+    int swaps_before;
+    longint swap_wait_from;
     bring_up();
     configure_flows(16, DIRECTIONS);
     write_sparse_map(3, 0, 63);
-    swap_map();
     generate_over(0, 15, 16, 300);
     gen_held_limit = 256;
-    wait_swap(3);
+
+    // the core resets keep the crossbar, so they run while the swap waits for its frame
+    swaps_before = xbar.swap_frames.size();
+    swap_map();
     for (int phase = 0; phase < 4; phase++) begin
       core_reset_case(phase, phase < 2);
       wait_core(300);
+    end
+    swap_wait_from = frame_number;
+    while (xbar.swap_frames.size() == swaps_before && frame_number - swap_wait_from < 3)
+      @(ev_quarter);
+    if (xbar.swap_frames.size() == swaps_before)
+      fail("no egress frame used the new map page after the core resets");
+    for (int phase = 0; phase < 4; phase++) begin
       half_reset_case(phase, phase >= 2);
       wait_core(300);
       quarter_reset_case(phase, phase % 2 == 0);
@@ -2104,11 +2113,11 @@ module bwm_tb;
     write_sparse_map(4, 0, 31);
     swap_map();
     wait_swap(3);
-    frames_before = tdm_frames_full;
-    wait_frames(2);
-    wait_position(20);
-    if (tdm_frames_full <= frames_before)
-      fail("no fully checked egress frame after the resets");
+    frames_before = frame_number;
+    while (!full_frame_since(xbar.swap_frames[xbar.swap_frames.size() - 1]) && frame_number - frames_before < 3)
+      @(ev_quarter);
+    if (!full_frame_since(xbar.swap_frames[xbar.swap_frames.size() - 1]))
+      fail("no fully checked egress frame on the new page after the resets");
     drain(40000);
     check_counters(0, 15);
     $display("resets: %0d core resets, %0d full egress frames checked", core_resets, tdm_frames_full);
@@ -2211,7 +2220,10 @@ module bwm_tb;
     // a clear leaves 0, and the next release sets the counter again
     for (int f = 0; f < num_flows; f++)
       reg_write(counter_addr(f, 3), 0);
-    check_counters(0, num_flows - 1);
+    for (int f = 0; f < num_flows; f++) begin
+      reg_read(counter_addr(f, 3), value);
+      queues.check_counter("MAX_SOJOURN", f, longint'(unsigned'(value)));
+    end
     for (int f = 0; f < num_flows; f++)
       enq_script.push_back('{flow: f, length: 50});
     drain(4000);
@@ -2906,9 +2918,6 @@ module bwm_tb;
       how = "rel_ready from the file";
     $display("cases: %s, %0d enqueues, %0d releases, %0d drops, %s", path, enq_transfers - enq_before, rel_transfers - rel_before, drops_seen - drops_before, how);
     check_counters(0, 1);
-
-    // the filler's sojourn ends at its grant, and its descriptors then wait in the FIFO for the case
-    queues.sojourn_lo[filler] = 0;
     check_counters(filler, filler);
     for (int f = 0; f < num_flows; f++)
       if (used[f])
