@@ -8,57 +8,62 @@ framers' packet credits. It is one flat sky130hd block with eight `sky130_sram_2
 macros, clocked by clk_core at 81.92 MHz with clk_half and clk_quarter divided on the block, in a
 functional and a scan shift mode.
 
-![Placed bwm](runs/img/placed.png)
+![Placed bwm](runs/img/06_placed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design
 review in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through
-global placement and scan stitching are in. Repair after placement is too slow on this netlist to have
-given a placed slack yet, and clock tree, routing, GDS and the whole sign-off run are not done. The
-block is about 2.8 times the planned cell count (*Synthesis mapping for delay* in `runs/`). The table gives each target
-against the latest measured figure, with the run that made it.
+The block is **not signed off**. RTL, testbench, protocol models, constraints and the flow to GDS are
+in. The latest RTL (runB) is placed and misses the placed clk_core bound on nine endpoints. The first
+pass through clock trees and routing runs on the RTL before the timing changes (runA), with the
+builder's stock trees, which miss the insertion and skew targets. The table gives each target against
+the latest measured figure, with the run that made it; `runs/` has the records.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, b7ed145 |
-| one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, b7ed145 |
-| all 2,048 slots switched every frame | 2,048 | bench test=workload, b7ed145 |
-| bench, coverage 90% of lines and branches | 11 of 11 runs pass; 98.9% lines, 96.2% branches | signoff `--only coverage`, b7ed145 |
-| mutants 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 100% | CI script from a clean clone, c7025a3 |
-| about 38,000 cells as placed | 106,636 at synthesis, 40 flows (**open**) | flow B synthesis, 0cd7eb0 settings |
-| clk_core setup at ss within 5% at placement (-0.61 ns) | not measured after repair (**open**); -0.189 ns wire-load estimate | variant_real_B, 0cd7eb0 |
-| clk_half, clk_quarter setup at ss within 5% at placement | not measured (**open**) | |
-| hold at ff | not measured (**open**) | |
-| outline 1.6:1 at 44% starting utilization | 3,359.84 x 2,099.84 um, 1.6000:1, 44.02% | check-floorplan on 3_2_stitch, ed6cf07 |
-| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on 3_2_stitch, ed6cf07 |
-| constraints, exceptions, taps before routing | pass (SIGNOFF PARTIAL) | `signoff run --early` on 3_2_stitch, ed6cf07 |
-| insertion 3.5 / 4.0 ns, skew 0.6 ns, crossing skew 0.7 ns | not measured: no clock tree yet | |
-| static IR drop 3% per rail | not measured: not routed yet | |
-| both modes pass sign-off at both corners | not run | |
+| one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
+| one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
+| all 2,048 slots switched every frame | 2,048 | bench test=workload, build/tb/so6 at 9e7c37d |
+| bench, coverage 90% of lines and branches | 12 of 12 runs pass; 99.4% lines, 97.5% branches | build/tb/cov4 at 9e7c37d |
+| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | build/tb/mut4 at 9e7c37d |
+| about 38,000 cells as placed | 107,720 at synthesis, 40 flows (**open**) | runB, 04e7d4a |
+| clk_core setup at ss within 5% at placement (-0.61 ns) | -1.477 ns, 9 endpoints beyond the bound (**open**) | runB, 04e7d4a |
+| clk_half, clk_quarter setup at ss within 5% at placement | +3.464 ns, +18.100 ns | runB, 04e7d4a |
+| hold at ff, placed | +0.047 ns | runB, 04e7d4a |
+| outline 1.6:1 at 44% starting utilization | 3,368.58 x 2,105.28 um, 1.6001:1, 44% | runB, 04e7d4a |
+| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on runB's placed database |
+| scan shift through every chain | 8 of 8 chains pass (SCAN PASS) | make scan-sim on the stitched database of the RTL before the timing changes |
+| no control output unknown after each reset (four-state) | RESET PASS on RTL and synthesized netlist | make reset-sim, reset-sim-netlist |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 5.110 / 5.663 / 5.000 ns (**open**) | runA, stock trees, c14848e |
+| skew 0.6 ns in each domain | 1.011 / 0.819 / 0.383 ns (**open**) | runA, stock trees, c14848e |
+| crossing skew 0.7 ns, static IR drop 3%, both modes pass sign-off at both corners | not yet measured | |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
-- Two mutants survive the bench: `ingress_cycle` of `bwm_tdm_rx` without its reset, which shows only
-  before the ingress fsync realigns the frame timer after a quarter reset, and one stamp bit of one
-  flow's head, which needs 2^17 frame ticks (16 s). Each wants a sharper test.
-- The stimulus files in `tests/cases/` (the queue model's counterexample and seven hazard cases) were
-  replayed by the queue's unit bench, which is not in the repository; the top-level bench does not
-  read them yet.
+- One mutant survives the bench: one stamp bit of one flow's head, which needs 2^17 frame ticks (16 s
+  of traffic); no short test reaches it.
+- The stock clock tree builder misses the insertion and skew targets (*First clock trees* in `runs/`);
+  the flow's own tree is the next step.
+- The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
+  scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
+  alone, not in the sign-off constraints.
 - A quarter reset that asserts while `frame_toggle` is high gives the core one extra frame tick
   (*Known limitations* in the specification).
+- The bench's twelve runs take 25 to 41 s depending on the machine's load, against a 40 s budget.
+- The four-state reset simulation of the synthesized netlist holds the two divider flops, which have no
+  reset, at 0 until the first aligned edge, since gate models do not resolve the unknown state as the
+  RTL's default branch does.
 - The unit tests that the RTL was developed against are not part of the repository; only the
-  top-level bench and the protocol models are.
-- Scan shift simulation through the chains and the four-state reset simulation are not written yet.
+  top-level bench, the reset and scan simulations and the protocol models are.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off command), Yosys with
-read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the sky130A PDK with
-sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`), Verilator, Icarus Verilog, and rumur (Debian
-package) for the protocol models.
+read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout with its Python module
+(`$PYTHON_EXE`), the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`), Verilator,
+Icarus Verilog, and rumur (Debian package) for the protocol models.
 
 ## Test command
 
@@ -74,10 +79,15 @@ scan check on that database, and `signoff run --early` on it.
 | target | what it does |
 |---|---|
 | `make synth` | ORFS synthesis to `build/flow/results/1_synth.v` |
-| `make floorplan pins scan pdn place stitch repair detail` | the project's Tcl stages, each saving its database under `build/flow/results/` |
+| `make floorplan pins scan pdn place stitch repair detail` | the Tcl stages to detailed placement, each saving its database under `build/flow/results/` |
+| `make cts cts_trim cts_repair cts_hold grt route final gds` | clock trees, root delay, setup and hold repair, global and detailed routing, fill, GDS |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make check-floorplan-fault` | shows that check failing on a moved SRAM |
+| `make clock-report` | insertion, skew and crossing skew per clock, and the six inter-clock groups, at ss and ff |
+| `make scan-sim`, `make scan-sim-fault` | shift through all eight chains, and the same failing on a broken chain |
+| `make reset-sim`, `make reset-sim-fault`, `make reset-sim-netlist` | four-state reset simulation, its failing case, and the netlist run |
 | `make early` | `signoff run --early` on the placed database |
+| `make signoff` | every stage to GDS, the whole sign-off run and our own checks, with a summary in `build/flow/signoff_summary.txt` |
 | `make model` | the Murphi models of the queue protocol (outside CI, about 7 minutes) |
 | `make ci` | what CI runs after the test command |
 
@@ -90,9 +100,10 @@ scan check on that database, and `signoff run --early` on it.
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `model/` | the top-level testbench, the reference model and the Murphi models |
 | `tests/cases/` | stimulus written for the queue's hazards and model counterexamples |
+| `tests/scan/`, `tests/reset/` | benches of the scan shift and four-state reset simulations |
 | `constraints/` | one SDC per mode (`bwm_func.sdc`, `bwm_shift.sdc`) |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to detailed placement |
-| `scripts/` | the floorplan and scan check |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS |
+| `scripts/` | floorplan and scan check, clock report, functional slack, power feed points, layout pictures, scan and reset simulations |
+| `signoff/` | sign-off configuration, the locked limits, the grid's feed points and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, design review and integration notes |
