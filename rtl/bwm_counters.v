@@ -1,8 +1,8 @@
 // Per-flow counters and the read side of every core-domain register.
-// One update path serves all flows: a release at stage O selects its flow's counters, which are added to
-// in the next cycle and written back through that flow's clock gate, with a bypass for the same flow in
-// consecutive cycles. A write clears a counter by setting a flag that reads as zero until the next update,
-// so a clear and an update of different flows never compete for the write-back.
+// One update path serves all flows: a release at stage O selects its flow's counters, which are read, added
+// to and written back through that flow's clock gate in the next cycle. A write clears a counter by setting
+// a flag that reads as zero until the next update, so a clear and an update of different flows never
+// compete for the write-back.
 module bwm_counters #(
   parameter NUM_FLOWS = 40
 ) (
@@ -118,77 +118,63 @@ module bwm_counters #(
   wire [NUM_FLOWS-1:0]    sojourn_zero;
 
   // Release update, stage O
-  // We take the flow's counters as they stand after this edge: the update stage's result if it writes the
-  // same flow now, zero if a clear takes them now, else the stored value.
-  reg        update_valid;
-  reg [5:0]  update_flow;
-  reg [13:0] update_length;
-  reg [15:0] update_sojourn;
-  reg [31:0] packets_base;
-  reg [31:0] bytes_base;
-  reg [15:0] sojourn_base;
+  // A descriptor in O only sets its flow's select flop, so the flow number from the queue drives 40 small
+  // decoders rather than the counter multiplexers.
+  reg [NUM_FLOWS-1:0] update_select;
+  reg [5:0]           update_flow;
+  reg [13:0]          update_length;
+  reg [15:0]          update_sojourn;
 
-  wire [31:0] packets_next;
-  wire [31:0] bytes_next;
-  wire [15:0] sojourn_next;
-
-  wire release_event = deq_valid & ({2'd0, deq_flow} < FLOW_COUNT);
-  wire same_flow = update_valid & (update_flow == deq_flow);
-  wire clear_here = address_flow == deq_flow;
-
-  wire [31:0] packets_selected = packets_zero[deq_flow] ? 32'd0 : packets_stored[32*deq_flow +: 32];
-  wire [31:0] bytes_selected = bytes_zero[deq_flow] ? 32'd0 : bytes_stored[32*deq_flow +: 32];
-  wire [15:0] sojourn_selected = sojourn_zero[deq_flow] ? 16'd0 : sojourn_stored[16*deq_flow +: 16];
+  integer decode_flow;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      update_valid <= 1'b0;
+      update_select <= {NUM_FLOWS{1'b0}};
       update_flow <= 6'd0;
       update_length <= 14'd0;
       update_sojourn <= 16'd0;
-      packets_base <= 32'd0;
-      bytes_base <= 32'd0;
-      sojourn_base <= 16'd0;
     end else begin
-      update_valid <= release_event;
+      for (decode_flow = 0; decode_flow < NUM_FLOWS; decode_flow = decode_flow + 1)
+        update_select[decode_flow] <= deq_valid & (deq_flow == decode_flow[5:0]);
       update_flow <= deq_flow;
       update_length <= deq_length;
       update_sojourn <= deq_sojourn;
-
-      if (same_flow)
-        packets_base <= packets_next;
-      else if (clear_packets && clear_here)
-        packets_base <= 32'd0;
-      else
-        packets_base <= packets_selected;
-
-      if (same_flow)
-        bytes_base <= bytes_next;
-      else if (clear_bytes && clear_here)
-        bytes_base <= 32'd0;
-      else
-        bytes_base <= bytes_selected;
-
-      if (same_flow)
-        sojourn_base <= sojourn_next;
-      else if (clear_sojourn && clear_here)
-        sojourn_base <= 16'd0;
-      else
-        sojourn_base <= sojourn_selected;
     end
   end
 
   // Release update, write-back
-  // A clear of the updated flow in this cycle acts first, so the release is counted after it.
+  // The flow's counters are read in the update cycle, when they already hold the previous update and any
+  // clear up to the last edge. A clear of the updated flow in this cycle acts first, so the release is
+  // counted after it.
+  reg [31:0] packets_base;
+  reg [31:0] bytes_base;
+  reg [15:0] sojourn_base;
+
+  integer base_flow;
+
+  always @(*) begin
+    packets_base = 32'd0;
+    bytes_base = 32'd0;
+    sojourn_base = 16'd0;
+    for (base_flow = 0; base_flow < NUM_FLOWS; base_flow = base_flow + 1) begin
+      if (update_select[base_flow] && !packets_zero[base_flow])
+        packets_base = packets_base | packets_stored[32*base_flow +: 32];
+      if (update_select[base_flow] && !bytes_zero[base_flow])
+        bytes_base = bytes_base | bytes_stored[32*base_flow +: 32];
+      if (update_select[base_flow] && !sojourn_zero[base_flow])
+        sojourn_base = sojourn_base | sojourn_stored[16*base_flow +: 16];
+    end
+  end
+
   wire clear_update = address_flow == update_flow;
 
   wire [31:0] packets_start = (clear_packets & clear_update) ? 32'd0 : packets_base;
   wire [31:0] bytes_start = (clear_bytes & clear_update) ? 32'd0 : bytes_base;
   wire [15:0] sojourn_start = (clear_sojourn & clear_update) ? 16'd0 : sojourn_base;
 
-  assign packets_next = packets_start + 32'd1;
-  assign bytes_next = bytes_start + {18'd0, update_length};
-  assign sojourn_next = (update_sojourn > sojourn_start) ? update_sojourn : sojourn_start;
+  wire [31:0] packets_next = packets_start + 32'd1;
+  wire [31:0] bytes_next = bytes_start + {18'd0, update_length};
+  wire [15:0] sojourn_next = (update_sojourn > sojourn_start) ? update_sojourn : sojourn_start;
 
   // Drop update
   // Drops are counted in the cycle they are reported.
@@ -203,7 +189,7 @@ module bwm_counters #(
 
   generate
     for (flow = 0; flow < NUM_FLOWS; flow = flow + 1) begin : flow_counters
-      wire       update_hit = update_valid & (update_flow == flow);
+      wire       update_hit = update_select[flow];
       wire       drop_hit = drop_event & (drop_flow == flow);
       wire       clear_hit = address_select[flow];
       wire       release_clk;
