@@ -178,18 +178,30 @@ module bwm_port_shaper #(
 
   // Direction gate
   // Credits less picks in flight after this edge. A credit spent on a release also ends a pick, so only
-  // new credits and a grant move the difference, and the grant, which comes late in stage P, only selects
-  // between two precomputed tests.
+  // new credits and a grant move the difference. The grant comes late in stage P, so both tests are
+  // registered, and the grant, registered beside them, selects one after the edge.
   wire [17:0] credit_margin = {{2{credit_count[15]}}, credit_count} + {14'd0, credit_increment} - {14'd0, in_flight};
   wire        margin_one = ~credit_margin[17] & (|credit_margin);
   wire        margin_two = ~credit_margin[17] & (|credit_margin[16:1]);
 
+  reg ok_without_grant;
+  reg ok_with_grant;
+  reg granted;
+
   always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      dir_ok <= 1'b0;
-    else
-      dir_ok <= (grant_hit ? margin_two : margin_one) & ~bucket_next[17];
+    if (!core_rst_n) begin
+      ok_without_grant <= 1'b0;
+      ok_with_grant <= 1'b0;
+      granted <= 1'b0;
+    end else begin
+      ok_without_grant <= margin_one & ~bucket_next[17];
+      ok_with_grant <= margin_two & ~bucket_next[17];
+      granted <= grant_hit;
+    end
   end
+
+  always @(*)
+    dir_ok = granted ? ok_with_grant : ok_without_grant;
 
   // Read-back
   assign port_capacity = capacity;
