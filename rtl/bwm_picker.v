@@ -91,6 +91,10 @@ module bwm_picker #(
   // Ready flows of this direction
   // Each bucket sends its class both as a number and decoded, and the current class is held decoded too, so
   // that the eight class masks here are plain AND terms.
+  // The eligibility bits come last from the buckets, so each flow's other terms are formed first and the
+  // eligibility bit enters in the last gate before the searches.
+  reg [NUM_FLOWS-1:0] waiting;
+  reg [NUM_FLOWS-1:0] waiting_current;
   reg [NUM_FLOWS-1:0] ready;
   reg [NUM_FLOWS-1:0] candidate;
   reg [NUM_FLOWS-1:0] above_pointer;
@@ -101,8 +105,10 @@ module bwm_picker #(
 
   always @(*) begin
     for (flow = 0; flow < NUM_FLOWS; flow = flow + 1) begin
-      ready[flow] = flow_eligible[flow] & flow_nonempty[flow] & (flow_dir[2*flow +: 2] == DIR_INDEX);
-      candidate[flow] = ready[flow] & (|(flow_class_select[8*flow +: 8] & current_select));
+      waiting[flow] = flow_nonempty[flow] & (flow_dir[2*flow +: 2] == DIR_INDEX);
+      waiting_current[flow] = waiting[flow] & (|(flow_class_select[8*flow +: 8] & current_select));
+      ready[flow] = flow_eligible[flow] & waiting[flow];
+      candidate[flow] = flow_eligible[flow] & waiting_current[flow];
       above_pointer[flow] = flow > current_pointer;
     end
 
@@ -205,22 +211,51 @@ module bwm_picker #(
   wire [17:0] charged_deficit = deficit[18*charge_class +: 18];
   wire [17:0] charged_next = charged_deficit - {4'd0, charge_length};
 
-  // Test for the next cycle
-  // The deficit that the following class will hold after this edge, with its quantum if it becomes current
-  // now. The quantum is taken here for the whole turn, so a QUANTUM write on this edge counts from the
-  // class's next turn.
-  wire [2:0]  following_class = switch_class ? next_class : current_class;
-  wire        following_current = following_class == current_class;
-  wire        following_charged = charge_valid & (charge_class == following_class);
-  wire [17:0] stored_deficit = deficit[18*following_class +: 18];
-  wire [17:0] following_deficit = following_current ? current_next :
-                                  following_charged ? charged_next :
-                                  stored_deficit;
-  wire [15:0] following_quantum = quantum[16*following_class +: 16];
-  wire [18:0] following_sum = {following_deficit[17], following_deficit} + {3'd0, following_quantum};
+  // Turn tests of all classes
+  // Each class's deficit after this edge plus its quantum, tested from registers for all eight classes at
+  // once, so the late choice of the next class only selects one flag. The current class holds its sum
+  // (it is current again only while it has a ready flow), the charged class its charged deficit, and any
+  // other class its stored deficit. The quantum is taken here for the whole turn, so a QUANTUM write on
+  // this edge counts from the class's next turn.
+  // A value is above zero when the value less one is not negative, so each test is the sign of one sum
+  // whose last term is the charge's complement or minus one.
+  wire [18:0] minus_one = 19'h7FFFF;
+  wire [18:0] current_wide = {current_deficit[17], current_deficit};
+  wire [18:0] charged_wide = {charged_deficit[17], charged_deficit};
+  wire [18:0] length_term = ~{5'd0, charge_length};
+  wire [18:0] current_last = charge_current ? length_term : minus_one;
+  wire [18:0] turn_quantum_wide = {1'b0, quantum_term};
+  wire [18:0] current_quantum = {3'd0, quantum[16*current_class +: 16]};
+  wire [18:0] charged_quantum = {3'd0, quantum[16*charge_class +: 16]};
 
-  wire deficit_positive = ~following_deficit[17] & (|following_deficit);
-  wire quantum_positive = ~following_sum[18] & (|following_sum);
+  // Only the sign bits are used.
+  // verilator lint_off UNUSEDSIGNAL
+  wire [18:0] current_less_one = current_wide + turn_quantum_wide + current_last;
+  wire [18:0] current_turn_less_one = current_wide + turn_quantum_wide + current_quantum + current_last;
+  wire [18:0] charged_turn_less_one = charged_wide + charged_quantum + length_term;
+
+  reg  [7:0]  turn_positive;
+  reg  [18:0] stored_turn_less_one;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always @(*) begin
+    for (class_index = 0; class_index < 8; class_index = class_index + 1) begin
+      stored_turn_less_one = {deficit[18*class_index+17], deficit[18*class_index +: 18]}
+                           + {3'd0, quantum[16*class_index +: 16]} + minus_one;
+      if (current_select[class_index])
+        turn_positive[class_index] = ~current_turn_less_one[18];
+      else if (charge_valid && (charge_class == class_index[2:0]))
+        turn_positive[class_index] = ~charged_turn_less_one[18];
+      else
+        turn_positive[class_index] = ~stored_turn_less_one[18];
+    end
+  end
+
+  // Test for the next cycle
+  // A new class takes its turn test. The current class that stays keeps its deficit test, which holds
+  // only while it has a ready flow, since an idle class's deficit is set to zero or kept negative.
+  wire deficit_positive = current_active & ~current_less_one[18];
+  wire quantum_positive = turn_positive[next_class];
 
   generate
     for (class_number = 0; class_number < 8; class_number = class_number + 1) begin : class_state
@@ -287,7 +322,7 @@ module bwm_picker #(
       if (switch_class) begin
         current_class <= next_class;
         current_select <= 8'd1 << next_class;
-        turn_quantum <= following_quantum;
+        turn_quantum <= quantum[16*next_class +: 16];
       end
 
       pending <= switch_class;
