@@ -460,7 +460,8 @@ flow of the class. The pointers start at 63, so the first grant of a class goes 
   (``QUANTUM``, 16 bits, reset 1,536 bytes) is above zero, and the quantum is added at the end of that
   cycle. The test is made a cycle ahead, for the class that is about to become current, with the
   quantum that ``QUANTUM`` held then, so a write that lands on the edge where the class becomes current
-  counts from the class's next turn.
+  counts from the class's next turn. The picker forms this test for all eight classes at once from its
+  registers, and the choice of the next class only selects one of the eight results.
 * After that the class is offered while its deficit is above zero, and once more in the cycle after the
   last cycle that found it above zero, because that test is registered.
 * The picker moves on at the end of a cycle in which the current class has no ready flow, or its deficit
@@ -485,8 +486,10 @@ Port shapers
 ............
 
 A direction is eligible while its framer credits less its picks in flight are above zero and its
-capacity bucket is not negative. ``dir_ok`` is a register that holds exactly this test for the values
-that the credit counter, the picks in flight and the capacity bucket have in the current cycle. The
+capacity bucket is not negative. ``dir_ok`` gives exactly this test for the values that the credit
+counter, the picks in flight and the capacity bucket have in the current cycle. Both outcomes of the
+test, with and without a grant of the direction in the cycle before, are registered, and the registered
+grant selects one after the edge, so the late grant of stage P ends at a flop of its own. The
 release stage grants one of the eligible directions that offer a flow, in round robin from the direction
 after the last grant.
 
@@ -529,8 +532,8 @@ those registers lies in byte 0. A read answered with SLVERR returns 0.
 
 Each flow counts released packets (32 bits, wrapping), released bytes (32 bits, wrapping), dropped
 enqueues (16 bits, saturating) and its longest sojourn (16 bits, saturating). One update stage serves all
-flows. A descriptor in O selects its flow's counters, and the new values are written at the end of the
-next cycle, so a release is counted one cycle after its descriptor has entered the release FIFO. That is
+flows. A descriptor in O sets its flow's select flop, and in the next cycle the flow's counters are read
+through that select, added to and written back at the end of the cycle, so a release is counted one cycle after its descriptor has entered the release FIFO. That is
 the earliest edge on which the descriptor can leave the release port, so the counts never lag the port.
 A drop is counted in the cycle in which ``enq_drop`` reports it. Any write to a counter clears it,
 whatever the data. A clear and an update of the same counter in one cycle leave it holding that one

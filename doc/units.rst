@@ -171,7 +171,7 @@ one picker and one port shaper per direction as ``g_direction[d].u_picker`` and
      - flow offered by each direction (6 bits each)
    * - ``dir_ok[3:0]``
      - port shapers, release
-     - registered
+     - registered tests, selected by the registered grant
      - direction has credits less picks in flight above zero and its capacity
        bucket is not negative
    * - ``grant_valid``, ``grant_dir[1:0]``, ``grant_flow[5:0]``
