@@ -37,4 +37,6 @@ set clock_layers met3-met4
 set scan_chains {clk_core 6 clk_half 1 clk_quarter 1}
 
 # Placement
-set place_density 0.60
+# At 0.60 the cells packed into one band across the die, and global routing of that band ran dozens of
+# extra iterations to remove overflow (runA), so the placer spreads them further.
+set place_density 0.50
