@@ -1,8 +1,19 @@
 # Clock tree, timing repair and routing settings, read by the stages after placement
 
 # Clock trees
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_core_mux_cell sky130_fd_sc_hd__mux2_8
+# Tree levels: {most loads, widest box in um (width plus height)} for the leaf buffers, for the leaf
+# buffers behind one clock gate (more are split among clones), and for each buffer level above the
+# leaves, where the clock gates stand in the first; the last level repeats until one buffer remains.
+set clock_tree_options {
+  leaf        {24 250}
+  leaf_buffer sky130_fd_sc_hd__clkbuf_16
+  gate        {3 300}
+  gate_cell   sky130_fd_sc_hd__sdlclkp_4
+  levels      {{4 400} {12 1400} {10 6000}}
+  buffer      sky130_fd_sc_hd__clkbuf_16
+  trunk_step  1200
+}
 
 # Insertion targets at the slow corner, pin to sink, with the root mux of each clock
 set clock_insertion_targets {
