@@ -87,7 +87,7 @@ $(RESULTS)/3_4_placed.odb: $(RESULTS)/3_3_repair.odb flow/detail.tcl $(COMMON)
 # Stages after placement also read their own settings.
 LATE := $(COMMON) flow/settings_clock_route.tcl
 
-$(RESULTS)/4_0_trees.odb: $(RESULTS)/3_4_placed.odb flow/cts.tcl $(LATE)
+$(RESULTS)/4_0_trees.odb: $(RESULTS)/3_4_placed.odb flow/cts.tcl flow/clock_tree.tcl $(LATE)
 	$(call stage,cts)
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/4_0_trees.odb flow/cts_trim.tcl flow/clock_arrivals.tcl $(LATE)
