@@ -92,6 +92,44 @@ leaves of one register tree so that gated and ungated sinks have the same depth,
 that tree, fewer and larger levels, and root delay last to bring each clock to its target. The
 divided clocks then take the same structure below their muxes.
 
+The flow's own tree
+-------------------
+
+``flow/clock_tree.tcl`` (commit c5d1cc7) builds the tree on runA's placed database: ``u_core_mux``
+upsized to ``mux2_8`` and placed at the clk_core pin, a trunk of ``clkbuf_16`` from each root mux to the
+middle of its sinks, leaf buffers of at most 24 sinks with the SRAM clock pins among the flops around
+them, and every clock gate upsized to ``sdlclkp_4`` and cloned where its flops are spread (103 clones),
+at the depth of the buffer above the ungated leaves. Figures after ``cts_trim`` (build folders
+``wt-clock/base`` and ``wt-clock/final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Stock builder, mean and range (ns)
+     - Own tree, mean and range (ns)
+   * - clk_core
+     - 5.110, 4.443 to 5.454
+     - 4.414, 3.892 to 4.800
+   * - clk_half
+     - 5.663, 5.234 to 6.053
+     - 4.761, 4.424 to 5.008
+   * - clk_quarter
+     - 5.000, 4.854 to 5.237
+     - 4.286, 3.959 to 4.551
+   * - clock buffers
+     - 1,978
+     - 1,242
+
+Both divided clocks now meet the 0.6 ns skew, and every mean came down by 0.7 to 0.9 ns, but no mean
+reaches its target and the core range is 0.91 ns. The worst core path shows why: mux 0.54 ns (the
+divider flops hang on its output about 600 um away), trunk 0.58, root 0.91 (0.53 pF), then levels of
+0.9 to 1.06, 0.52 to 0.98, 0.5 and 0.4 ns. The range comes from uneven loads at the second and third
+levels (0.1 to 0.47 pF), since clusters are capped by count and box size rather than by load, and some
+first-level inputs still see 0.60 to 0.65 ns of slew. Grouping by estimated load and resizing the early
+leaf drivers from the measured arrivals come next. Crossing skew and the fast corner were not measured
+on this tree.
+
 What followed in runA
 ---------------------
 
