@@ -78,3 +78,13 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 1.260
      - *RTL changes for the placed timing*
+   * - runB2, second stage-P round, density 0.50
+     - 02a2a30
+     - detailed placement
+     - -0.063 (func)
+     - -0.3
+     - +0.047
+     - -
+     - -
+     - 1.267
+     - *Placed timing within the bound*

@@ -8,7 +8,7 @@ framers' packet credits. It is one flat sky130hd block with eight `sky130_sram_2
 macros, clocked by clk_core at 81.92 MHz with clk_half and clk_quarter divided on the block, in a
 functional and a scan shift mode.
 
-![Placed bwm](runs/img/06_placed.png)
+![Placed bwm](runs/img/07_placed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design
 review in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
@@ -16,9 +16,9 @@ review in `doc/design_review.rst`, and the notes for chip integration in `doc/in
 ## Status
 
 The block is **not signed off**. RTL, testbench, protocol models, constraints and the flow to GDS are
-in. The latest RTL (runB) is placed and misses the placed clk_core bound on nine endpoints. The first
-pass through clock trees and routing runs on the RTL before the timing changes (runA), with the
-builder's stock trees, which miss the insertion and skew targets. The table gives each target against
+in. The latest RTL (runB2) is placed with every clock within 5% of its period. The clock trees, the
+stock builder's and the flow's own, miss the insertion targets and the core skew, and the block has not
+been routed to GDS or run through the whole sign-off yet. The table gives each target against
 the latest measured figure, with the run that made it; `runs/` has the records.
 
 | target (specification) | measured | run, commit |
@@ -28,24 +28,24 @@ the latest measured figure, with the run that made it; `runs/` has the records.
 | all 2,048 slots switched every frame | 2,048 | bench test=workload, build/tb/so6 at 9e7c37d |
 | bench, coverage 90% of lines and branches | 12 of 12 runs pass; 99.4% lines, 97.5% branches | build/tb/cov4 at 9e7c37d |
 | mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | build/tb/mut4 at 9e7c37d |
-| about 38,000 cells as placed | 107,720 at synthesis, 40 flows (**open**) | runB, 04e7d4a |
-| clk_core setup at ss within 5% at placement (-0.61 ns) | -1.477 ns, 9 endpoints beyond the bound (**open**) | runB, 04e7d4a |
-| clk_half, clk_quarter setup at ss within 5% at placement | +3.464 ns, +18.100 ns | runB, 04e7d4a |
-| hold at ff, placed | +0.047 ns | runB, 04e7d4a |
-| outline 1.6:1 at 44% starting utilization | 3,368.58 x 2,105.28 um, 1.6001:1, 44% | runB, 04e7d4a |
-| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on runB's placed database |
+| about 38,000 cells as placed | 111,643 at synthesis, 40 flows (**open**) | runB2, 02a2a30 |
+| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.063 ns (10 endpoints, TNS -0.3 ns) | runB2, 02a2a30 |
+| clk_half, clk_quarter setup at ss within 5% at placement | +3.473 ns, +18.180 ns | runB2, 02a2a30 |
+| hold at ff, placed | +0.047 ns | runB2, 02a2a30 |
+| outline 1.6:1 at 44% starting utilization | 3,372.72 x 2,108.00 um, 1.6000:1, 44% | runB2, 02a2a30 |
+| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on runB2's placed database |
 | scan shift through every chain | 8 of 8 chains pass (SCAN PASS) | make scan-sim on the stitched database of the RTL before the timing changes |
 | no control output unknown after each reset (four-state) | RESET PASS on RTL and synthesized netlist | make reset-sim, reset-sim-netlist |
-| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 5.110 / 5.663 / 5.000 ns (**open**) | runA, stock trees, c14848e |
-| skew 0.6 ns in each domain | 1.011 / 0.819 / 0.383 ns (**open**) | runA, stock trees, c14848e |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 4.414 / 4.761 / 4.286 ns (**open**) | own tree on runA's database, c5d1cc7 |
+| skew 0.6 ns in each domain | 0.908 / 0.584 / 0.592 ns (core **open**) | own tree on runA's database, c5d1cc7 |
 | crossing skew 0.7 ns, static IR drop 3%, both modes pass sign-off at both corners | not yet measured | |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
 - One mutant survives the bench: one stamp bit of one flow's head, which needs 2^17 frame ticks (16 s
   of traffic); no short test reaches it.
-- The stock clock tree builder misses the insertion and skew targets (*First clock trees* in `runs/`);
-  the flow's own tree is the next step.
+- Neither the stock clock tree builder nor the flow's first own tree meets the insertion targets or the
+  core skew (*First clock trees* in `runs/`); grouping the tree's levels by load comes next.
 - The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
   scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
   alone, not in the sign-off constraints.
