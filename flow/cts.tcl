@@ -15,9 +15,10 @@ set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 place_at $core_mux [list [$pin_box xMin] [[$block getCoreArea] yMin]]
 
 # Trees
+# The divider flops and the divided muxes' scan inputs stay on the core root, ahead of the tree.
 foreach {clock mux} {clk_core u_clocks/u_core_mux clk_half u_clocks/u_half_mux clk_quarter u_clocks/u_quarter_mux} {
   set root_net [[$block findITerm $mux/X] getNet]
-  build_tree $clock $root_net {u_clocks/divider*} $clock_tree_options
+  build_tree $clock $root_net {u_clocks/divider* u_clocks/u_half_mux u_clocks/u_quarter_mux} $clock_tree_options
 }
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
