@@ -35,7 +35,7 @@ the latest measured figure, with the run that made it; `runs/` has the records.
 | outline 1.6:1 at 44% starting utilization | 3,372.72 x 2,108.00 um, 1.6000:1, 44% | runB2, 02a2a30 |
 | 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on runB2's placed database |
 | scan shift through every chain | 8 of 8 chains pass (SCAN PASS), 299 s | make scan-sim on runB2's placed database |
-| no control output unknown after each reset (four-state) | RESET PASS on the RTL of runB2; on the synthesized netlist of 9e7c37d | make reset-sim, reset-sim-netlist |
+| no control output unknown after each reset (four-state) | RESET PASS on runB2's RTL and on its synthesized netlist | make reset-sim, reset-sim-netlist |
 | insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 4.414 / 4.761 / 4.286 ns (**open**) | own tree on runA's database, c5d1cc7 |
 | skew 0.6 ns in each domain | 0.908 / 0.584 / 0.592 ns (core **open**) | own tree on runA's database, c5d1cc7 |
 | crossing skew 0.7 ns, static IR drop 3%, both modes pass sign-off at both corners | not yet measured | |
