@@ -1,5 +1,8 @@
 # Clock trees: one tree below each root mux, built by the flow's own script
 
+# The slow corner alone: with the fast one loaded too, the divided clocks' latency through the divider
+# read 0.6 ns short of the slow corner's own figure.
+set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 source $root/flow/clock_arrivals.tcl
