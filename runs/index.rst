@@ -88,3 +88,13 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 1.267
      - *Placed timing within the bound*
+   * - runB2, own clock trees, setup and hold repair
+     - 85473c9
+     - clock trees, repaired
+     - -0.014 (func)
+     - -0.0
+     - +0.019
+     - -
+     - -
+     - -
+     - *Clock trees and repair on the placed block*

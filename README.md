@@ -36,9 +36,11 @@ the latest measured figure, with the run that made it; `runs/` has the records.
 | 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on runB2's placed database |
 | scan shift through every chain | 8 of 8 chains pass (SCAN PASS), 299 s | make scan-sim on runB2's placed database |
 | no control output unknown after each reset (four-state) | RESET PASS on runB2's RTL and on its synthesized netlist | make reset-sim, reset-sim-netlist |
-| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 4.414 / 4.761 / 4.286 ns (**open**) | own tree on runA's database, c5d1cc7 |
-| skew 0.6 ns in each domain | 0.908 / 0.584 / 0.592 ns (core **open**) | own tree on runA's database, c5d1cc7 |
-| crossing skew 0.7 ns, static IR drop 3%, both modes pass sign-off at both corners | not yet measured | |
+| setup and hold with built trees (before routing) | clk_core -0.014 ns (2 endpoints) at ss; hold +0.019 ns at ff | runB2, 85473c9 |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 5.168 / 5.519 / 4.683 ns at ss (**open**) | clock report on runB2, 85473c9 |
+| skew 0.6 ns in each domain | 1.228 / 0.598 / 0.361 ns at ss (core **open**), all pass at ff | clock report on runB2, 85473c9 |
+| crossing skew 0.7 ns | 0.444 to 1.371 ns at ss, four of five groups **open**; all pass at ff | clock report on runB2, 85473c9 |
+| static IR drop 3%, both modes pass sign-off at both corners | not yet measured: not routed | |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
