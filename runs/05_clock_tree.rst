@@ -143,3 +143,17 @@ own, both fixed in the flow:
   clk_quarter (247). The same database with the fast corner alone reads -0.106 ns (19) and -0.112 ns
   (12): the divided clocks took the slow corner's latency up to the divider at the fast corner too.
   Hold repair now runs in a session with the fast corner alone (``flow/cts_hold.tcl``).
+
+runA then reached global routing (``flow/grt.tcl``), where pin access took about 20 minutes and the
+router started its extra iterations against overflow at the placement density of 0.60:
+
+.. code-block:: text
+
+   met1       Horizontal    1418770        726660          48.78%
+   met2       Vertical      1271421        783239          38.40%
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 20/50
+
+It was stopped after 20 extra iterations in 70 minutes, with no report of the remaining overflow, so
+that its cores could route the later RTL; the next placements use a density of 0.50.
+
