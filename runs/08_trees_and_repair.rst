@@ -83,3 +83,50 @@ and crossing figure passes.
 The tree stage's own measurement was wrong for the divided clocks: with both corners loaded, the trim
 read clk_half at 4.879 ns and clk_quarter at 4.060 ns, 0.6 ns below what a session with the slow corner
 alone reads. The tree stages now load the slow corner alone.
+
+Global routing
+--------------
+
+The global routing stage (``flow/grt.tcl``) ran on this database for 35 minutes and was in its
+fourteenth extra iteration against overflow, with no figure of the remaining overflow, when it was
+stopped. A probe of the same router and layer adjustments (met1 0.45, met2 0.35, met3 0.15, met4 0.1)
+with eight extra iterations and congestion allowed gave the figures:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            734084        424861           57.88%            10 /  2 / 35545
+   met2            791004        443187           56.03%             2 / 11 / 26368
+   met3            753007        408489           54.25%             9 /  2 / 29316
+   met4            536789        229398           42.74%             2 /  7 / 11601
+   [INFO GRT-0018] Total wirelength: 13647399 um
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+So the block does not route at this placement: 102,830 overflowing track segments in all. The first
+20,000 congestion markers of the report, summed over a grid of 400 x 300 um (x to the right, y upward,
+origin at the die's south-west corner), lie in the band of logic between the descriptor SRAMs and the
+crossbar array:
+
+.. code-block:: text
+
+   y 2100      0      0      0      0      0      0      0      0      0
+   y 1800      0      0      0     16     29     15      0      4      0
+   y 1500      0      0      7     68    219     41    142     23      0
+   y 1200      0      6     39    364    470    665    304      0      0
+   y  900      2    151    699   1031   2058   1029   2051   3890     48
+   y  600      7    831   3010   2423   7181   1143   3660   7866    430
+   y  300     99   1498    980    783    721    175    601    826     78
+   y    0      0     19    309     56      0      0      0      0      0
+            x 0    400    800   1200   1600   2000   2400   2800   3200
+
+Nets of ``bwm_counters`` are named in most of the markers, then the queue, the buckets, the pickers
+and the crossbar. The counters hold 40 x 96 bits and the read mux over every core register, and they
+sit in the same band as the buckets and pickers, whose eligibility and class bits fan out to all four
+pickers. With global-route parasitics and its detours, clk_core read -2.034 ns (TNS -1,564.9 ns, 2,107
+endpoints), against -0.014 ns after the tree with placement parasitics.
+
+What follows: spread the band into the empty north-west and south-east of the die (a lower density, or
+padding on the counters' and buckets' cells), soft blockages over the crossbar array's channels, whose
+mouths the placer filled, and a narrower read path from the counters to the register bus. Detailed routing, GDS and the whole sign-off wait for a placement that routes.
+

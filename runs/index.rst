@@ -98,3 +98,14 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - -
      - *Clock trees and repair on the placed block*
+   * - runB2, global routing probe, eight extra iterations
+     - 85473c9
+     - global routing with congestion
+     - -2.034 (flow)
+     - -1,564.9
+     - -
+     - 102,830
+     - -
+     - -
+     - *Clock trees and repair on the placed block*
+

@@ -16,9 +16,10 @@ review in `doc/design_review.rst`, and the notes for chip integration in `doc/in
 ## Status
 
 The block is **not signed off**. RTL, testbench, protocol models, constraints and the flow to GDS are
-in. The latest RTL (runB2) is placed with every clock within 5% of its period. The clock trees, the
-stock builder's and the flow's own, miss the insertion targets and the core skew, and the block has not
-been routed to GDS or run through the whole sign-off yet. The table gives each target against
+in. The latest RTL (runB2) is placed with every clock within 5% of its period, and holds setup and
+hold with its clock trees built. The trees miss the insertion targets, the core skew and four crossing
+groups at the slow corner, and global routing overflows in the band of logic between the SRAM groups,
+so the block has not been routed to GDS or run through the whole sign-off yet. The table gives each target against
 the latest measured figure, with the run that made it; `runs/` has the records.
 
 | target (specification) | measured | run, commit |
@@ -40,6 +41,7 @@ the latest measured figure, with the run that made it; `runs/` has the records.
 | insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 5.168 / 5.519 / 4.683 ns at ss (**open**) | clock report on runB2, 85473c9 |
 | skew 0.6 ns in each domain | 1.228 / 0.598 / 0.361 ns at ss (core **open**), all pass at ff | clock report on runB2, 85473c9 |
 | crossing skew 0.7 ns | 0.444 to 1.371 ns at ss, four of five groups **open**; all pass at ff | clock report on runB2, 85473c9 |
+| global routing with no overflow on met1 to met4 | 102,830 overflowing segments after eight extra iterations (**open**) | global routing probe on runB2, 85473c9 |
 | static IR drop 3%, both modes pass sign-off at both corners | not yet measured: not routed | |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
