@@ -35,6 +35,7 @@ the latest measured figure, with the run that made it; `runs/` has the records.
 | hold at ff, placed | +0.047 ns | runB2, 02a2a30 |
 | outline 1.6:1 at 44% starting utilization | 3,372.72 x 2,108.00 um, 1.6000:1, 44% | runB2, 02a2a30 |
 | 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on runB2's placed database |
+| constraints, exceptions and taps before routing | pass: lock, exceptions 3, constrained 19, sdc 21, taps on 132,972 cells (SIGNOFF PARTIAL) | `signoff run --early` on runB2's database after the trees and repair |
 | scan shift through every chain | 8 of 8 chains pass (SCAN PASS), 299 s | make scan-sim on runB2's placed database |
 | no control output unknown after each reset (four-state) | RESET PASS on runB2's RTL and on its synthesized netlist | make reset-sim, reset-sim-netlist |
 | setup and hold with built trees (before routing) | clk_core -0.014 ns (2 endpoints) at ss; hold +0.019 ns at ff | runB2, 85473c9 |
