@@ -762,6 +762,14 @@ The ``div_sync`` register sits on the main tree at the core mean, like every oth
 core tree gets root delay to reach 3.5 ns where its own depth is below that, and each divided tree
 likewise to reach 4.0 ns.
 
+The flow builds the trees itself rather than with the tool's builder, which balances gated against
+ungated branches only coarsely. ``u_core_mux`` is upsized and placed at the clk_core pin, and a trunk of
+large buffers runs from each root mux to the middle of its sinks. Leaf buffers drive at most 24 sinks,
+with the SRAM clock pins among the flops around them. Every clock gate is upsized and cloned where its
+flops are spread, and sits at the depth of the buffer above the ungated leaves, so that gated and
+ungated sinks pass the same number of stages. The trees do not meet these figures yet, and the run
+records give the measured ones.
+
 At the flops of every crossing, launch and capture must be within 0.7 ns of each other. The targets
 already place the divided sinks 0.5 ns after the core sinks, which leaves 0.2 ns, less than the 0.6 ns
 of skew allowed in a domain. So the crossing flops are grouped and their leaves balanced by hand after
