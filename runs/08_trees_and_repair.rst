@@ -126,6 +126,13 @@ sit in the same band as the buckets and pickers, whose eligibility and class bit
 pickers. With global-route parasitics and its detours, clk_core read -2.034 ns (TNS -1,564.9 ns, 2,107
 endpoints), against -0.014 ns after the tree with placement parasitics.
 
+The same probe on placed databases, before any tree, shows how much the density alone gives. runB2's
+placement (density 0.50) left 71,811 overflowing segments (met1 24,300, met2 18,705, met3 21,234, met4
+7,572), and the same netlist placed at a density of 0.40 (the flow of 0de044a with that one setting
+changed in a scratch copy, build folder ``exp40``; placed clk_core -0.100 ns in the flow's report) left
+48,075 (15,686, 12,681, 14,753, 4,955). A third less, so the density is part of the cause but not all
+of it.
+
 What follows: spread the band into the empty north-west and south-east of the die (a lower density, or
 padding on the counters' and buckets' cells), soft blockages over the crossbar array's channels, whose
 mouths the placer filled, and a narrower read path from the counters to the register bus. Detailed routing, GDS and the whole sign-off wait for a placement that routes.
