@@ -2,10 +2,14 @@ include = ["signoff/bwm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's build folder; -D build=FOLDER judges another run's results
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$build/results/1_synth.v"
+odb = "$build/results/6_final.odb"
+gds = "$build/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +22,7 @@ sdc = ["constraints/bwm_shift.sdc"]
 # The flow's run-time copy of the kit's LEF, with a gate area of 0.06 um2 on each input pin
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -42,3 +46,14 @@ max = 3372.73
 figure = "die_height_um"
 min = 2107.99
 max = 2108.01
+
+# Register bus ports that the interface leaves fixed or unread
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register bus ignores the protection type (interface specification, Ports)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "every response is OKAY or SLVERR, so bit 0 of BRESP and RRESP is always 0"
