@@ -92,7 +92,7 @@ foreach inst $generation {
     }
   }
   if {[llength $far]} {
-    set name [string map {/ _ [ _ ] _ $ _} [$inst getName]]_scan
+    set name [string map {/ _ \\ {} [ _ ] _ $ _} [$inst getName]]_scan
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $far -buffer_name $name -net_name ${name}_net \
       -location [list [expr {[[$inst getBBox] xMax] / 1000.0 + 2}] [expr {[[$inst getBBox] yMin] / 1000.0}]]
   }

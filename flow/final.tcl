@@ -7,6 +7,20 @@ set ::clock_tree_built 1
 open_stage 5_2_route.odb
 set_propagated_clock [all_clocks]
 
+# Names
+# A backslash before a plain character (u_clocks_divider\_0\_ from an escaped bus index) stops SPEF
+# readers, so such names lose the backslash. Databases built before cts.tcl dropped it still carry them.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[regsub -all {\\([^][])} $name {\1} plain]} {
+    $object rename $plain
+    incr renamed
+  }
+}
+puts "final: $renamed names without a stray backslash"
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect

@@ -1,4 +1,4 @@
-# Global routing, repair on its parasitics, and antenna diodes
+# Global routing
 
 set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
@@ -20,20 +20,16 @@ pin_access
 # On run_m1's block 8 extra iterations left 21,243 segments over capacity and 25 left 30,888, since
 # each round's detours load the tiles beside the congestion, so the router stops after 8.
 global_route -congestion_iterations 8 -allow_congestion -congestion_report_file $reports/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_stage 5_1_grt_before_repair
-write_db $results/5_1_grt_routed.odb
 
-# Setup repair on the routed estimate, then reroute what detailed placement moved. Hold was repaired
-# at the fast corner after the tree.
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+# No timing repair runs on the global route's parasitics. On run_m1's route it did not end its first
+# pass over 127,982 nets in 32 minutes, since the detours round the congestion load nearly every net.
+# The slack that this route leaves is read on extracted parasitics after detailed routing.
 
 # Antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Diodes are not inserted on the global route. On m1route's global route the first round found 3,907
+# violations and inserted 12,059 diodes and 1,492 jumpers, and its incremental reroute of 5,217 nets
+# through the congestion ran for over 35 minutes and was stopped. The route stage repairs antennas on
+# the routed wires.
 check_antennas -report_file $reports/5_1_antennas.rpt
 
 estimate_parasitics -global_routing

@@ -12,20 +12,27 @@ if {![grt::have_routes]} {
   error "route: the database holds no global routes"
 }
 
-# The router's last iterations seldom clear what the first 24 left, and each takes longer than the one
-# before, so it stops there; what is left stands in the DRC report and in sign-off's routing check.
+# The router stops after route_iterations; what is left stands in the DRC report and in sign-off's
+# routing check.
 detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $results/5_2_maze.log \
-  -droute_end_iter 24 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1
 write_db $results/5_2_route_first.odb
 
-# Antenna repair costs another detailed route, so it runs once, and only where the routed wires break the
-# rule; what one round leaves stands in the antenna report.
-set round 0
-while {[check_antennas] && $round < 1} {
+# Antenna repair costs another detailed route. It runs once, and only on a route with few violations
+# left, since on a crowded one the second route would cost as long as the first and clear little. The
+# router's report lists at most 10,000 violations of each type, so its count is a lower bound.
+proc drc_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+set violations [drc_count $reports/5_2_route_drc.rpt]
+puts "route: $violations violations listed in the DRC report"
+if {[check_antennas] && $violations <= $antenna_route_violations} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   detailed_route -output_drc $reports/5_2_route_drc.rpt \
-    -droute_end_iter 24 -verbose 1
-  incr round
+    -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $reports/5_2_antennas.rpt
 write_db $results/5_2_route.odb
