@@ -175,10 +175,10 @@ CLOCK_DB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?=
 .PHONY: clock-report
 clock-report: $(CLOCK_DB)
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 	  ODB=$(CLOCK_DB) CORNER=$$corner SPEF=$(CLOCK_SPEF) REPORT=$(BWM_BUILD)/reports/clocks_$$corner.rpt \
-	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || exit 1; \
-	done
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log || status=1; \
+	done; exit $$status
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and our own checks.
 # Each step runs even when one before it fails, and the summary lists every result.

@@ -79,13 +79,15 @@ result outline/aspect [expr {abs($aspect - $target_aspect) < 0.005 * $target_asp
 result outline/core [expr {[$die xMin] <= [$core xMin] && [$core xMax] <= [$die xMax] && [$die yMin] <= [$core yMin] && [$core yMax] <= [$die yMax]}] "core inside the die"
 
 set area 0.0
-set taps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set placed [expr {$area / ([$core dx] * double([$core dy]))}]
-puts [format "INFO  outline/placed_utilization: %.2f%% of the core, taps and buffers included" [expr {100 * $placed}]]
+puts [format "INFO  outline/placed_utilization: %.2f%% of the core, taps and buffers included, filler left out" [expr {100 * $placed}]]
 
 # Macros
 set planned [concat {*}$crossbar_rows $descriptor_row]
@@ -261,6 +263,11 @@ proc clock_root {iterm} {
 }
 set roots {}
 
+# Buffers and the delay cells of hold repair pass a chain on from A to X.
+proc passes_chain {master} {
+  return [regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master]
+}
+
 # The scan input that a net feeds, directly or through buffers; empty if none.
 proc next_scan_input {net} {
   foreach iterm [$net getITerms] {
@@ -270,7 +277,7 @@ proc next_scan_input {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match *__buf_* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [passes_chain [[$inst getMaster] getName]]} {
       set found [next_scan_input [[$inst findITerm X] getNet]]
       if {$found ne ""} {
         return $found
@@ -289,7 +296,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match *__buf_* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [passes_chain [[$inst getMaster] getName]]} {
       if {[reaches_port [[$inst findITerm X] getNet] $port]} {
         return 1
       }
@@ -354,7 +361,8 @@ foreach bterm [$block getBTerms] {
 if {!$stitched} {
   skip scan/chains "scan_out is still tied low, so the chains are not stitched yet"
 } else {
-  # Walk each chain from its scan_in port through SCD and Q, across any buffers that repair put between.
+  # Walk each chain from its scan_in port through SCD and Q, across any buffers and hold delay cells that
+  # repair put between.
   set chains {}
   set ends {}
   foreach k {0 1 2 3 4 5 6 7} {
