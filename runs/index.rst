@@ -269,3 +269,23 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - -
      - *Global routing after the trees*
+   * - m1route, diodes on the global route (stopped in the antenna round's reroute)
+     - 0ad5435, grt without repair
+     - global routing
+     - -
+     - -
+     - -
+     - 20,690
+     - -
+     - -
+     - *First routed pass*
+   * - m1route, routed in three router iterations, filled, GDS
+     - 84a0d47
+     - GDS, whole sign-off run
+     - -7.297 (sign-off, func, ss)
+     - -7,196.0
+     - -0.121 (sign-off, func, ff)
+     - 20,690
+     - 55,614 (router)
+     - 1.159
+     - *First routed pass*

@@ -8,64 +8,72 @@ framers' packet credits. It is one flat sky130hd block with eight `sky130_sram_2
 macros, clocked by clk_core at 81.92 MHz with clk_half and clk_quarter divided on the block, in a
 functional and a scan shift mode.
 
-![Placed bwm](runs/img/09_placed.png)
+![Routed bwm](runs/img/14_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design
 review in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**, and it has not been routed to GDS or run through the whole sign-off
-yet. RTL, testbench, protocol models, constraints and the flow to GDS are in, and the RTL is frozen
-(see below). The block places within 5% of every period. Holding nets to the cell library's 1.5 ns
-slew limit instead of 0.5 ns cut the repair after placement from 15,231 buffers to 4,107 and halved
-the placed routing overflow. The reworked clock trees reach every insertion, skew and crossing target
-with placement parasitics on one placement and miss four of them by up to 0.19 ns on the latest. With
-the trees in, global routing still overflows by 30,888 track segments, most of them on the counters'
-nets, and on that route the counters' register read misses clk_core by 7.8 ns, so detailed routing has
-not been started. The table gives each target against the latest measured figure, with the run that
-made it; `runs/` has the records.
+The block is **not signed off**. It has been routed to GDS once (run m1route, commit 84a0d47), and
+the whole sign-off has run on that GDS in both modes at every corner: SIGNOFF FAIL, with 22 checks
+passing and 7 failing (routing, antenna, DRC, LVS, slack, clocks, electrical), each now a row of
+`signoff/pending`. RTL, testbench, protocol models, constraints and the flow to GDS are in, and the
+RTL is frozen (see below). Global routing overflows by 20,690 track segments, most of them on the
+counters' multiplexer nets, so the detailed router leaves 55,614 violations after its three
+iterations, the counters' register read misses clk_core by 7.3 ns at ss, and the clock trees,
+balanced on placement parasitics, miss their insertion and skew targets at ss once routed. Bench,
+coverage, mutants, gate-level simulation, equivalence, crossings, structure, placement, macros,
+power grid and static IR drop (0.39% per rail) pass. The table gives each target against the latest
+measured figure, with the run that made it; `runs/` has the records (*First routed pass* for
+m1route), and `runs/signoff.csv` the sign-off run's figures.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
 | one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | all 2,048 slots switched every frame | 2,048 | bench test=workload, build/tb/so6 at 9e7c37d |
-| bench, coverage 90% of lines and branches | 12 of 12 runs pass; 99.4% lines, 97.5% branches | build/tb/cov4 at 9e7c37d |
-| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | build/tb/mut4 at 9e7c37d |
+| bench, coverage 90% of lines and branches | 12 of 12 runs pass; 99.9% lines, 98.0% branches | whole sign-off run on m1route, 84a0d47 |
+| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | whole sign-off run on m1route, 84a0d47 |
 | about 38,000 cells as placed | 111,643 at synthesis, 40 flows (**open**) | runB2, 02a2a30 |
 | clk_core setup at ss within 5% at placement (-0.61 ns) | -0.321 ns (37 endpoints, TNS -2.4 ns) | run_m1, ad4502d |
 | clk_half, clk_quarter setup at ss within 5% at placement | +1.331 ns, +17.634 ns | run_m1, ad4502d |
 | outline 1.6:1 at 44% starting utilization | 3,372.72 x 2,108.00 um, 1.6000:1, 44% | runB2, 02a2a30 |
-| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass | check-floorplan on runB2's placed database |
+| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass; 50.25% of the core used as routed, filler left out | check-floorplan on m1route's final database (18084f9) |
 | constraints, exceptions and taps before routing | pass: lock, exceptions 3, constrained 19, sdc 21, taps on 132,972 cells (SIGNOFF PARTIAL) | `signoff run --early` on runB2's database after the trees and repair |
-| scan shift through every chain | 8 of 8 chains, 13,192 scan flops (SCAN PASS), 341 s | make scan-sim on run_m1's database after the trees and hold repair (668251d) |
-| no control output unknown after each reset (four-state) | RESET PASS on the frozen RTL and on run_m1's synthesized netlist | make reset-sim, reset-sim-netlist at 95a084f |
-| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 3.718 / 4.178 / 3.871 ns at ss (clk_core **open**); 3.688 / 4.187 / 3.907 ns on run_base's placement | clock report after `cts_trim`, placement parasitics, on run_m1's placement (c7ccd1c, build folder m1clk) and on run_base's (4aa73dd) |
-| skew 0.6 ns in each domain | 0.609 / 0.763 / 0.146 ns at ss (clk_core and clk_half **open**), 0.242 / 0.336 / 0.087 ns at ff; all pass on run_base's placement | same runs |
-| crossing skew 0.7 ns | 0.245 to 0.885 ns at ss (quarter to half **open**), 0.031 to 0.445 ns at ff; all pass on run_base's placement | same runs |
-| setup and hold with built trees (before routing) | clk_core -0.010 ns (3 endpoints) at ss after repair, hold +0.051 ns at ff (**open**) | m1clk, c7ccd1c |
-| global routing with no overflow on met1 to met4 | 8,726 overflowing segments on the placed block, 30,888 after the trees and 25 extra iterations (**open**) | routing probe on run_s15; run_m1's `grt`, a0fd374 |
-| static IR drop 3%, both modes pass sign-off at both corners | not yet measured: not routed | |
+| scan shift through every chain | 8 of 8 chains, 13,192 scan flops (SCAN PASS), 320 s | make scan-sim on m1route's final database (84a0d47) |
+| no control output unknown after each reset (four-state) | RESET PASS on the frozen RTL (84a0d47) and on run_m1's synthesized netlist (95a084f) | make reset-sim, reset-sim-netlist |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 3.968 / 4.329 / 4.071 ns at ss (clk_core and clk_half **open**); 3.718 / 4.178 / 3.871 ns with placement parasitics | clock report on m1route's final database and SPEF (84a0d47); m1clk after `cts_trim` (c7ccd1c) |
+| skew 0.6 ns in each domain | 0.984 / 1.285 / 0.472 ns at ss (clk_core and clk_half **open**), 0.418 / 0.590 / 0.267 ns at ff | same runs, routed |
+| crossing skew 0.7 ns | 0.243 to 1.229 ns at ss (half to quarter, quarter to core and quarter to half **open**), 0.059 to 0.642 ns at ff | same runs, routed |
+| setup and hold in both modes at ss and ff (sign-off) | func: setup -7.297 ns at ss (5,056 endpoints, counters' register read), hold -0.121 ns at ff (23 endpoints); shift: hold -0.622 ns at ss (27 endpoints, credit inputs), removal -0.003 ns (**open**) | sign-off run on m1route (84a0d47) |
+| global routing with no overflow on met1 to met4 | 20,690 overflowing segments after 8 extra iterations (**open**) | m1route's `grt` (84a0d47) |
+| detailed routing, antennas, DRC and LVS clean | router: 55,614 violations after 3 iterations; antenna: 2,454 nets; sign-off: routing 17,107 shorts and 13,228 spacing markers, DRC 18,051 markers in 16 rules, LVS 5,173 shorts and 23,446 wires at the SRAMs' edges (**open**) | m1route (84a0d47) and its sign-off run |
+| static IR drop 3% per rail | 0.39% on VDD and on VSS, 161 mW (an estimate: the SRAM's power is the specification's figure) | sign-off run on m1route (84a0d47) |
+| slew, capacitance and clock slew limits | 6,154 pins over the slew limit and 832 over capacitance at ss; clock pins over 150 ps at tt: 2,185 (**open**) | sign-off run on m1route (84a0d47) |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
 - One mutant survives the bench: one stamp bit of one flow's head, which needs 2^17 frame ticks (16 s
   of traffic); no short test reaches it.
-- The clock trees pass on run_base's placement with thin margins (clk_core's mean by 0.012 ns, clk_half's
-  by 0.013 ns, half to core crossing by 0.018 ns), with placement parasitics, and the balance windows
-  are set from that placement; on run_m1's they miss by up to 0.19 ns. Delay cells cannot make a late
-  leaf earlier, so clk_half leaves of crossing registers stay above their window (*Clock trees with
-  gates in the leaf level and a balanced last stage* in `runs/`).
+- The clock trees are balanced on placement parasitics. They pass every target on run_base's placement
+  with thin margins, miss four figures by up to 0.19 ns on run_m1's, and miss seven at ss once routed
+  (m1route), where the clock nets on met3 and met4 take detours round the congestion. Delay cells
+  cannot make a late leaf earlier, so clk_half leaves of crossing registers stay above their window.
 - The counters' storage and multiplexers (40 flows x 96 bits, read both by the update path and by the
-  register bus) give most of the routing overflow that is left, and their register read is the worst
-  path on the global route (*Global routing after the trees*).
-- Repair on the global route's parasitics has not finished on any run: on a route with this overflow
-  it does not end its first pass.
+  register bus) take 21% of the global route's wire inside the unit and about 30% with the buffered
+  nets into it, for 16% of the cell area, and their register read is the worst path on every route
+  (*First routed pass*).
+- No timing repair has run after hold repair on any routed run: repair on the global route's parasitics
+  does not end its first pass on a route with this overflow, and `grt` leaves it out. No ECO on the
+  routed database has been attempted.
+- The router stops after three iterations, and its antenna round runs only on a route with at most
+  1,000 violations left, so m1route has no antenna diodes. Both limits keep a run on an overflowing
+  route within a working session.
 - Sign-off reads the SRAM view's address and mask pins against the constraints' 1.5 ns, while the flow
   holds them to 0.5 ns in its copy of the view; the view's timing tables end at 0.04 ns either way.
-- The stages after global routing (`route`, `final`, `gds`, `views`) and `make signoff` have not run to
-  their end on this RTL: no routed database exists yet.
+- `make signoff` has not run from a clean checkout: m1route's stages ran one by one from m1clk's
+  database, and its sign-off run and own checks were started by hand with the same commands.
 - The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
   scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
   alone, not in the sign-off constraints.
