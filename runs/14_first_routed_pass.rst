@@ -222,7 +222,9 @@ router's violations, stretches the register read to -5.6 ns, and detours the clo
 is the counters' structure (fewer and shorter multiplexer wires, judged by this route length table and
 at global route), then the routing and clock figures again.
 
-The 23,446 places where a routed wire touches an SRAM's inner met1 at the macro's edge have not been
-looked at yet. They are not among the router's violations, which suggests that the SRAM's abstract
-leaves met1 open at its edge where the layout has metal; a routing blockage there would keep the
-router off it.
+The 23,446 places where LVS finds a routed wire touching an SRAM's inner met1 have not been
+diagnosed. The first ones lie well inside ``u_xbar/u_xm1`` (for example at 1673.64, 1342.11 um), not
+at its edge, and the layout picture shows signal wires drawn across the SRAMs. The SRAM's abstract
+obstructs met1 and met2 with one rectangle each, 0.62 um inside its outline, and met3 and met4 only
+in parts (61 and 143 rectangles), so the wires over the macros and their vias are the first place to
+look.
