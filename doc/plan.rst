@@ -531,17 +531,30 @@ write. A crossbar register write takes effect when byte strobe 0 is set, since e
 those registers lies in byte 0. A read answered with SLVERR returns 0.
 
 Each flow counts released packets (32 bits, wrapping), released bytes (32 bits, wrapping), dropped
-enqueues (16 bits, saturating) and its longest sojourn (16 bits, saturating). One update stage serves all
-flows. A descriptor in O sets its flow's select flop, and in the next cycle the flow's counters are read
-through that select, added to and written back at the end of the cycle, so a release is counted one cycle after its descriptor has entered the release FIFO. That is
-the earliest edge on which the descriptor can leave the release port, so the counts never lag the port.
-A drop is counted in the cycle in which ``enq_drop`` reports it. Any write to a counter clears it,
-whatever the data. A clear and an update of the same counter in one cycle leave it holding that one
-event, and so does a clear in the O cycle of a release, so no event is lost.
+enqueues (16 bits, saturating) and its longest sojourn (16 bits, saturating). One update path serves the
+release counters of all flows, in two stages. A descriptor in O sets its flow's select flop. In the next
+cycle, the add stage, the flow's three release counters are read through that select and added to, and
+the result is held in the write stage registers. In the cycle after, the write stage writes it into the
+flow's counters through the flow's clock gate. When the add stage meets the flow that the write stage is
+writing, it takes the write stage's result instead of the stored counters. Each flow's drop counter has its
+own saturating incrementer and counts in the cycle in which ``enq_drop`` reports the drop.
 
-A core register read takes the registers as they stand in its ``cb_req`` cycle and registers all 32 bits
-at the end of it. A counter read therefore holds every update written before that cycle and none after
-it, and never mixes two values.
+Any write to a counter clears it, whatever the data, by setting the counter's clear flag, which reads as
+zero until the next update. A clear in a release's add cycle is applied before the addition, so the
+counter holds that one release afterwards, and so does a clear in the O cycle of a release or in the
+cycle of a drop. A clear in the write cycle sets the flag over the write, since the written value was
+taken a cycle before the clear. No event is lost either way.
+
+A core register read takes the registers as they stand in its ``cb_req`` cycle. A release counter whose
+flow is in the write stage in that cycle reads as the write stage's result, so a release is visible to
+reads one cycle after its descriptor has entered the release FIFO. That is the earliest edge on which the
+descriptor can leave the release port, so the counts never lag the port. The flows' words are gathered in
+groups of eight into read stage registers at the end of the ``cb_req`` cycle, and ORed into the 32-bit read
+data at the end of the next. The AXI unit samples the read data at the end of the second clk_half cycle
+after it raised the request, one core cycle after the read data is written, so the read stage costs no
+time at the port. A counter
+read therefore holds every update written before its ``cb_req`` cycle and none after it, and never mixes
+two values.
 
 Arrival stamps count frame ticks, 125 us each, in 23 bits, the spare bits of DQ1's word. The range is
 2^23 x 125 us = 1,048.6 s. The sojourn of a released packet is the current tick less its stamp, modulo

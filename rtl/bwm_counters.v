@@ -1,8 +1,9 @@
 // Per-flow counters and the read side of every core-domain register.
-// One update path serves all flows: a release at stage O selects its flow's counters, which are read, added
-// to and written back through that flow's clock gate in the next cycle. A write clears a counter by setting
-// a flag that reads as zero until the next update, so a clear and an update of different flows never
-// compete for the write-back.
+// One update path serves the release counters of all flows: a release at stage O selects its flow's
+// counters, which are read and added to in the next cycle and written back through that flow's clock gate
+// one cycle later. Drop counters count in place, each with its own incrementer. A write clears a counter by
+// setting a flag that reads as zero until the next update, so a clear and an update of different flows
+// never compete for the write-back.
 module bwm_counters #(
   parameter NUM_FLOWS = 40
 ) (
@@ -142,10 +143,17 @@ module bwm_counters #(
     end
   end
 
-  // Release update, write-back
-  // The flow's counters are read in the update cycle, when they already hold the previous update and any
-  // clear up to the last edge. A clear of the updated flow in this cycle acts first, so the release is
-  // counted after it.
+  // Release update, add stage
+  // The flow's counters are read in the add cycle. When the write stage holds the same flow, its result is
+  // taken instead, since it lands only on this cycle's edge. A clear of the flow in this cycle acts first,
+  // so the release is counted after it.
+  reg [NUM_FLOWS-1:0] write_select;
+  reg                 write_valid;
+  reg [5:0]           write_flow;
+  reg [31:0]          packets_write;
+  reg [31:0]          bytes_write;
+  reg [15:0]          sojourn_write;
+
   reg [31:0] packets_base;
   reg [31:0] bytes_base;
   reg [15:0] sojourn_base;
@@ -166,30 +174,66 @@ module bwm_counters #(
     end
   end
 
+  wire update_valid = |update_select;
+  wire forward_update = write_valid & (write_flow == update_flow);
   wire clear_update = address_flow == update_flow;
 
-  wire [31:0] packets_start = (clear_packets & clear_update) ? 32'd0 : packets_base;
-  wire [31:0] bytes_start = (clear_bytes & clear_update) ? 32'd0 : bytes_base;
-  wire [15:0] sojourn_start = (clear_sojourn & clear_update) ? 16'd0 : sojourn_base;
+  wire [31:0] packets_current = forward_update ? packets_write : packets_base;
+  wire [31:0] bytes_current = forward_update ? bytes_write : bytes_base;
+  wire [15:0] sojourn_current = forward_update ? sojourn_write : sojourn_base;
+
+  wire [31:0] packets_start = (clear_packets & clear_update) ? 32'd0 : packets_current;
+  wire [31:0] bytes_start = (clear_bytes & clear_update) ? 32'd0 : bytes_current;
+  wire [15:0] sojourn_start = (clear_sojourn & clear_update) ? 16'd0 : sojourn_current;
 
   wire [31:0] packets_next = packets_start + 32'd1;
   wire [31:0] bytes_next = bytes_start + {18'd0, update_length};
   wire [15:0] sojourn_next = (update_sojourn > sojourn_start) ? update_sojourn : sojourn_start;
 
+  // Release update, write stage
+  wire add_clk;
+
+  bwm_clock_gate u_add_gate (
+    .clk         (core_clk),
+    .enable      (update_valid),
+    .test_enable (test_enable),
+    .gclk        (add_clk)
+  );
+
+  always @(posedge add_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      packets_write <= 32'd0;
+      bytes_write <= 32'd0;
+      sojourn_write <= 16'd0;
+    end else begin
+      packets_write <= packets_next;
+      bytes_write <= bytes_next;
+      sojourn_write <= sojourn_next;
+    end
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_select <= {NUM_FLOWS{1'b0}};
+      write_valid <= 1'b0;
+      write_flow <= 6'd0;
+    end else begin
+      write_select <= update_select;
+      write_valid <= update_valid;
+      write_flow <= update_flow;
+    end
+  end
+
   // Drop update
   // Drops are counted in the cycle they are reported.
   wire drop_event = drop_valid & ~drop_invalid & ({2'd0, drop_flow} < FLOW_COUNT);
-  wire drop_clear_here = clear_drops & (address_flow == drop_flow);
-
-  wire [15:0] drops_start = (drops_zero[drop_flow] | drop_clear_here) ? 16'd0 : drops_stored[16*drop_flow +: 16];
-  wire [15:0] drops_next = (&drops_start) ? drops_start : drops_start + 16'd1;
 
   // Per-flow registers
   genvar flow;
 
   generate
     for (flow = 0; flow < NUM_FLOWS; flow = flow + 1) begin : flow_counters
-      wire       update_hit = update_select[flow];
+      wire       write_hit = write_select[flow];
       wire       drop_hit = drop_event & (drop_flow == flow);
       wire       clear_hit = address_select[flow];
       wire       release_clk;
@@ -205,7 +249,7 @@ module bwm_counters #(
 
       bwm_clock_gate u_release_gate (
         .clk         (core_clk),
-        .enable      (update_hit),
+        .enable      (write_hit),
         .test_enable (test_enable),
         .gclk        (release_clk)
       );
@@ -216,9 +260,9 @@ module bwm_counters #(
           bytes <= 32'd0;
           sojourn <= 16'd0;
         end else begin
-          packets <= packets_next;
-          bytes <= bytes_next;
-          sojourn <= sojourn_next;
+          packets <= packets_write;
+          bytes <= bytes_write;
+          sojourn <= sojourn_write;
         end
       end
 
@@ -229,14 +273,20 @@ module bwm_counters #(
         .gclk        (drop_clk)
       );
 
+      wire [15:0] drops_start = (drops_cleared | (clear_drops & clear_hit)) ? 16'd0 : drops;
+
       always @(posedge drop_clk or negedge core_rst_n) begin
         if (!core_rst_n)
           drops <= 16'd0;
+        else if (!(&drops_start))
+          drops <= drops_start + 16'd1;
         else
-          drops <= drops_next;
+          drops <= drops_start;
       end
 
       // Clear flags
+      // A clear in the write cycle sets the flag over the write, since the written value was taken a cycle
+      // before the clear. A clear in the add cycle is already in that value and is cleared by the write.
       always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
           packets_cleared <= 1'b0;
@@ -244,20 +294,20 @@ module bwm_counters #(
           sojourn_cleared <= 1'b0;
           drops_cleared <= 1'b0;
         end else begin
-          if (update_hit)
-            packets_cleared <= 1'b0;
-          else if (clear_packets && clear_hit)
+          if (clear_packets && clear_hit)
             packets_cleared <= 1'b1;
+          else if (write_hit)
+            packets_cleared <= 1'b0;
 
-          if (update_hit)
-            bytes_cleared <= 1'b0;
-          else if (clear_bytes && clear_hit)
+          if (clear_bytes && clear_hit)
             bytes_cleared <= 1'b1;
+          else if (write_hit)
+            bytes_cleared <= 1'b0;
 
-          if (update_hit)
-            sojourn_cleared <= 1'b0;
-          else if (clear_sojourn && clear_hit)
+          if (clear_sojourn && clear_hit)
             sojourn_cleared <= 1'b1;
+          else if (write_hit)
+            sojourn_cleared <= 1'b0;
 
           if (drop_hit)
             drops_cleared <= 1'b0;
@@ -292,81 +342,97 @@ module bwm_counters #(
   end
 
   // Read selection
-  // A read takes the registers as they stand in its cb_req cycle, before the updates of that cycle's edge.
-  // Each flow's words are gated by its own decoded select and ORed over the flows.
-  reg [19:0] rate_word;
-  reg [15:0] burst_word;
-  reg [15:0] control_word;
-  reg [16:0] tokens_word;
-  reg [31:0] packets_word;
-  reg [31:0] bytes_word;
-  reg [15:0] drops_word;
-  reg [15:0] sojourn_word;
+  // A read takes the registers as they stand in its cb_req cycle, before the updates of that cycle's edge,
+  // and a release counter that the write stage holds reads as its new value. The flows are gathered in
+  // groups of eight into the read stage registers, which are ORed into the read data one cycle later. The
+  // AXI unit samples the read data four core cycles after it raised the request, one cycle after this.
+  localparam GROUP_SIZE = 8;
+  localparam GROUPS = (NUM_FLOWS + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  integer read_flow;
+  reg [32*NUM_FLOWS-1:0] flow_word;
+
+  integer word_flow;
 
   always @(*) begin
-    rate_word = 20'd0;
-    burst_word = 16'd0;
-    control_word = 16'd0;
-    tokens_word = 17'd0;
-    packets_word = 32'd0;
-    bytes_word = 32'd0;
-    drops_word = 16'd0;
-    sojourn_word = 16'd0;
-    for (read_flow = 0; read_flow < NUM_FLOWS; read_flow = read_flow + 1) begin
-      if (address_select[read_flow]) begin
-        rate_word = rate_word | flow_rate[20*read_flow +: 20];
-        burst_word = burst_word | flow_burst[16*read_flow +: 16];
-        control_word = control_word | {flow_limit[10*read_flow +: 10], flow_class[3*read_flow +: 3],
-                                       flow_dir[2*read_flow +: 2], flow_enable[read_flow]};
-        tokens_word = tokens_word | flow_tokens[17*read_flow +: 17];
+    flow_word = {32*NUM_FLOWS{1'b0}};
+    for (word_flow = 0; word_flow < NUM_FLOWS; word_flow = word_flow + 1) begin
+      if (address_select[word_flow] && flow_region) begin
+        case (address_word)
+          2'd0: flow_word[32*word_flow +: 32] = {12'd0, flow_rate[20*word_flow +: 20]};
+          2'd1: flow_word[32*word_flow +: 32] = {16'd0, flow_burst[16*word_flow +: 16]};
+          2'd2: flow_word[32*word_flow +: 32] = {6'd0, flow_limit[10*word_flow +: 10], 5'd0,
+                                                 flow_class[3*word_flow +: 3], 2'd0,
+                                                 flow_dir[2*word_flow +: 2], 3'd0, flow_enable[word_flow]};
+          default: flow_word[32*word_flow +: 32] = {{15{flow_tokens[17*word_flow+16]}},
+                                                    flow_tokens[17*word_flow +: 17]};
+        endcase
       end
-      if (address_select[read_flow] && !packets_zero[read_flow])
-        packets_word = packets_word | packets_stored[32*read_flow +: 32];
-      if (address_select[read_flow] && !bytes_zero[read_flow])
-        bytes_word = bytes_word | bytes_stored[32*read_flow +: 32];
-      if (address_select[read_flow] && !drops_zero[read_flow])
-        drops_word = drops_word | drops_stored[16*read_flow +: 16];
-      if (address_select[read_flow] && !sojourn_zero[read_flow])
-        sojourn_word = sojourn_word | sojourn_stored[16*read_flow +: 16];
+      if (address_select[word_flow] && counter_region) begin
+        case (address_word)
+          2'd0: if (!packets_zero[word_flow])
+                  flow_word[32*word_flow +: 32] = packets_stored[32*word_flow +: 32];
+          2'd1: if (!bytes_zero[word_flow])
+                  flow_word[32*word_flow +: 32] = bytes_stored[32*word_flow +: 32];
+          2'd2: if (!drops_zero[word_flow])
+                  flow_word[32*word_flow +: 32] = {16'd0, drops_stored[16*word_flow +: 16]};
+          default: if (!sojourn_zero[word_flow])
+                     flow_word[32*word_flow +: 32] = {16'd0, sojourn_stored[16*word_flow +: 16]};
+        endcase
+      end
     end
+  end
+
+  reg [32*GROUPS-1:0] group_word;
+
+  integer group;
+  integer member;
+
+  always @(*) begin
+    group_word = {32*GROUPS{1'b0}};
+    for (group = 0; group < GROUPS; group = group + 1)
+      for (member = 0; member < GROUP_SIZE; member = member + 1)
+        if (group * GROUP_SIZE + member < NUM_FLOWS)
+          group_word[32*group +: 32] = group_word[32*group +: 32]
+                                     | flow_word[32*(group*GROUP_SIZE+member) +: 32];
   end
 
   wire [15:0] credits_word = credits[16*address_index[1:0] +: 16];
 
-  reg [31:0] read_value;
+  reg [31:0] other_word;
 
   always @(*) begin
-    read_value = 32'd0;
-    if (flow_region) begin
-      case (address_word)
-        2'd0: read_value = {12'd0, rate_word};
-        2'd1: read_value = {16'd0, burst_word};
-        2'd2: read_value = {6'd0, control_word[15:6], 5'd0, control_word[5:3], 2'd0, control_word[2:1], 3'd0,
-                            control_word[0]};
-        default: read_value = {{15{tokens_word[16]}}, tokens_word};
-      endcase
-    end else if (counter_region) begin
-      case (address_word)
-        2'd0: read_value = packets_word;
-        2'd1: read_value = bytes_word;
-        2'd2: read_value = {16'd0, drops_word};
-        default: read_value = {16'd0, sojourn_word};
-      endcase
-    end else if (invalid_address) begin
-      read_value = {16'd0, invalid_drops};
-    end else if (capacity_address) begin
-      read_value = {16'd0, port_capacity[16*address_index[1:0] +: 16]};
-    end else if (credits_address) begin
-      read_value = {{16{credits_word[15]}}, credits_word};
-    end else if (quantum_address) begin
-      read_value = {16'd0, quantum[16*address_index +: 16]};
-    end
+    other_word = 32'd0;
+    if (invalid_address)
+      other_word = {16'd0, invalid_drops};
+    else if (capacity_address)
+      other_word = {16'd0, port_capacity[16*address_index[1:0] +: 16]};
+    else if (credits_address)
+      other_word = {{16{credits_word[15]}}, credits_word};
+    else if (quantum_address)
+      other_word = {16'd0, quantum[16*address_index +: 16]};
   end
 
-  // Read data register
+  wire forward_read = counter_region & write_valid & (write_flow == address_flow) & (address_word != 2'd2);
+
+  reg [31:0] forward_word;
+
+  always @(*) begin
+    case (address_word)
+      2'd0: forward_word = packets_write;
+      2'd1: forward_word = bytes_write;
+      default: forward_word = {16'd0, sojourn_write};
+    endcase
+  end
+
+  // Read stage
   wire read_clk;
+
+  reg [32*GROUPS-1:0] read_groups;
+  reg [31:0]          read_other;
+  reg                 read_forward;
+  reg [31:0]          read_forwarded;
+  reg                 read_mapped;
+  reg                 read_pending;
 
   bwm_clock_gate u_read_gate (
     .clk         (core_clk),
@@ -377,11 +443,56 @@ module bwm_counters #(
 
   always @(posedge read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      read_groups <= {32*GROUPS{1'b0}};
+      read_other <= 32'd0;
+      read_forward <= 1'b0;
+      read_forwarded <= 32'd0;
+      read_mapped <= 1'b0;
+    end else begin
+      read_groups <= group_word;
+      read_other <= other_word;
+      read_forward <= forward_read;
+      read_forwarded <= forward_word;
+      read_mapped <= mapped;
+    end
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= cb_req;
+  end
+
+  reg [31:0] read_value;
+
+  integer read_group;
+
+  always @(*) begin
+    read_value = read_other;
+    for (read_group = 0; read_group < GROUPS; read_group = read_group + 1)
+      read_value = read_value | read_groups[32*read_group +: 32];
+    if (read_forward)
+      read_value = read_forwarded;
+  end
+
+  // Read data register
+  wire data_clk;
+
+  bwm_clock_gate u_data_gate (
+    .clk         (core_clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
+  always @(posedge data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cb_rdata <= 32'd0;
       cb_err <= 1'b0;
     end else begin
       cb_rdata <= read_value;
-      cb_err <= ~mapped;
+      cb_err <= ~read_mapped;
     end
   end
 
