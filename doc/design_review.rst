@@ -162,7 +162,7 @@ run that checks the fix.
 Later changes
 -------------
 
-One change to the architecture came up in design work after the reviews. It is kept in the same form.
+Two changes to the architecture came up in design work after the reviews. They are kept in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +183,22 @@ One change to the architecture came up in design work after the reviews. It is k
        stamp in flops. D takes the stamp with the address and registers it, and L computes the sojourn
        from that register.
      - test=stamp, the stamp check of the ``queue_pipe`` model (``make model``)
+   * - C2
+     - Counters in two stages. The routed block missed setup on the release counters' add and
+       write-back (bytes by 3.4 ns at ss) and on the register read (7.3 ns), so the add stage now feeds
+       write stage registers, with a bypass for the same flow, and the read gathers eight flows a cycle
+       into a read stage. Worked cases: three releases of one flow in consecutive cycles, a clear in the
+       O, add and write cycles and after, alternating flows with a clear of one, reads around a release,
+       drops at saturation with a clear, and the AXI unit's sampling. The outcomes hold. Two texts were
+       off: the O stage still said the counters are written in the next cycle, and the interface said a
+       release is counted when it enters the release FIFO, one edge earlier than the counters (and the
+       one-stage design before them) count it. No case showed a difference at the ports.
+     - low
+     - Both texts now give the edge on which a release is counted, one edge after it enters the FIFO,
+       the earliest on which it can leave the port. A reset during the add or write stage, the timing of
+       the new paths and the non-flow registers through the read stage were not worked through.
+     - test=axi, test=fifo_stall, test=workload (counters against the reference model); the clear and
+       read races have no bench run yet
 
 Some limits stand after the fixes, and the specification states them.
 

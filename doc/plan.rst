@@ -253,7 +253,8 @@ A release passes four stages. A grant is the pick that the release stage takes i
    * - O
      - Length, handle and sojourn are registered. The length is debited from the flow's bucket and from
        the direction's capacity bucket, and the descriptor enters the release FIFO. In the next cycle the
-       flow's class is charged and the counters are written.
+       flow's class is charged and the counters' add stage runs, and the counters are written in the cycle
+       after.
 
 A flow granted in consecutive cycles needs its new head in D of the second grant, one cycle after D of
 the first. That head and its stamp come straight from DQ1's output in the half cycle after the falling
