@@ -39,7 +39,7 @@ $(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 RTL := $(wildcard rtl/*.v)
 COMMON := flow/setup.tcl flow/settings.tcl constraints/bwm_func.sdc $(SRAM_LIB) $(SRAM_LEF)
 
-.PHONY: synth floorplan pins scan pdn place stitch repair detail cts cts_trim cts_repair cts_hold grt route final gds
+.PHONY: synth floorplan pins scan pdn place stitch repair detail cts cts_trim cts_repair cts_hold shift_hold grt route final gds
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_1_floorplan.odb
 pins: $(RESULTS)/2_2_pins.odb
@@ -53,6 +53,7 @@ cts: $(RESULTS)/4_0_trees.odb
 cts_trim: $(RESULTS)/4_1_cts.odb
 cts_repair: $(RESULTS)/4_2_cts_repair.odb
 cts_hold: $(RESULTS)/4_3_cts_hold.odb
+shift_hold: $(RESULTS)/4_4_shift_hold.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 final: $(RESULTS)/6_final.odb
@@ -110,7 +111,10 @@ $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_cts.odb flow/cts_repair.tcl $(LATE
 $(RESULTS)/4_3_cts_hold.odb: $(RESULTS)/4_2_cts_repair.odb flow/cts_hold.tcl $(LATE)
 	$(call stage,cts_hold)
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_3_cts_hold.odb flow/grt.tcl $(LATE)
+$(RESULTS)/4_4_shift_hold.odb: $(RESULTS)/4_3_cts_hold.odb flow/shift_hold.tcl constraints/bwm_shift.sdc $(LATE)
+	$(call stage,shift_hold)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_4_shift_hold.odb flow/grt.tcl $(LATE)
 	$(call stage,grt)
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route.tcl $(LATE)

@@ -4,7 +4,7 @@ set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 set ::clock_tree_built 1
-open_stage 4_3_cts_hold.odb
+open_stage 4_4_shift_hold.odb
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

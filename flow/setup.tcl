@@ -57,10 +57,19 @@ proc read_constraints {} {
   }
 }
 
-proc open_stage {database} {
-  global results platform
+proc open_stage {database {mode func}} {
+  global results platform root
   read_db $results/$database
-  read_constraints
+  if {$mode eq "shift"} {
+    utl::teeStringBegin
+    read_sdc $root/constraints/bwm_shift.sdc
+    set said [utl::teeStringEnd]
+    if {[regexp {WARNING|ERROR} $said]} {
+      error "constraints: a name in bwm_shift.sdc matches nothing in the design"
+    }
+  } else {
+    read_constraints
+  }
   source $platform/setRC.tcl
 
   # Cells that repair must not use: the platform's probe and low-power cells, and the enable flops that
@@ -77,7 +86,7 @@ proc report_stage {name} {
   set file [open $reports/$name.rpt w]
   puts $file [format "%-6s %-12s %9s %11s %8s" check clock worst total failing]
   foreach side {max min} {
-    foreach clock {clk_core clk_half clk_quarter asynchronous} {
+    foreach clock [concat [lmap each [all_clocks] {get_name $each}] asynchronous] {
       set worst 1e30
       set total 0.0
       set failing 0

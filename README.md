@@ -119,7 +119,7 @@ scan check on that database, and `signoff run --early` on it.
 |---|---|
 | `make synth` | ORFS synthesis to `build/flow/results/1_synth.v` |
 | `make floorplan pins scan pdn place stitch repair detail` | the Tcl stages to detailed placement, each saving its database under `build/flow/results/` |
-| `make cts cts_trim cts_repair cts_hold grt route final gds` | clock trees, root delay, setup and hold repair, global and detailed routing, fill, GDS |
+| `make cts cts_trim cts_repair cts_hold shift_hold grt route final gds` | clock trees, root delay, setup and hold repair, hold repair in shift mode, global and detailed routing, fill, GDS |
 | `make views` | hand-off views of the final block in `build/flow/views/`: abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of both modes |
 | `make power-sources` | regenerates the grid's feed points for sign-off (`signoff/power_sources.toml`) from the power grid database |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
