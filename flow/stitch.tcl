@@ -101,5 +101,41 @@ foreach {clock count} $scan_chains {
   }
 }
 
+# Port buffers
+# The placement stage buffered every port before the chains existed, so each scan port gets its own
+# buffer beside its pin: the chain's first scan input and the last flop's output are not driven from or
+# onto the port wire directly. The repair and detail stages size and legalize them.
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+
+proc buffer_port {port} {
+  global block port_buffer
+  set name [string map {[ _ ] {}} [$port getName]]
+  set outer [$port getNet]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  set buffer [odb::dbInst_create $block $port_buffer "${name}_buffer"]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  }
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+foreach port [$block getBTerms] {
+  if {[string match {scan_in*} [$port getName]] || [string match {scan_out*} [$port getName]]} {
+    buffer_port $port
+  }
+}
+
 read_constraints
 write_db $results/3_2_stitch.odb
