@@ -76,7 +76,7 @@
       "+test=stamp",
       "+test=rates",
       "+test=fifo_stall",
-      "+test=axi",
+      "+test=axi,counter_races",
       "+test=cases"
     ]
   },

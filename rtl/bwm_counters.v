@@ -1,9 +1,9 @@
 // Per-flow counters and the read side of every core-domain register.
 // One update path serves the release counters of all flows: a release at stage O selects its flow's
 // counters, which are read and added to in the next cycle and written back through that flow's clock gate
-// one cycle later. Drop counters count in place, each with its own incrementer. A write clears a counter by
-// setting a flag that reads as zero until the next update, so a clear and an update of different flows
-// never compete for the write-back.
+// one cycle later. A drop selects its flow's drop counter in the same way, which is read, added to and
+// written back in the next cycle. A write clears a counter by setting a flag that reads as zero until the
+// next update, so a clear and an update of different flows never compete for the write-back.
 module bwm_counters #(
   parameter NUM_FLOWS = 40
 ) (
@@ -225,8 +225,39 @@ module bwm_counters #(
   end
 
   // Drop update
-  // Drops are counted in the cycle they are reported.
+  // A reported drop sets its flow's select flop, and the next cycle reads, adds to and writes back the
+  // flow's drop counter. A clear of that counter in the update cycle acts first.
   wire drop_event = drop_valid & ~drop_invalid & ({2'd0, drop_flow} < FLOW_COUNT);
+
+  reg [NUM_FLOWS-1:0] drop_select;
+  reg [5:0]           drop_update_flow;
+
+  integer drop_decode;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_select <= {NUM_FLOWS{1'b0}};
+      drop_update_flow <= 6'd0;
+    end else begin
+      for (drop_decode = 0; drop_decode < NUM_FLOWS; drop_decode = drop_decode + 1)
+        drop_select[drop_decode] <= drop_event & (drop_flow == drop_decode[5:0]);
+      drop_update_flow <= drop_flow;
+    end
+  end
+
+  reg [15:0] drops_base;
+
+  integer drop_base_flow;
+
+  always @(*) begin
+    drops_base = 16'd0;
+    for (drop_base_flow = 0; drop_base_flow < NUM_FLOWS; drop_base_flow = drop_base_flow + 1)
+      if (drop_select[drop_base_flow] && !drops_zero[drop_base_flow])
+        drops_base = drops_base | drops_stored[16*drop_base_flow +: 16];
+  end
+
+  wire [15:0] drops_start = (clear_drops & (address_flow == drop_update_flow)) ? 16'd0 : drops_base;
+  wire [15:0] drops_next = (&drops_start) ? drops_start : drops_start + 16'd1;
 
   // Per-flow registers
   genvar flow;
@@ -234,7 +265,7 @@ module bwm_counters #(
   generate
     for (flow = 0; flow < NUM_FLOWS; flow = flow + 1) begin : flow_counters
       wire       write_hit = write_select[flow];
-      wire       drop_hit = drop_event & (drop_flow == flow);
+      wire       drop_hit = drop_select[flow];
       wire       clear_hit = address_select[flow];
       wire       release_clk;
       wire       drop_clk;
@@ -273,15 +304,11 @@ module bwm_counters #(
         .gclk        (drop_clk)
       );
 
-      wire [15:0] drops_start = (drops_cleared | (clear_drops & clear_hit)) ? 16'd0 : drops;
-
       always @(posedge drop_clk or negedge core_rst_n) begin
         if (!core_rst_n)
           drops <= 16'd0;
-        else if (!(&drops_start))
-          drops <= drops_start + 16'd1;
         else
-          drops <= drops_start;
+          drops <= drops_next;
       end
 
       // Clear flags
@@ -349,51 +376,66 @@ module bwm_counters #(
   localparam GROUP_SIZE = 8;
   localparam GROUPS = (NUM_FLOWS + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  reg [32*NUM_FLOWS-1:0] flow_word;
-
-  integer word_flow;
-
-  always @(*) begin
-    flow_word = {32*NUM_FLOWS{1'b0}};
-    for (word_flow = 0; word_flow < NUM_FLOWS; word_flow = word_flow + 1) begin
-      if (address_select[word_flow] && flow_region) begin
-        case (address_word)
-          2'd0: flow_word[32*word_flow +: 32] = {12'd0, flow_rate[20*word_flow +: 20]};
-          2'd1: flow_word[32*word_flow +: 32] = {16'd0, flow_burst[16*word_flow +: 16]};
-          2'd2: flow_word[32*word_flow +: 32] = {6'd0, flow_limit[10*word_flow +: 10], 5'd0,
-                                                 flow_class[3*word_flow +: 3], 2'd0,
-                                                 flow_dir[2*word_flow +: 2], 3'd0, flow_enable[word_flow]};
-          default: flow_word[32*word_flow +: 32] = {{15{flow_tokens[17*word_flow+16]}},
-                                                    flow_tokens[17*word_flow +: 17]};
-        endcase
-      end
-      if (address_select[word_flow] && counter_region) begin
-        case (address_word)
-          2'd0: if (!packets_zero[word_flow])
-                  flow_word[32*word_flow +: 32] = packets_stored[32*word_flow +: 32];
-          2'd1: if (!bytes_zero[word_flow])
-                  flow_word[32*word_flow +: 32] = bytes_stored[32*word_flow +: 32];
-          2'd2: if (!drops_zero[word_flow])
-                  flow_word[32*word_flow +: 32] = {16'd0, drops_stored[16*word_flow +: 16]};
-          default: if (!sojourn_zero[word_flow])
-                     flow_word[32*word_flow +: 32] = {16'd0, sojourn_stored[16*word_flow +: 16]};
-        endcase
-      end
-    end
-  end
-
   reg [32*GROUPS-1:0] group_word;
+  reg [19:0]          rate_word;
+  reg [15:0]          burst_word;
+  reg [15:0]          control_word;
+  reg [16:0]          tokens_word;
+  reg [31:0]          packets_word;
+  reg [31:0]          bytes_word;
+  reg [15:0]          drops_word;
+  reg [15:0]          sojourn_word;
 
   integer group;
-  integer member;
+  integer read_flow;
 
   always @(*) begin
     group_word = {32*GROUPS{1'b0}};
-    for (group = 0; group < GROUPS; group = group + 1)
-      for (member = 0; member < GROUP_SIZE; member = member + 1)
-        if (group * GROUP_SIZE + member < NUM_FLOWS)
-          group_word[32*group +: 32] = group_word[32*group +: 32]
-                                     | flow_word[32*(group*GROUP_SIZE+member) +: 32];
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      rate_word = 20'd0;
+      burst_word = 16'd0;
+      control_word = 16'd0;
+      tokens_word = 17'd0;
+      packets_word = 32'd0;
+      bytes_word = 32'd0;
+      drops_word = 16'd0;
+      sojourn_word = 16'd0;
+      for (read_flow = group * GROUP_SIZE; read_flow < (group + 1) * GROUP_SIZE; read_flow = read_flow + 1) begin
+        if (read_flow < NUM_FLOWS) begin
+          if (address_select[read_flow]) begin
+            rate_word = rate_word | flow_rate[20*read_flow +: 20];
+            burst_word = burst_word | flow_burst[16*read_flow +: 16];
+            control_word = control_word | {flow_limit[10*read_flow +: 10], flow_class[3*read_flow +: 3],
+                                           flow_dir[2*read_flow +: 2], flow_enable[read_flow]};
+            tokens_word = tokens_word | flow_tokens[17*read_flow +: 17];
+          end
+          if (address_select[read_flow] && !packets_zero[read_flow])
+            packets_word = packets_word | packets_stored[32*read_flow +: 32];
+          if (address_select[read_flow] && !bytes_zero[read_flow])
+            bytes_word = bytes_word | bytes_stored[32*read_flow +: 32];
+          if (address_select[read_flow] && !drops_zero[read_flow])
+            drops_word = drops_word | drops_stored[16*read_flow +: 16];
+          if (address_select[read_flow] && !sojourn_zero[read_flow])
+            sojourn_word = sojourn_word | sojourn_stored[16*read_flow +: 16];
+        end
+      end
+      if (flow_region) begin
+        case (address_word)
+          2'd0: group_word[32*group +: 32] = {12'd0, rate_word};
+          2'd1: group_word[32*group +: 32] = {16'd0, burst_word};
+          2'd2: group_word[32*group +: 32] = {6'd0, control_word[15:6], 5'd0, control_word[5:3], 2'd0,
+                                              control_word[2:1], 3'd0, control_word[0]};
+          default: group_word[32*group +: 32] = {{15{tokens_word[16]}}, tokens_word};
+        endcase
+      end else if (counter_region) begin
+        case (address_word)
+          2'd0: group_word[32*group +: 32] = packets_word;
+          2'd1: group_word[32*group +: 32] = bytes_word;
+          2'd2: group_word[32*group +: 32] = {16'd0, drops_word};
+          default: group_word[32*group +: 32] = {16'd0, sojourn_word};
+        endcase
+      end
+    end
   end
 
   wire [15:0] credits_word = credits[16*address_index[1:0] +: 16];

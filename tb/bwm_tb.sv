@@ -2938,15 +2938,381 @@ module bwm_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------
+  // test=counter_races: clears and reads of one flow's counters beside that flow's own releases and drops
+  //
+  // The core edge on which a clear lands does not show at the ports, so each clear is swept over a burst of
+  // sixteen events of its flow, one core cycle a step. At every step the counter must hold exactly the
+  // events from its clear on, so the count left after the burst never rises as the clear moves later,
+  // falls by at most one a step, and runs from the whole burst to none. A count left from before the clear
+  // shows as more than the burst.
+
+  localparam int RACE_BURST = 16;
+  localparam int RACE_PREFILL = 200;
+  localparam int RACE_SPAN = 24;
+  localparam int RACE_FIRST = -8;
+  localparam int RACE_LAST = 24;
+  localparam int RACE_READ_RELEASES = 1100;
+
+  string counter_names [4] = '{"REL_PKTS", "REL_BYTES", "DROP_PKTS", "MAX_SOJOURN"};
+
+  typedef struct {
+    longint at;
+    int length;
+  } race_release_t;
+
+  typedef struct {
+    int word;
+    longint address_at;
+    longint data_at;
+    int value;
+  } race_read_t;
+
+  int race_flow = -1;
+  race_release_t race_releases[$];
+  longint race_drops[$];
+
+  // releases of race_flow and every drop, each with the edge on which it took place
+  task automatic race_monitor();
+    forever begin
+      @(ev_core);
+      if (rel_fire && rel_data[35:30] == race_flow)
+        race_releases.push_back('{at: edge_count + 1, length: int'(rel_data[29:16])});
+      if (enq_drop)
+        race_drops.push_back(edge_count);
+    end
+  endtask
+
+  // lengths 1 to 16, each once, so that every number of the burst's last releases has its own byte sum
+  function automatic int race_length(int i);
+    return (5 * i + 3) % RACE_BURST + 1;
+  endfunction
+
+  task automatic race_quiet(input int f, input int held);
+    while (enq_script.size() > 0 || enq_have || queues.flow_held(f) > held)
+      @(ev_core);
+    wait_core(8);
+  endtask
+
+  function automatic void race_consecutive(string what, int f, int offset, longint edges[$]);
+    if (edges.size() != RACE_BURST) begin
+      fail($sformatf("offset %0d: the burst of flow %0d gave %0d %s, expected %0d", offset, f, edges.size(), what, RACE_BURST));
+      return;
+    end
+    for (int i = 1; i < RACE_BURST; i++)
+      if (edges[i] != edges[0] + i) begin
+        fail($sformatf("offset %0d: %s %0d of the burst of flow %0d came %0d cycles after the first, not in consecutive cycles", offset, what, i, f, edges[i] - edges[0]));
+        return;
+      end
+  endfunction
+
+  // The burst is offered offset core cycles before the clear (after it, for a negative offset). Both are
+  // placed from one clk_half edge, so each step moves the clear by exactly one core cycle against the
+  // burst, never by the two of a clk_half period.
+  task automatic race_clear(input int f, input int word, input int offset);
+    int resp;
+    int data;
+    @(ev_half);
+    fork
+      begin
+        wait_core(RACE_SPAN - offset);
+        for (int i = 0; i < RACE_BURST; i++)
+          enq_script.push_back('{flow: f, length: race_length(i)});
+      end
+      begin
+        wait_core(RACE_SPAN);
+        axi_access(1, counter_addr(f, word), 32'hFFFF_FFFF, 4'hF, resp, data);
+        if (resp != RESP_OKAY)
+          fail($sformatf("offset %0d: clear of %s[%0d] returned response %0d", offset, counter_names[word], f, resp));
+      end
+    join
+  endtask
+
+  // REL_PKTS or REL_BYTES: counted is the number of the burst's releases that the counter holds
+  task automatic release_clear_round(input int f, input int word, input int offset, output int counted);
+    int value;
+    int sum;
+    longint edges[$];
+    for (int i = 0; i < RACE_PREFILL; i++)
+      enq_script.push_back('{flow: f, length: 1 + i % 4});
+    race_quiet(f, 0);
+    reg_read(counter_addr(f, word), value);
+    queues.check_counter(counter_names[word], f, longint'(unsigned'(value)));
+
+    race_releases.delete();
+    race_clear(f, word, offset);
+    race_quiet(f, 0);
+    foreach (race_releases[i])
+      edges.push_back(race_releases[i].at);
+    race_consecutive("releases", f, offset, edges);
+
+    // the counter against the burst, and the scoreboard takes what it holds
+    reg_read(counter_addr(f, word), value);
+    if (word == 0) begin
+      counted = value;
+      queues.rel_pkts[f] = longint'(unsigned'(value));
+    end else begin
+      counted = -1;
+      sum = 0;
+      for (int j = 0; j <= RACE_BURST; j++) begin
+        if (value == sum)
+          counted = j;
+        if (j < RACE_BURST)
+          sum += race_length(RACE_BURST - 1 - j);
+      end
+      if (counted < 0)
+        fail($sformatf("offset %0d: REL_BYTES[%0d] reads %0d after its clear, which is the sum of no number of the burst's last releases (at most %0d)", offset, f, value, sum));
+      queues.rel_bytes[f] = longint'(unsigned'(value));
+    end
+  endtask
+
+  task automatic drop_clear_round(input int f, input int offset, output int counted);
+    int value;
+    for (int i = 0; i < RACE_PREFILL; i++)
+      enq_script.push_back('{flow: f, length: 64});
+    race_quiet(f, 1);
+    reg_read(counter_addr(f, 2), value);
+    queues.check_counter("DROP_PKTS", f, longint'(unsigned'(value)));
+
+    race_drops.delete();
+    race_clear(f, 2, offset);
+    race_quiet(f, 1);
+    race_consecutive("drops", f, offset, race_drops);
+
+    reg_read(counter_addr(f, 2), value);
+    counted = value;
+    queues.drop_pkts[f] = value;
+  endtask
+
+  // One sweep of REL_PKTS, REL_BYTES or DROP_PKTS of flow f
+  task automatic count_sweep(input int f, input int word);
+    int counted;
+    int previous;
+    string line;
+    line = "";
+    previous = RACE_BURST;
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      if (word == 2)
+        drop_clear_round(f, offset, counted);
+      else
+        release_clear_round(f, word, offset, counted);
+      line = {line, $sformatf(" %0d", counted)};
+      if (counted < 0)
+        continue;
+      if (counted > RACE_BURST)
+        fail($sformatf("offset %0d: %s[%0d] counts %0d events after its clear in a burst of %0d, so the count before the clear survived", offset, counter_names[word], f, counted, RACE_BURST));
+      else if (offset == RACE_FIRST && counted != RACE_BURST)
+        fail($sformatf("offset %0d: %s[%0d] counts %0d of the burst of %0d with the clear at the sweep's first step, so the sweep starts inside the burst", offset, counter_names[word], f, counted, RACE_BURST));
+      else if (counted > previous)
+        fail($sformatf("offset %0d: %s[%0d] counts %0d of the burst after its clear, %0d at offset %0d, so a later clear left more events", offset, counter_names[word], f, counted, previous, offset - 1));
+      else if (previous - counted > 1)
+        fail($sformatf("offset %0d: %s[%0d] counts %0d of the burst after its clear, %0d at offset %0d, so an event was lost or counted twice", offset, counter_names[word], f, counted, previous, offset - 1));
+      previous = counted;
+    end
+    if (previous != 0)
+      fail($sformatf("offset %0d: %s[%0d] still counts %0d of the burst with the clear at the sweep's last step, so the sweep ends inside the burst", RACE_LAST, counter_names[word], f, previous));
+    $display("counter_races: %s[%0d] events of the burst counted after a clear at offsets %0d to %0d:%s", counter_names[word], f, RACE_FIRST, RACE_LAST, line);
+  endtask
+
+  // MAX_SOJOURN: flow f holds one packet from an earlier frame, which leaves first and sets the maximum.
+  // The burst that follows is fresh, so after the clear the counter holds no more than the burst's own
+  // longest sojourn, and never the held packet's.
+  task automatic sojourn_clear_round(input int f, input int offset, output int value, output int held_sojourn, output int burst_longest);
+    longint edges[$];
+    set_flow_enable(f, 1);
+    race_quiet(f, 0);
+    reg_read(counter_addr(f, 3), held_sojourn);
+    queues.check_counter("MAX_SOJOURN", f, held_sojourn);
+    queues.sojourn_lo[f] = 0;
+    queues.sojourn_hi[f] = 0;
+
+    race_flow = f;
+    race_releases.delete();
+    race_clear(f, 3, offset);
+    race_quiet(f, 0);
+    foreach (race_releases[i])
+      edges.push_back(race_releases[i].at);
+    race_consecutive("releases", f, offset, edges);
+
+    reg_read(counter_addr(f, 3), value);
+    burst_longest = queues.sojourn_hi[f];
+    queues.sojourn_lo[f] = value;
+    queues.sojourn_hi[f] = value;
+  endtask
+
+  task automatic sojourn_sweep(input int first_flow);
+    int f;
+    int value;
+    int held_sojourn;
+    int burst_longest;
+    int previous;
+    string line;
+    line = "";
+    previous = 1 << 30;
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      f = first_flow + offset - RACE_FIRST;
+      sojourn_clear_round(f, offset, value, held_sojourn, burst_longest);
+      line = {line, $sformatf(" %0d/%0d", held_sojourn, value)};
+      if (held_sojourn <= burst_longest)
+        fail($sformatf("offset %0d: the held packet of flow %0d set MAX_SOJOURN to %0d, no more than the burst's longest sojourn of %0d", offset, f, held_sojourn, burst_longest));
+      if (value > burst_longest)
+        fail($sformatf("offset %0d: MAX_SOJOURN[%0d] reads %0d after its clear, more than the burst's longest sojourn of %0d (before the clear it held %0d)", offset, f, value, burst_longest, held_sojourn));
+      else if (value > previous)
+        fail($sformatf("offset %0d: MAX_SOJOURN[%0d] reads %0d after its clear, %0d at offset %0d", offset, f, value, previous, offset - 1));
+      previous = value;
+    end
+    $display("counter_races: MAX_SOJOURN before and after a clear at offsets %0d to %0d, flows %0d to %0d:%s", RACE_FIRST, RACE_LAST, first_flow, f, line);
+  endtask
+
+  // Reads of REL_PKTS and REL_BYTES, back to back, while the flow releases one descriptor a cycle. Each
+  // read holds the count of one core cycle of its access: at least the releases that left the port before
+  // its address was taken, at most those that left by its data plus the six that the release FIFO holds,
+  // and for the bytes exactly the sum of the first releases in port order.
+  task automatic read_race(input int f);
+    race_read_t reads[$];
+    race_read_t one;
+    longint bytes[$];
+    longint last_value [2];
+    int resp;
+    int low;
+    int left;
+    int high;
+    int index;
+    bit found;
+    reg_write(counter_addr(f, 0), 0);
+    reg_write(counter_addr(f, 1), 0);
+    race_flow = f;
+    race_releases.delete();
+    for (int i = 0; i < RACE_READ_RELEASES; i++)
+      enq_script.push_back('{flow: f, length: 1 + (7 * i) % 16});
+    while (race_releases.size() < 8)
+      @(ev_core);
+    while (race_releases.size() < RACE_READ_RELEASES - 32) begin
+      one.word = reads.size() % 2;
+      axi_access(0, counter_addr(f, one.word), 0, 4'h0, resp, one.value);
+      one.address_at = axi_last_accept;
+      one.data_at = edge_count;
+      if (resp != RESP_OKAY)
+        fail($sformatf("read of %s[%0d] while it counts returned response %0d", counter_names[one.word], f, resp));
+      reads.push_back(one);
+    end
+    race_quiet(f, 0);
+
+    bytes.push_back(0);
+    foreach (race_releases[i])
+      bytes.push_back(bytes[i] + race_releases[i].length);
+    for (int i = 1; i < race_releases.size(); i++)
+      if (race_releases[i].at >= reads[0].address_at && race_releases[i].at <= reads[reads.size() - 1].data_at && race_releases[i].at != race_releases[i - 1].at + 1) begin
+        fail($sformatf("flow %0d released at edges %0d and %0d while its counters were read, not one a cycle", f, race_releases[i - 1].at, race_releases[i].at));
+        break;
+      end
+
+    last_value[0] = 0;
+    last_value[1] = 0;
+    foreach (reads[r]) begin
+      low = 0;
+      left = 0;
+      foreach (race_releases[i]) begin
+        if (race_releases[i].at < reads[r].address_at)
+          low++;
+        if (race_releases[i].at <= reads[r].data_at)
+          left++;
+      end
+      high = left + RELEASE_FIFO;
+      if (high > race_releases.size())
+        high = race_releases.size();
+      found = 0;
+      index = 0;
+      for (int j = low; j <= high; j++)
+        if ((reads[r].word == 0 && reads[r].value == j) || (reads[r].word == 1 && longint'(unsigned'(reads[r].value)) == bytes[j])) begin
+          found = 1;
+          index = j;
+        end
+      if (!found)
+        fail($sformatf("read %0d of %s[%0d] (address at edge %0d, data at edge %0d) returned %0d, expected the count of %0d to %0d releases (%0d to %0d bytes)", r, counter_names[reads[r].word], f, reads[r].address_at, reads[r].data_at, reads[r].value, low, high, bytes[low], bytes[high]));
+      else if (longint'(unsigned'(reads[r].value)) < last_value[reads[r].word])
+        fail($sformatf("read %0d of %s[%0d] returned %0d after an earlier read returned %0d", r, counter_names[reads[r].word], f, reads[r].value, last_value[reads[r].word]));
+      last_value[reads[r].word] = longint'(unsigned'(reads[r].value));
+    end
+    $display("counter_races: %0d reads of REL_PKTS[%0d] and REL_BYTES[%0d] while %0d releases left one a cycle, up to %0d packets and %0d bytes", reads.size(), f, f, race_releases.size(), last_value[0], last_value[1]);
+  endtask
+
+  task automatic test_counter_races();
+    int release_flow;
+    int drop_flow;
+    int sojourn_flow;
+    int sojourn_flows;
+    longint held_frame;
+    bring_up();
+    release_flow = 1;
+    drop_flow = 2;
+    sojourn_flow = 4;
+    sojourn_flows = RACE_LAST - RACE_FIRST + 1;
+    if (sojourn_flow + sojourn_flows > num_flows)
+      fail($sformatf("%0d flows needed for the sojourn sweep, %0d present", sojourn_flow + sojourn_flows, num_flows));
+    for (int d = 0; d < 3; d++)
+      framer_window[d] = 48;
+    fork
+      race_monitor();
+    join_none
+
+    // the release flow on direction 0, the drop flow disabled at a limit of one, and one packet held in
+    // each flow of the sojourn sweep on direction 2
+    set_flow(release_flow, 0, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    set_flow(drop_flow, 1, 0, 20'hFFFFF, 16'hFFFF, 1, 0);
+    queues.exact[drop_flow] = 1;
+    for (int f = sojourn_flow; f < sojourn_flow + sojourn_flows; f++)
+      set_flow(f, 2, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 0);
+    enq_script.push_back('{flow: drop_flow, length: 64});
+    for (int f = sojourn_flow; f < sojourn_flow + sojourn_flows; f++)
+      enq_script.push_back('{flow: f, length: 32});
+    held_frame = frame_number;
+
+    // drops need no capacity, so they run while the bring-up's frame tick is awaited
+    count_sweep(drop_flow, 2);
+    race_flow = release_flow;
+    count_sweep(release_flow, 0);
+    count_sweep(release_flow, 1);
+    read_race(release_flow);
+
+    // the held packets wait at least two frame ticks
+    while (frame_number < held_frame + 2)
+      @(ev_quarter);
+    wait_position(40);
+    sojourn_sweep(sojourn_flow);
+
+    set_flow_enable(drop_flow, 1);
+    drain(4000);
+    check_counters(release_flow, release_flow);
+    check_counters(drop_flow, drop_flow);
+    check_counters(sojourn_flow, sojourn_flow + sojourn_flows - 1);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
   // Run, watchdog and verdict
 
   longint watchdog_limit = 400000;
   bit verdict_given = 1'b0;
 
+  string run_names[$];
+  int    name_start;
+
   initial begin
     if (test_name == "stamp" || test_name == "rates" || test_name == "resets" || test_name == "swap")
       watchdog_limit = 700000;
-    case (test_name)
+    // a run may name several tests, separated by commas, which run one after the other
+    foreach (test_name[i])
+      if (test_name[i] == ",") begin
+        run_names.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    run_names.push_back(test_name.substr(name_start, test_name.len() - 1));
+    foreach (run_names[i])
+      run_test(run_names[i]);
+    verdict();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "limits": test_limits();
       "tdm_edges": test_tdm_edges();
@@ -2959,10 +3325,10 @@ module bwm_tb;
       "fifo_stall": test_fifo_stall();
       "axi": test_axi();
       "cases": test_cases();
-      default: fail($sformatf("unknown test %s", test_name));
+      "counter_races": test_counter_races();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    verdict();
-  end
+  endtask
 
   initial begin
     wait_core(1);
