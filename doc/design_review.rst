@@ -197,8 +197,8 @@ Two changes to the architecture came up in design work after the reviews. They a
      - Both texts now give the edge on which a release is counted, one edge after it enters the FIFO,
        the earliest on which it can leave the port. A reset during the add or write stage, the timing of
        the new paths and the non-flow registers through the read stage were not worked through.
-     - test=axi, test=fifo_stall, test=workload (counters against the reference model); the clear and
-       read races have no bench run yet
+     - test=counter_races (a clear swept across bursts of releases and drops of one flow, reads while
+       one release leaves every cycle), test=axi, test=workload
 
 Some limits stand after the fixes, and the specification states them.
 

@@ -303,7 +303,7 @@ Core-domain events are counted in core cycles, and a core register write lands o
        before that cycle and none after it, never a mix of two values. ``REL_PKTS`` and ``REL_BYTES``
        count a descriptor on the clk_core edge after it enters the release FIFO, the earliest edge on
        which it can leave the release port, so they run up to six descriptors ahead of the port and never
-       behind it.
+       behind it. ``DROP_PKTS`` counts a drop on the clk_core edge after ``enq_drop`` reports it.
    * - AXI write and read offered in the same cycle
      - The port serves one access at a time. A write is taken once both its address and its data are
        offered, and a write offered together with a read goes first.

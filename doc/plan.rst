@@ -205,7 +205,7 @@ count only at the end of E1, and takes off a grant of the flow that is in D, whi
 at the end of D. E1 takes the candidate descriptor, writes DQ0, and either links the old tail
 or, for an empty flow, writes the head and its stamp. Two more stages carry a drop to the port, so a
 dropped enqueue leaves on ``enq_drop`` with its handle exactly three cycles after the transfer (rule 1
-below). The counters see the drop in that same cycle. ``drop_valid`` is high for every drop,
+below). The counters take the drop in that same cycle and count it on the next edge. ``drop_valid`` is high for every drop,
 ``drop_invalid`` marks one for a flow at or above ``NUM_FLOWS``, and ``drop_flow`` is the flow as
 requested.
 
@@ -537,13 +537,15 @@ release counters of all flows, in two stages. A descriptor in O sets its flow's 
 cycle, the add stage, the flow's three release counters are read through that select and added to, and
 the result is held in the write stage registers. In the cycle after, the write stage writes it into the
 flow's counters through the flow's clock gate. When the add stage meets the flow that the write stage is
-writing, it takes the write stage's result instead of the stored counters. Each flow's drop counter has its
-own saturating incrementer and counts in the cycle in which ``enq_drop`` reports the drop.
+writing, it takes the write stage's result instead of the stored counters. A drop sets its flow's drop
+select flop in the cycle in which ``enq_drop`` reports it, and in the next cycle one shared saturating
+incrementer reads, adds to and writes back that flow's drop counter, so a drop is counted on the edge after
+it is reported.
 
 Any write to a counter clears it, whatever the data, by setting the counter's clear flag, which reads as
 zero until the next update. A clear in a release's add cycle is applied before the addition, so the
-counter holds that one release afterwards, and so does a clear in the O cycle of a release or in the
-cycle of a drop. A clear in the write cycle sets the flag over the write, since the written value was
+counter holds that one release afterwards, and so does a clear in the O cycle of a release, in the cycle
+in which a drop is reported or in the drop's update cycle. A clear in the write cycle sets the flag over the write, since the written value was
 taken a cycle before the clear. No event is lost either way.
 
 A core register read takes the registers as they stand in its ``cb_req`` cycle. A release counter whose
