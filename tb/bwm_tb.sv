@@ -3236,6 +3236,59 @@ module bwm_tb;
     $display("counter_races: %0d reads of REL_PKTS[%0d] and REL_BYTES[%0d] while %0d releases left one a cycle, up to %0d packets and %0d bytes", reads.size(), f, f, race_releases.size(), last_value[0], last_value[1]);
   endtask
 
+  // DROP_PKTS of one flow driven past its 16-bit range, then held there and cleared
+
+  localparam int DROP_CEILING = 65535;
+  localparam int SATURATION_DROPS = 65600;
+  localparam int SATURATION_MORE = 100;
+  localparam int SATURATION_AFTER_CLEAR = 5;
+
+  // drops of flow f, one a core cycle, each reported on enq_drop
+  task automatic drop_run(input int f, input int count);
+    longint span;
+    race_drops.delete();
+    for (int i = 0; i < count; i++)
+      enq_script.push_back('{flow: f, length: 64});
+    race_quiet(f, 1);
+    if (race_drops.size() != count) begin
+      fail($sformatf("%0d enqueues to flow %0d gave %0d drops", count, f, race_drops.size()));
+      return;
+    end
+    span = race_drops[count - 1] - race_drops[0] + 1;
+    if (span != count)
+      fail($sformatf("%0d drops of flow %0d took %0d core cycles, not one a cycle", count, f, span));
+  endtask
+
+  task automatic drop_expect(input int f, input int expected, input string when, output int value);
+    reg_read(counter_addr(f, 2), value);
+    queues.check_counter("DROP_PKTS", f, longint'(unsigned'(value)));
+    if (value != expected)
+      fail($sformatf("DROP_PKTS[%0d] reads %0d %s, expected %0d", f, value, when, expected));
+  endtask
+
+  task automatic drop_saturation(input int f);
+    longint start;
+    int past;
+    int held;
+    int cleared;
+    start = edge_count;
+    reg_write(counter_addr(f, 2), 0);
+
+    // past the ceiling
+    drop_run(f, SATURATION_DROPS);
+    drop_expect(f, DROP_CEILING, $sformatf("after %0d drops", SATURATION_DROPS), past);
+
+    // held at the ceiling
+    drop_run(f, SATURATION_MORE);
+    drop_expect(f, DROP_CEILING, $sformatf("after %0d more drops", SATURATION_MORE), held);
+
+    // counting again after a clear
+    reg_write(counter_addr(f, 2), 0);
+    drop_run(f, SATURATION_AFTER_CLEAR);
+    drop_expect(f, SATURATION_AFTER_CLEAR, $sformatf("after its clear and %0d drops", SATURATION_AFTER_CLEAR), cleared);
+    $display("counter_races: DROP_PKTS[%0d] read %0d after %0d drops of one a cycle, %0d after %0d more, and %0d after its clear and %0d more, in %0d core cycles", f, past, SATURATION_DROPS, held, SATURATION_MORE, cleared, SATURATION_AFTER_CLEAR, edge_count - start);
+  endtask
+
   task automatic test_counter_races();
     int release_flow;
     int drop_flow;
@@ -3279,6 +3332,9 @@ module bwm_tb;
       @(ev_quarter);
     wait_position(40);
     sojourn_sweep(sojourn_flow);
+
+    // the drop flow, still disabled at its limit, past the range of its drop counter
+    drop_saturation(drop_flow);
 
     set_flow_enable(drop_flow, 1);
     drain(4000);
