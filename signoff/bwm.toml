@@ -36,16 +36,16 @@ reason = "scan chains are stitched by location after global placement"
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns limit on address and mask pins lies below every cell's output transition"
 
-# Outline frozen with the RTL: the 1.6:1 die at 44% starting utilization of the RTL at af230d4
+# Outline frozen with the RTL: the 1.6:1 die at 44% starting utilization of the RTL at 414d6ca
 [[goal]]
 figure = "die_width_um"
-min = 3372.71
-max = 3372.73
+min = 3381.45
+max = 3381.47
 
 [[goal]]
 figure = "die_height_um"
-min = 2107.99
-max = 2108.01
+min = 2113.43
+max = 2113.45
 
 # Register bus ports that the interface leaves fixed or unread
 [[allow]]

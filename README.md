@@ -88,14 +88,17 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 
 ## RTL freeze
 
-The RTL is frozen at commit af230d4, the RTL of every run since runB2. From here an RTL change needs a
-reason from a report, a review or a failing test. The outline that the 44% starting utilization gave
-for this RTL (runB2's floorplan, unchanged since):
+The RTL is frozen at commit 414d6ca. It was first frozen at af230d4, the RTL of every run from runB2
+to m1route; the sign-off run on m1route then found the counters' update and register read behind 2,894
+of the 5,056 failing setup endpoints and the block's worst path, and the counters were rebuilt in two
+stages (*Counters in two stages*). From here an RTL change needs a reason from a report, a review or a
+failing test. The outline that the 44% starting utilization gives for this RTL (run ctr, floorplan of
+414d6ca's synthesis, 113,208 cells):
 
 | figure | value |
 |---|---|
-| die | 3,372.72 x 2,108.00 um, 7,109,693 um2 |
-| core | 3,352.48 x 2,086.24 um (margins 10.12 and 10.88 um), 6,994,078 um2 |
+| die | 3,381.46 x 2,113.44 um, 7,146,513 um2 |
+| core | 3,361.22 x 2,091.68 um (margins 10.12 and 10.88 um), 7,030,597 um2 |
 
 ## Tools
 
