@@ -289,3 +289,53 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - 55,614 (router)
      - 1.159
      - *First routed pass*
+   * - clean checkout, ``make signoff`` (synthesis to GDS in one run)
+     - 1ada5cf
+     - global routing
+     - -2.583 (global route parasitics)
+     - -3,367.4
+     - -
+     - 20,896
+     - -
+     - 0.804 (synthesis)
+     - *Sign-off from a clean checkout*; *Global routing overflow by stage*
+   * - clean checkout's databases probed with the global router after each stage
+     - 1ada5cf
+     - global routing probes
+     - -
+     - -
+     - -
+     - 2,839 / 8,479 / 19,151
+     - -
+     - -
+     - *Global routing overflow by stage*
+   * - placement with one site of padding, probed
+     - 1ada5cf
+     - global placement, probe
+     - -
+     - -
+     - -
+     - 39,309
+     - -
+     - -
+     - *Global routing overflow by stage*
+   * - clock gate clusters of 400 um, probed after the trees
+     - 1ada5cf
+     - clock trees, probe
+     - -
+     - -
+     - -
+     - 18,221
+     - -
+     - -
+     - *Global routing overflow by stage*
+   * - ctr, counters in two stages, shift-mode hold, scan port buffers
+     - 414d6ca, flow 64266ac
+     - global routing
+     - -4.371 (global route parasitics)
+     - -2,636.5
+     - +0.050 (shift, placement)
+     - 14,371
+     - -
+     - 0.819 (synthesis)
+     - *Counters in two stages*

@@ -61,25 +61,38 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   (m1route), where the clock nets on met3 and met4 take detours round the congestion. Delay cells
   cannot make a late leaf earlier, so clk_half leaves of crossing registers stay above their window.
 - The counters' storage and multiplexers (40 flows x 96 bits, read both by the update path and by the
-  register bus) take 21% of the global route's wire inside the unit and about 30% with the buffered
-  nets into it, for 16% of the cell area, and their register read is the worst path on every route
-  (*First routed pass*).
+  register bus) take 21% of the global route's wire inside the unit, for 16% of the cell area. The
+  two-stage counters of the frozen RTL left that wire as it was (6.61 m in run ctr), and the register
+  read is still the worst path on the global route (-4.371 ns), now through the word select's fanout
+  to the five read groups (*Counters in two stages*). The address flops hold still for two core cycles
+  before each request, but no two-cycle exception with its assertion has been written.
+- The clock trees add the largest step of the global route's overflow (8,479 to 19,151 segments on the
+  same placement), mostly through 1,622 clock gate clones with their enable nets and 1,262 more clock
+  buffers (*Global routing overflow by stage*). A tree with one gate per enable above buffered leaves
+  is not built yet.
+- A read that meets the counters' write stage returns the write stage's result. Without that bypass a
+  read returns the counter one cycle older, which the interface allows, so no bench run can tell the
+  two apart, and the fault survives the bench (*Counters in two stages*).
 - No timing repair has run after hold repair on any routed run: repair on the global route's parasitics
   does not end its first pass on a route with this overflow, and `grt` leaves it out. No ECO on the
   routed database has been attempted.
 - The router stops after three iterations, and its antenna round runs only on a route with at most
-  1,000 violations left, so m1route has no antenna diodes. Both limits keep a run on an overflowing
+  1,000 violations left, so no routed run has antenna diodes. Both limits keep a run on an overflowing
   route within a working session.
+- The shift-mode hold stage and the scan port buffers have run only to the global route (run ctr); no
+  routed run or sign-off run has them yet.
 - Sign-off reads the SRAM view's address and mask pins against the constraints' 1.5 ns, while the flow
   holds them to 0.5 ns in its copy of the view; the view's timing tables end at 0.04 ns either way.
-- `make signoff` has not run from a clean checkout: m1route's stages ran one by one from m1clk's
-  database, and its sign-off run and own checks were started by hand with the same commands.
+- `make signoff` has run once from a clean checkout, at 1ada5cf, which holds the RTL frozen before the
+  counters' change (*Sign-off from a clean checkout*). The frozen RTL (414d6ca) has run to the global
+  route only.
 - The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
   scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
   alone, not in the sign-off constraints.
 - A quarter reset that asserts while `frame_toggle` is high gives the core one extra frame tick
   (*Known limitations* in the specification).
-- The bench's twelve runs take 25 to 41 s depending on the machine's load, against a 40 s budget.
+- The bench's twelve runs take about 40 s in all (sign-off notes when the total passes 40 s), of which
+  the run of test=axi and test=counter_races takes 6 to 9 s with its 65,600 drops.
 - The four-state reset simulation of the synthesized netlist holds the two divider flops, which have no
   reset, at 0 until the first aligned edge, since gate models do not resolve the unknown state as the
   RTL's default branch does.
