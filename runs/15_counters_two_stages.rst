@@ -128,7 +128,10 @@ Fewer endpoints fail on the global route, but the worst path is still the regist
 select (``address_word``, which synthesis merges with ``address_index[1:0]``) fans out to the word
 multiplexers of all five groups through 10 ns of buffers and detours into ``read_groups``. The address
 flops hold still for the two core cycles before ``cb_req``, which would justify a two-cycle path from
-them with an assertion; that exception is not written yet.
+them with an assertion; that exception is not written yet. With it added in a scratch timing session on
+ctr's global route (``set_multicycle_path 2 -setup -from`` the address flops' clock pins), clk_core
+reads -2.721 ns (2,283 failing endpoints, TNS -2,378 ns) against -4.371 ns (2,483), the counters' own
+failing endpoints fall from 226 to 26, and the pickers' round-robin pointer becomes the worst path.
 
 Shift-mode hold and scan port buffers
 -------------------------------------

@@ -289,15 +289,15 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - 55,614 (router)
      - 1.159
      - *First routed pass*
-   * - clean checkout, ``make signoff`` (synthesis to GDS in one run)
+   * - clean checkout, ``make signoff``: synthesis to GDS, the whole sign-off and our own checks
      - 1ada5cf
-     - global routing
-     - -2.583 (global route parasitics)
-     - -3,367.4
-     - -
+     - GDS, whole sign-off run
+     - -4.894 (sign-off, func, ss)
+     - -7,695
+     - -0.402 (sign-off, shift, ss)
      - 20,896
-     - -
-     - 0.804 (synthesis)
+     - 56,324 (router), 18,991 (deck)
+     - 1.161
      - *Sign-off from a clean checkout*; *Global routing overflow by stage*
    * - clean checkout's databases probed with the global router after each stage
      - 1ada5cf

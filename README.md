@@ -8,49 +8,66 @@ framers' packet credits. It is one flat sky130hd block with eight `sky130_sram_2
 macros, clocked by clk_core at 81.92 MHz with clk_half and clk_quarter divided on the block, in a
 functional and a scan shift mode.
 
-![Routed bwm](runs/img/14_routed.png)
+![Routed bwm](runs/img/17_clean_checkout_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design
 review in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. It has been routed to GDS once (run m1route, commit 84a0d47), and
-the whole sign-off has run on that GDS in both modes at every corner: SIGNOFF FAIL, with 22 checks
-passing and 7 failing (routing, antenna, DRC, LVS, slack, clocks, electrical), each now a row of
-`signoff/pending`. RTL, testbench, protocol models, constraints and the flow to GDS are in, and the
-RTL is frozen (see below). Global routing overflows by 20,690 track segments, most of them on the
-counters' multiplexer nets, so the detailed router leaves 55,614 violations after its three
-iterations, the counters' register read misses clk_core by 7.3 ns at ss, and the clock trees,
-balanced on placement parasitics, miss their insertion and skew targets at ss once routed. Bench,
-coverage, mutants, gate-level simulation, equivalence, crossings, structure, placement, macros,
-power grid and static IR drop (0.39% per rail) pass. The table gives each target against the latest
-measured figure, with the run that made it; `runs/` has the records (*First routed pass* for
-m1route), and `runs/signoff.csv` the sign-off run's figures.
+The block is **not signed off**. `make signoff` has run once from a clean checkout (1ada5cf): every
+stage from synthesis to GDS, the whole sign-off in both modes at ss, tt and ff, and our own checks,
+in 3 h 58 min on 10 threads. Sign-off passes 21 checks; routing, antenna, DRC, LVS, slack, clocks and
+electrical fail and are rows of `signoff/pending`, and `record` failed because the committed slack was
+m1route's (renewed since). Of our own checks the clock report misses 5 figures at ss, and the floorplan
+and scan check (81 of 81), the scan shift simulation, the four-state reset simulation and the views
+pass. The summary that the run wrote:
+
+```
+FAIL  signoff run signoff/bwm.toml -j 10
+SIGNOFF FAIL bwm (not signed off): 21 passed; failed: record; open: routing, antenna, drc, lvs,
+slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+FAIL  make --no-print-directory clock-report CLOCK_SPEF=.../6_final.spef
+pass  make --no-print-directory check-floorplan PLACED=.../6_final.odb
+pass  make --no-print-directory scan-sim ODB=.../6_final.odb
+pass  make --no-print-directory reset-sim
+pass  make --no-print-directory views
+```
+
+The RTL was then changed once more and frozen again at 414d6ca (the counters in two stages, see
+below), and that RTL has run to the global route only (run ctr). The main cause of the misses is the
+global route's overflow, 20,896 track segments at 1ada5cf and 14,371 in run ctr: the detailed router
+leaves about 56,000 violations after its three iterations, the register read and the counters' updates
+miss clk_core at ss, and the clock trees, balanced on placement parasitics, miss their insertion and
+skew targets at ss once routed. Probing each stage's database shows that the scan chains and repair
+triple the placement's overflow and the clock trees more than double it again. The table gives each
+target against the latest measured figure, with the run that made it; `runs/` has the records
+(*Sign-off from a clean checkout*, *Counters in two stages*, *Global routing overflow by stage*), and
+`runs/signoff.csv` the recorded sign-off figures.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
 | one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | all 2,048 slots switched every frame | 2,048 | bench test=workload, build/tb/so6 at 9e7c37d |
-| bench, coverage 90% of lines and branches | 12 of 12 runs pass; 99.9% lines, 98.0% branches | whole sign-off run on m1route, 84a0d47 |
-| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | whole sign-off run on m1route, 84a0d47 |
-| about 38,000 cells as placed | 111,643 at synthesis, 40 flows (**open**) | runB2, 02a2a30 |
-| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.321 ns (37 endpoints, TNS -2.4 ns) | run_m1, ad4502d |
-| clk_half, clk_quarter setup at ss within 5% at placement | +1.331 ns, +17.634 ns | run_m1, ad4502d |
-| outline 1.6:1 at 44% starting utilization | 3,372.72 x 2,108.00 um, 1.6000:1, 44% | runB2, 02a2a30 |
-| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass; 50.25% of the core used as routed, filler left out | check-floorplan on m1route's final database (18084f9) |
-| constraints, exceptions and taps before routing | pass: lock, exceptions 3, constrained 19, sdc 21, taps on 132,972 cells (SIGNOFF PARTIAL) | `signoff run --early` on runB2's database after the trees and repair |
-| scan shift through every chain | 8 of 8 chains, 13,192 scan flops (SCAN PASS), 320 s | make scan-sim on m1route's final database (84a0d47) |
-| no control output unknown after each reset (four-state) | RESET PASS on the frozen RTL (84a0d47) and on run_m1's synthesized netlist (95a084f) | make reset-sim, reset-sim-netlist |
-| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 3.968 / 4.329 / 4.071 ns at ss (clk_core and clk_half **open**); 3.718 / 4.178 / 3.871 ns with placement parasitics | clock report on m1route's final database and SPEF (84a0d47); m1clk after `cts_trim` (c7ccd1c) |
-| skew 0.6 ns in each domain | 0.984 / 1.285 / 0.472 ns at ss (clk_core and clk_half **open**), 0.418 / 0.590 / 0.267 ns at ff | same runs, routed |
-| crossing skew 0.7 ns | 0.243 to 1.229 ns at ss (half to quarter, quarter to core and quarter to half **open**), 0.059 to 0.642 ns at ff | same runs, routed |
-| setup and hold in both modes at ss and ff (sign-off) | func: setup -7.297 ns at ss (5,056 endpoints, counters' register read), hold -0.121 ns at ff (23 endpoints); shift: hold -0.622 ns at ss (27 endpoints, credit inputs), removal -0.003 ns (**open**) | sign-off run on m1route (84a0d47) |
-| global routing with no overflow on met1 to met4 | 20,690 overflowing segments after 8 extra iterations (**open**) | m1route's `grt` (84a0d47) |
-| detailed routing, antennas, DRC and LVS clean | router: 55,614 violations after 3 iterations; antenna: 2,454 nets; sign-off: routing 17,107 shorts and 13,228 spacing markers, DRC 18,051 markers in 16 rules, LVS 5,173 shorts and 23,446 wires at the SRAMs' edges (**open**) | m1route (84a0d47) and its sign-off run |
-| static IR drop 3% per rail | 0.39% on VDD and on VSS, 161 mW (an estimate: the SRAM's power is the specification's figure) | sign-off run on m1route (84a0d47) |
-| slew, capacitance and clock slew limits | 6,154 pins over the slew limit and 832 over capacitance at ss; clock pins over 150 ps at tt: 2,185 (**open**) | sign-off run on m1route (84a0d47) |
+| bench, coverage 90% of lines and branches | 12 of 12 runs pass (16 items); 99.9% lines, 98.7% branches | CI's test command in a clean clone at abef3a6 (frozen RTL, test=counter_races) |
+| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | CI's test command in a clean clone at abef3a6 |
+| about 38,000 cells as placed | 113,208 at synthesis, 40 flows (**open**); 127,516 placed at 1ada5cf | run ctr, 414d6ca; clean checkout, 1ada5cf |
+| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.202 ns (12 endpoints, TNS -0.6 ns) | run ctr, 414d6ca |
+| clk_half, clk_quarter setup at ss within 5% at placement | +1.495 ns, +18.531 ns | run ctr, 414d6ca |
+| outline 1.6:1 at 44% starting utilization | 3,381.46 x 2,113.44 um, 1.6000:1, 44% | run ctr, 414d6ca |
+| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass; 50.26% of the core used as routed, filler left out | check-floorplan in `make signoff`, clean checkout (1ada5cf); CI at abef3a6 on the stitched placement |
+| constraints, exceptions and taps before routing | pass: exceptions 3, constrained 19, sdc 21, placement and taps 2 of 2 (SIGNOFF PARTIAL) | `signoff run --early` in CI's clean clone at abef3a6, on the stitched placement |
+| scan shift through every chain | 8 of 8 chains, 13,192 scan flops (SCAN PASS), 223 s | scan-sim in `make signoff`, clean checkout (1ada5cf) |
+| no control output unknown after each reset (four-state) | RESET PASS on the RTL and on run_m1's synthesized netlist (95a084f) | reset-sim in `make signoff` (1ada5cf), reset-sim-netlist |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 3.974 / 4.258 / 4.089 ns at ss (clk_core and clk_half **open**); 3.739 / 4.198 / 3.891 ns with placement parasitics | clock report in `make signoff` on the final database and SPEF, and `cts_trim`, clean checkout (1ada5cf) |
+| skew 0.6 ns in each domain | 0.953 / 0.991 / 0.200 ns at ss (clk_core and clk_half **open**), every domain passes at ff | same run, routed |
+| crossing skew 0.7 ns | 0.251 to 0.881 ns at ss (quarter to half **open**), 0.073 to 0.452 ns at ff | same run, routed |
+| setup and hold in both modes at ss and ff (sign-off) | func: setup -4.894 ns at ss (4,993 endpoints, counters' register read), recovery -0.393 ns, hold -0.014 ns at ff (1 endpoint); shift: hold -0.402 ns at ss (31 input endpoints) (**open**) | `make signoff`, clean checkout (1ada5cf) |
+| global routing with no overflow on met1 to met4 | 14,371 overflowing segments after 8 extra iterations (**open**); 20,896 at 1ada5cf | run ctr (414d6ca); clean checkout (1ada5cf) |
+| detailed routing, antennas, DRC and LVS clean | router: 56,324 violations after 3 iterations; antenna: 2,409 nets; sign-off: routing 17,559 shorts, DRC 18,991 markers in 16 rules, LVS 5,176 shorts and 25,902 wires on the SRAMs' obstructed met1 (**open**) | `make signoff`, clean checkout (1ada5cf) |
+| static IR drop 3% per rail | 0.39% on VDD and on VSS, 161 mW (an estimate: the SRAM's power is the specification's figure) | `make signoff`, clean checkout (1ada5cf) |
+| slew, capacitance and clock slew limits | 6,340 pins over the slew limit and 865 over capacitance at ss; clock pins over 150 ps at tt: 2,215 (**open**) | `make signoff`, clean checkout (1ada5cf) |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
