@@ -8,10 +8,10 @@ bwm,core_area_um2,6.99408e+06
 bwm,die_area_um2,7.10969e+06
 bwm,excepted_endpoints,0
 bwm,exceptions,3
-bwm,hold_slack_ns,-0.621896
+bwm,hold_slack_ns,-0.402391
 bwm,period_ns,12.207
 bwm,power_mw,160.651
-bwm,setup_slack_ns,-7.29687
+bwm,setup_slack_ns,-4.89358
 bwm,synth_cells,111635
 bwm,timed_endpoints,96710
 bwm,wire_length_um,1.21848e+07
