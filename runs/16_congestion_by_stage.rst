@@ -91,6 +91,15 @@ clusters' span raised from 200 to 400 um (``clock_tree_options gate``), in a scr
      - 3.771 / 3.402 to 4.130 ns
 
 Half the clones took 5% off the overflow and widened clk_core's range past the 0.6 ns skew limit, so the
-setting stays. What the trees add is mostly cells in the congested regions, with their enable nets, and
-the larger gain would come from one gate per enable above buffered leaves, which the tree script does
-not build yet.
+setting stays.
+
+A second scratch tree kept one gate per enable and hung a leaf buffer under it for each cluster of 16
+of its registers within 200 um, in place of the clones. It left the cell count as it was (126,688 cells
+against 126,839, 2,730 leaf buffers where the clones had been), overflowed by 18,399 after the trees
+(3,800 / 4,983 / 6,369 / 3,247, 14.99 m), and its untuned balance left
+clk_core between 3.40 and 8.61 ns. So the clones and their enable nets are not what makes the step. A
+likely cause, not yet checked against the guides, is that before the trees each clock is one net over
+thousands of pins, which the probe may route loosely, while after them every register's clock pin is a
+routed connection of a leaf net in the densest regions. Either way the remedies left are fewer
+registers and cells in those regions (the cell count stands at three times the planned 38,000) and
+more room where they sit.

@@ -329,6 +329,16 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - -
      - *Global routing overflow by stage*
+   * - one clock gate per enable above leaf buffers, probed after the trees
+     - 1ada5cf
+     - clock trees, probe
+     - -
+     - -
+     - -
+     - 18,399
+     - -
+     - -
+     - *Global routing overflow by stage*
    * - ctr, counters in two stages, shift-mode hold, scan port buffers
      - 414d6ca, flow 64266ac
      - global routing

@@ -84,9 +84,9 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   to the five read groups (*Counters in two stages*). The address flops hold still for two core cycles
   before each request, but no two-cycle exception with its assertion has been written.
 - The clock trees add the largest step of the global route's overflow (8,479 to 19,151 segments on the
-  same placement), mostly through 1,622 clock gate clones with their enable nets and 1,262 more clock
-  buffers (*Global routing overflow by stage*). A tree with one gate per enable above buffered leaves
-  is not built yet.
+  same placement). Scratch trees with half the gate clones (18,221) or one gate per enable above leaf
+  buffers (18,399) took off 4 to 5%, so the clones are not the cause; the trees' sink connections in
+  the densest regions are the likely one, not yet confirmed (*Global routing overflow by stage*).
 - A read that meets the counters' write stage returns the write stage's result. Without that bypass a
   read returns the counter one cycle older, which the interface allows, so no bench run can tell the
   two apart, and the fault survives the bench (*Counters in two stages*).
