@@ -37,13 +37,13 @@ on 4 threads, about 20 minutes each.
      - 15.19
 
 The clock trees add the largest step. Letting the clock nets use every signal layer changes almost
-nothing, so the clock wire itself is not the cause. The trees add 3,110 cells and 72,000 um2 (6.7% of
-the cell area): the clock gates grow from 301 to 1,923, since each gate is cloned for every cluster of
-at most 12 of its registers within 200 um, and clock buffers from 1,847 to 3,109. Every clone takes
+nothing, so the clock wire's layers are not the cause. The trees add 3,110 cells and 72,000 um2 (6.7%
+of the cell area): the clock gates grow from 301 to 1,923, since each gate is cloned for every cluster
+of at most 12 of its registers within 200 um, and clock buffers from 1,847 to 3,109. Every clone takes
 the gate's enable and test enable nets along, so the half-perimeter of the nets into the gates' GATE
-and SCE pins grows from 17.8 mm to 165.6 mm, and the clones and buffers fill the space that the
-router needed beside the registers. The counters' region in the east gains most, then the buckets and
-the counters' read and update logic west of the middle (overflow markers per 280 x 350 um tile, x to
+and SCE pins grows from 17.8 mm to 165.6 mm. The two scratch trees below show that the clones are not
+what makes the step. The counters' region in the east gains most, then the buckets and the counters'
+read and update logic west of the middle (overflow markers per 280 x 350 um tile, x to
 the right, y upward):
 
 .. code-block:: text
