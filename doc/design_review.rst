@@ -244,6 +244,26 @@ are kept in the same form.
      - test=classes (class shares and turn order over all eight classes, run with test=fifo_stall). Hand-made
        faults of the decode: two class bits swapped and a shift by one fail the bench; the top class bit
        dropped passed the bench until test=classes, and fails it since.
+   * - C5
+     - Word select at the register owners. The counters took all 69 register bits of each of the 40
+       buckets and the 512 quantum bits of the pickers into their read multiplexer, which with its
+       inputs made 19.9% of run ctr's global route guides (run record *Global route demand by net class*).
+       Each bucket now returns a 32-bit word that is zero unless its select bit is set, and each picker
+       the quantum of the addressed class. Worked cases: the select bit is the bucket's decode flop ANDed
+       with the flow region flop and the word index is the word flop, so the bucket's word is the same
+       function of the same flops and registers in the ``cb_req`` cycle as the group word was. At most
+       one decode flop is set, so the OR of the 40 words is that flow's word. The flow region excludes the
+       other regions, so the flow word takes the first place in the non-counter words with no change of
+       outcome. A quantum address's bits 6:5 pick the direction and 4:2 the class, as the 512-bit index
+       did. Writes, ``cb_err`` and the counters' own words are unchanged.
+     - low
+     - The new paths from the decode flops run through the buckets and pickers to the same read stage
+       pins, so the two-period exception of C3 covers them and ``address_held`` checks them. Figures of
+       the global route are in the run record *Register words selected at their owners*.
+     - test=axi,counter_races (every flow's four registers and every quantum), test=resets (FLOW_CTRL
+       after a half reset). Hand-made faults fail the bench: the direction bits swapped in the bucket's
+       control word, the picker's class bit 0 dropped, and the counters' direction select taken from the
+       class bits.
 
 Some limits stand after the fixes, and the specification states them.
 

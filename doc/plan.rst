@@ -624,9 +624,11 @@ taken a cycle before the clear. No event is lost either way.
 A core register read takes the registers as they stand in its ``cb_req`` cycle. A release counter whose
 flow is in the write stage in that cycle reads as the write stage's result, so a release is visible to
 reads one cycle after its descriptor has entered the release FIFO. That is the earliest edge on which the
-descriptor can leave the release port, so the counts never lag the port. The flows' words are gathered in
-groups of eight into read stage registers at the end of the ``cb_req`` cycle, and ORed into the 32-bit read
-data at the end of the next. The AXI unit samples the read data at the end of the second clk_half cycle
+descriptor can leave the release port, so the counts never lag the port. The counters' words are gathered
+in groups of eight into read stage registers at the end of the ``cb_req`` cycle, and ORed into the 32-bit
+read data at the end of the next. A flow register is selected in its bucket and a quantum in its picker,
+from the counters' decode flops, so the read stage takes one 32-bit word from the buckets and one 16-bit
+word from each picker. The AXI unit samples the read data at the end of the second clk_half cycle
 after it raised the request, one core cycle after the read data is written, so the read stage costs no
 time at the port. A counter
 read therefore holds every update written before its ``cb_req`` cycle and none after it, and never mixes
@@ -947,7 +949,7 @@ Every output leaves a flop, and every input reaches its first flop through littl
 through the FIFO's pop select), so none of these budgets is tight.
 
 One group of paths inside clk_core has two periods: from the counters' address decode flops to their read
-stage registers. The read stage loads only on the edge that ends a ``cb_req`` cycle, at least two core
+stage registers, through the word selects in the counters, the buckets and the pickers. The read stage loads only on the edge that ends a ``cb_req`` cycle, at least two core
 edges after the decode flops last changed (see Control and counters). An assertion in the counters checks
 those two edges in every bench run, and the hold check of these paths stays on the launch edge.
 

@@ -119,12 +119,14 @@ from half-domain registers that hold still while it is used.
      - unmapped core address, valid with ``cb_rdata``
 
 A write changes its register on the edge that ends the ``cb_req`` cycle. The
-core units decode their own addresses. For the reads, ``bwm_counters`` takes
-every core register from its owner: ``flow_enable``, ``flow_rate``,
-``flow_burst``, ``flow_tokens``, ``flow_dir``, ``flow_class`` and
-``flow_limit`` from the buckets, ``quantum[511:0]`` from the pickers, and
-``port_capacity[63:0]`` and ``credits[63:0]`` from the port shapers, all
-straight from their registers.
+core units decode their own addresses. For the reads, ``bwm_counters`` sends
+its address decode flops to the owners, which select the addressed word
+themselves: each bucket gets its select bit (``flow_read_select``) and the word
+index (``flow_read_word``) and returns 32 bits that are zero unless it is
+addressed (``flow_read_data``), and each picker gets the class
+(``quantum_read_class``) and returns that class's quantum (``quantum_read``,
+16 bits per direction). ``port_capacity[63:0]`` and ``credits[63:0]`` come
+from the port shapers' registers.
 
 Release pipeline
 ----------------

@@ -107,13 +107,9 @@ module bwm #(
   // Flow state
   wire [NF-1:0]    flow_nonempty;
   wire [NF-1:0]    flow_eligible;
-  wire [NF-1:0]    flow_enable;
   wire [2*NF-1:0]  flow_dir;
   wire [3*NF-1:0]  flow_class;
   wire [10*NF-1:0] flow_limit;
-  wire [20*NF-1:0] flow_rate;
-  wire [16*NF-1:0] flow_burst;
-  wire [17*NF-1:0] flow_tokens;
 
   // Release pipeline
   wire [3:0]  pick_valid;
@@ -134,9 +130,13 @@ module bwm #(
   wire [5:0]  drop_flow;
   wire        drop_invalid;
 
-  // Register read-back
-  wire [511:0] quantum;
-  wire [63:0]  port_capacity;
+  // Register read
+  wire [NF-1:0]    flow_read_select;
+  wire [1:0]       flow_read_word;
+  wire [32*NF-1:0] flow_read_data;
+  wire [2:0]       quantum_read_class;
+  wire [63:0]      quantum_read;
+  wire [63:0]      port_capacity;
   wire [63:0]  credits;
 
   // Scan chains are stitched after placement
@@ -323,10 +323,9 @@ module bwm #(
         .flow_dir      (flow_dir[2*f+1:2*f]),
         .flow_class    (flow_class[3*f+2:3*f]),
         .flow_limit    (flow_limit[10*f+9:10*f]),
-        .flow_enable   (flow_enable[f]),
-        .flow_rate     (flow_rate[20*f+19:20*f]),
-        .flow_burst    (flow_burst[16*f+15:16*f]),
-        .flow_tokens   (flow_tokens[17*f+16:17*f])
+        .read_select   (flow_read_select[f]),
+        .read_word     (flow_read_word),
+        .read_data     (flow_read_data[32*f+31:32*f])
       );
     end
   endgenerate
@@ -359,7 +358,8 @@ module bwm #(
         .deq_dir       (deq_dir),
         .deq_flow      (deq_flow),
         .deq_length    (deq_length),
-        .quantum       (quantum[128*d+127:128*d])
+        .read_class    (quantum_read_class),
+        .read_quantum  (quantum_read[16*d+15:16*d])
       );
 
       bwm_port_shaper #(
@@ -396,32 +396,29 @@ module bwm #(
   bwm_counters #(
     .NUM_FLOWS (NF)
   ) u_counters (
-    .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .cb_req        (cb_req),
-    .cb_we         (cb_we),
-    .cb_addr       (cb_addr),
-    .cb_rdata      (cb_rdata),
-    .cb_err        (cb_err),
-    .deq_valid     (deq_valid),
-    .deq_flow      (deq_flow),
-    .deq_length    (deq_length),
-    .deq_sojourn   (deq_sojourn),
-    .drop_valid    (drop_valid),
-    .drop_flow     (drop_flow),
-    .drop_invalid  (drop_invalid),
-    .flow_enable   (flow_enable),
-    .flow_dir      (flow_dir),
-    .flow_class    (flow_class),
-    .flow_limit    (flow_limit),
-    .flow_rate     (flow_rate),
-    .flow_burst    (flow_burst),
-    .flow_tokens   (flow_tokens),
-    .quantum       (quantum),
-    .port_capacity (port_capacity),
-    .credits       (credits)
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .cb_req             (cb_req),
+    .cb_we              (cb_we),
+    .cb_addr            (cb_addr),
+    .cb_rdata           (cb_rdata),
+    .cb_err             (cb_err),
+    .deq_valid          (deq_valid),
+    .deq_flow           (deq_flow),
+    .deq_length         (deq_length),
+    .deq_sojourn        (deq_sojourn),
+    .drop_valid         (drop_valid),
+    .drop_flow          (drop_flow),
+    .drop_invalid       (drop_invalid),
+    .flow_read_select   (flow_read_select),
+    .flow_read_word     (flow_read_word),
+    .flow_read_data     (flow_read_data),
+    .quantum_read_class (quantum_read_class),
+    .quantum_read       (quantum_read),
+    .port_capacity      (port_capacity),
+    .credits            (credits)
   );
 
 endmodule

@@ -30,11 +30,10 @@ module bwm_bucket #(
   output wire [2:0]  flow_class,
   output wire [9:0]  flow_limit,
 
-  // Read-back
-  output wire        flow_enable,
-  output wire [19:0] flow_rate,
-  output wire [15:0] flow_burst,
-  output wire [16:0] flow_tokens
+  // Register read
+  input  wire        read_select,
+  input  wire [1:0]  read_word,
+  output reg  [31:0] read_data
 );
 
   localparam [5:0] FLOW_INDEX = FLOW[5:0];
@@ -150,9 +149,19 @@ module bwm_bucket #(
   assign flow_class = class_index;
   assign flow_limit = limit;
 
-  assign flow_enable = enable;
-  assign flow_rate = rate;
-  assign flow_burst = burst;
-  assign flow_tokens = tokens[32:16];
+  // Register read
+  // The word is selected here and zero unless this flow is addressed, so each bucket sends the counters'
+  // read stage 32 bits rather than all 66 bits of its registers.
+  always @(*) begin
+    read_data = 32'd0;
+    if (read_select) begin
+      case (read_word)
+        2'd0: read_data = {12'd0, rate};
+        2'd1: read_data = {16'd0, burst};
+        2'd2: read_data = {6'd0, limit, 5'd0, class_index, 2'd0, direction, 3'd0, enable};
+        default: read_data = {{15{tokens[32]}}, tokens[32:16]};
+      endcase
+    end
+  end
 
 endmodule

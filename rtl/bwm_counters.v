@@ -33,14 +33,11 @@ module bwm_counters #(
   input  wire                    drop_invalid,
 
   // Registers of the other core units
-  input  wire [NUM_FLOWS-1:0]    flow_enable,
-  input  wire [2*NUM_FLOWS-1:0]  flow_dir,
-  input  wire [3*NUM_FLOWS-1:0]  flow_class,
-  input  wire [10*NUM_FLOWS-1:0] flow_limit,
-  input  wire [20*NUM_FLOWS-1:0] flow_rate,
-  input  wire [16*NUM_FLOWS-1:0] flow_burst,
-  input  wire [17*NUM_FLOWS-1:0] flow_tokens,
-  input  wire [511:0]            quantum,
+  output wire [NUM_FLOWS-1:0]    flow_read_select,
+  output wire [1:0]              flow_read_word,
+  input  wire [32*NUM_FLOWS-1:0] flow_read_data,
+  output wire [2:0]              quantum_read_class,
+  input  wire [63:0]             quantum_read,
   input  wire [63:0]             port_capacity,
   input  wire [63:0]             credits
 );
@@ -96,6 +93,12 @@ module bwm_counters #(
       quantum_address <= cb_addr[15:7] == 9'h002;
     end
   end
+
+  // Each bucket selects its own word and each picker the quantum of the addressed class, from these
+  // decode flops, so only the selected words travel to the read stage.
+  assign flow_read_select = address_select & {NUM_FLOWS{flow_region}};
+  assign flow_read_word = address_word;
+  assign quantum_read_class = address_index[2:0];
 
   wire mapped = flow_region | counter_region | invalid_address | capacity_address | credits_address
               | quantum_address;
@@ -377,10 +380,6 @@ module bwm_counters #(
   localparam GROUPS = (NUM_FLOWS + GROUP_SIZE - 1) / GROUP_SIZE;
 
   reg [32*GROUPS-1:0] group_word;
-  reg [19:0]          rate_word;
-  reg [15:0]          burst_word;
-  reg [15:0]          control_word;
-  reg [16:0]          tokens_word;
   reg [31:0]          packets_word;
   reg [31:0]          bytes_word;
   reg [15:0]          drops_word;
@@ -392,23 +391,12 @@ module bwm_counters #(
   always @(*) begin
     group_word = {32*GROUPS{1'b0}};
     for (group = 0; group < GROUPS; group = group + 1) begin
-      rate_word = 20'd0;
-      burst_word = 16'd0;
-      control_word = 16'd0;
-      tokens_word = 17'd0;
       packets_word = 32'd0;
       bytes_word = 32'd0;
       drops_word = 16'd0;
       sojourn_word = 16'd0;
       for (read_flow = group * GROUP_SIZE; read_flow < (group + 1) * GROUP_SIZE; read_flow = read_flow + 1) begin
         if (read_flow < NUM_FLOWS) begin
-          if (address_select[read_flow]) begin
-            rate_word = rate_word | flow_rate[20*read_flow +: 20];
-            burst_word = burst_word | flow_burst[16*read_flow +: 16];
-            control_word = control_word | {flow_limit[10*read_flow +: 10], flow_class[3*read_flow +: 3],
-                                           flow_dir[2*read_flow +: 2], flow_enable[read_flow]};
-            tokens_word = tokens_word | flow_tokens[17*read_flow +: 17];
-          end
           if (address_select[read_flow] && !packets_zero[read_flow])
             packets_word = packets_word | packets_stored[32*read_flow +: 32];
           if (address_select[read_flow] && !bytes_zero[read_flow])
@@ -419,15 +407,7 @@ module bwm_counters #(
             sojourn_word = sojourn_word | sojourn_stored[16*read_flow +: 16];
         end
       end
-      if (flow_region) begin
-        case (address_word)
-          2'd0: group_word[32*group +: 32] = {12'd0, rate_word};
-          2'd1: group_word[32*group +: 32] = {16'd0, burst_word};
-          2'd2: group_word[32*group +: 32] = {6'd0, control_word[15:6], 5'd0, control_word[5:3], 2'd0,
-                                              control_word[2:1], 3'd0, control_word[0]};
-          default: group_word[32*group +: 32] = {{15{tokens_word[16]}}, tokens_word};
-        endcase
-      end else if (counter_region) begin
+      if (counter_region) begin
         case (address_word)
           2'd0: group_word[32*group +: 32] = packets_word;
           2'd1: group_word[32*group +: 32] = bytes_word;
@@ -438,20 +418,33 @@ module bwm_counters #(
     end
   end
 
+  // Flow registers, as the buckets selected them
+  reg [31:0] flow_word;
+
+  integer bucket;
+
+  always @(*) begin
+    flow_word = 32'd0;
+    for (bucket = 0; bucket < NUM_FLOWS; bucket = bucket + 1)
+      flow_word = flow_word | flow_read_data[32*bucket +: 32];
+  end
+
   wire [15:0] credits_word = credits[16*address_index[1:0] +: 16];
 
   reg [31:0] other_word;
 
   always @(*) begin
     other_word = 32'd0;
-    if (invalid_address)
+    if (flow_region)
+      other_word = flow_word;
+    else if (invalid_address)
       other_word = {16'd0, invalid_drops};
     else if (capacity_address)
       other_word = {16'd0, port_capacity[16*address_index[1:0] +: 16]};
     else if (credits_address)
       other_word = {{16{credits_word[15]}}, credits_word};
     else if (quantum_address)
-      other_word = {16'd0, quantum[16*address_index +: 16]};
+      other_word = {16'd0, quantum_read[16*address_index[4:3] +: 16]};
   end
 
   wire forward_read = counter_region & write_valid & (write_flow == address_flow) & (address_word != 2'd2);

@@ -38,8 +38,9 @@ module bwm_picker #(
   input  wire [5:0]             deq_flow,
   input  wire [13:0]            deq_length,
 
-  // Read-back
-  output wire [127:0]           quantum
+  // Register read
+  input  wire [2:0]             read_class,
+  output wire [15:0]            read_quantum
 );
 
   localparam [1:0] DIR_INDEX = DIR[1:0];
@@ -48,6 +49,8 @@ module bwm_picker #(
   wire test_enable = test_mode | scan_en;
 
   // Quantum registers
+  wire [127:0] quantum;
+
   wire quantum_write = cb_req & cb_we & (cb_addr[15:5] == QUANTUM_BLOCK);
 
   genvar class_number;
@@ -75,6 +78,8 @@ module bwm_picker #(
       assign quantum[16*class_number +: 16] = value;
     end
   endgenerate
+
+  assign read_quantum = quantum[16*read_class +: 16];
 
   // Picker state
   reg [2:0]  current_class;
