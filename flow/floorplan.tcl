@@ -42,6 +42,19 @@ set sites [expr {round(($die_aspect * ($core_height + 2.0 * $core_margin_y) - 2.
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $core_margin_x}]
 set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+
+# Frozen outline
+lassign $die_limit width_limit height_limit
+if {$die_width > $width_limit + 0.005 || $die_height > $height_limit + 0.005} {
+  set rows [expr {round(($height_limit - 2.0 * $core_margin_y) / $row_height)}]
+  set sites [expr {round(($width_limit - 2.0 * $core_margin_x) / $site_width)}]
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+  set die_width [expr {$core_width + 2.0 * $core_margin_x}]
+  set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+  puts [format "floorplan: outline held at the frozen die, %.2f%% starting utilization" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set core_x1 [expr {$core_margin_x + $core_width}]
 set core_y1 [expr {$core_margin_y + $core_height}]
 initialize_floorplan -site unithd \

@@ -5,6 +5,8 @@ set start_utilization 0.44
 set die_aspect 1.6
 set core_margin_x 10.12
 set core_margin_y 10.88
+# Die of the netlist at 414d6ca, frozen with its RTL: a larger netlist starts above 44% in this outline.
+set die_limit {3381.46 2113.44}
 
 # Macros
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
