@@ -62,12 +62,27 @@ eco_hold: $(RESULTS)/5_4_eco_hold.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/1_synth.v: $(RTL) flow/config.mk $(SRAM_LIB)
+# Units whose paths keep slack at placement take the ABC script that maps for fewer cells (ABC_AREA = 0)
+# from a second synthesis of the same RTL, run beside the first: the crossbar, TDM and AXI units on
+# clk_half and clk_quarter, and the counters, whose register read has two core periods. The rest stay
+# mapped for delay.
+ORFS_AREA_WORK := $(BWM_BUILD)/orfs_area
+ORFS_AREA := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_AREA_WORK) ABC_AREA=0
+AREA_UNITS := bwm_xbar,bwm_tdm_rx,bwm_tdm_tx,*bwm_axi*,*bwm_counters*
+
+$(RESULTS)/1_synth.v: $(RTL) flow/config.mk $(SRAM_LIB) scripts/merge_netlists.py
 	mkdir -p $(RESULTS) $(LOGS) $(BWM_BUILD)/reports
 	$(ORFS) clean_synth
-	/usr/bin/time -f "synth: %e s, %M kB" $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	$(ORFS_AREA) clean_synth
+	/usr/bin/time -f "synth_area: %e s, %M kB" $(ORFS_AREA) synth > $(LOGS)/synth_area.log 2>&1 & area=$$!; \
+	  /usr/bin/time -f "synth: %e s, %M kB" $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log; \
+	  wait $$area || { tail -20 $(LOGS)/synth_area.log; exit 1; }
+	tail -1 $(LOGS)/synth_area.log
+	$(PYTHON_EXE) scripts/merge_netlists.py $(ORFS_RESULTS)/1_2_yosys.v \
+	  $(ORFS_AREA_WORK)/results/sky130hd/bwm/base/1_2_yosys.v '$(AREA_UNITS)' $@
 	cp $(ORFS_WORK)/reports/sky130hd/bwm/base/synth_stat.txt $(BWM_BUILD)/reports/synth_stat.txt
+	cp $(ORFS_AREA_WORK)/reports/sky130hd/bwm/base/synth_stat.txt $(BWM_BUILD)/reports/synth_stat_area.txt
 
 # Each stage reads the database before it and writes its own.
 define stage
@@ -285,7 +300,7 @@ ci-early: ci-flow
 
 .PHONY: clean
 clean:
-	rm -rf $(BWM_BUILD)/results $(BWM_BUILD)/logs $(BWM_BUILD)/reports $(ORFS_WORK)
+	rm -rf $(BWM_BUILD)/results $(BWM_BUILD)/logs $(BWM_BUILD)/reports $(ORFS_WORK) $(ORFS_AREA_WORK)
 
 # Scan shift and four-state reset simulations
 -include scripts/checks.mk

@@ -32,6 +32,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # Mapping for delay: the stock adder map and Yosys's own ABC pass leave ripple chains of ha_1 and fa_1.
 # With both off and the ABC script that maps for delay, the slowest clk_core path after fanout buffering
 # went from -13.9 ns to -0.2 ns; at 40 flows that costs 1.8 times the cells and 8% more cell area.
+# The Makefile takes the units whose paths keep slack from a second synthesis with ABC_AREA = 0.
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc

@@ -13,7 +13,7 @@ import fnmatch
 import re
 import sys
 
-MODULE = re.compile(r'^module\s+(\S+)')
+MODULE = re.compile(r'^module\s+([^\s(]+)')
 
 
 def modules(path):
