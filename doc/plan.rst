@@ -162,6 +162,13 @@ planned size at 40 flows is therefore 34,420 + 40 x 1,961, about 112,900 cells, 
 requirements' estimate of about 38,000 and 113,208 measured (run ctr). No flow count that the
 requirements accept comes near 38,000 with this mapping, so ``NUM_FLOWS`` stays 40.
 
+Two later changes move these figures. The word selects at the register owners (review row C5) add
+about 112 cells to a bucket and 174 to a picker and take 3,311 off the counters, 115,736 cells in all.
+The counters, whose register read now has two core periods, and the crossbar, TDM and AXI units, on the
+divided clocks, keep slack at placement when mapped for fewer cells, and take that mapping from a second
+synthesis: the counters then have 14,209 cells and those four units 2,472, so the block has 108,886
+(run record *Register words selected at their owners, and area mapping by unit*, run c8).
+
 TDM and crossbar
 ----------------
 

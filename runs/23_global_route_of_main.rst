@@ -80,3 +80,11 @@ Picture (``scripts/unit_map.py`` on ``5_1_grt.odb`` with its congestion report; 
 array on the east side*; the report lists 15,791 markers with 19,216 overflow):
 
 .. image:: img/23_r4_grt_units_overflow.png
+
+Correction
+----------
+
+Runs b7 and b8 later placed one netlist on 7 and on 8 threads with the same result up to the clock
+trees (*Register words selected at their owners, and area mapping by unit*). So the thread count is not
+what separates r3 from r4. The register read's exception, which changes the timing-driven repair after
+placement, is the remaining difference.

@@ -450,3 +450,24 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 0.821 (synthesis)
      - *Global route of main, and how far one placement moves it*
+
+   * - b8, review row C5 (word selects at the register owners), frozen die
+     - 1c365a4 (flow of acb56f2)
+     - global routing
+     - -2.971 (global route parasitics)
+     - -3,725.0
+     - +0.171 (global route parasitics)
+     - 16,249
+     - -
+     - 0.828 (synthesis)
+     - *Register words selected at their owners, and area mapping by unit*
+   * - c8, as b8 with the crossbar, TDM, AXI and counters mapped for area
+     - 9be1071
+     - global routing
+     - -3.600 (global route parasitics)
+     - -3,247.4
+     - -0.067 (clk_half, global route parasitics)
+     - 9,580
+     - -
+     - 0.821 (synthesis)
+     - *Register words selected at their owners, and area mapping by unit*

@@ -35,20 +35,23 @@ pass  make --no-print-directory views
 ```
 
 The RTL was then changed once more and frozen again at 414d6ca (the counters in two stages, see
-below), and that RTL has run to the global route only (run ctr). Since then two changes went in, each
+below), and that RTL has run to the global route only (run ctr). Since then three changes went in, each
 with its review row and bench test: an assertion in the counters that makes the register read a
-two-cycle path (C3; -4.371 ns becomes -2.721 ns on run ctr's global route) and the class decode moved
-into the pickers (C4). The main cause of the misses is the global route's overflow: 20,896 track
-segments at 1ada5cf, 14,371 in run ctr, 12,044 in run r3 (class decode, pins kept off the stretches
-beside the SRAMs) and 19,531 in run r4, main at 093ad4b with r3's netlist placed on 8 threads instead of
-7, against the few hundred that a detailed route can clear. So one placement moves the figure by half, and
-r3's gain over ctr lies inside that spread (*Global route of main, and how far one placement moves it*). The detailed router leaves
-about 56,000 violations after its three iterations, the register read and the counters' updates miss
-clk_core at ss, and the clock trees, balanced on placement parasitics, miss their insertion and skew
-targets at ss once routed. The demand record (*Global route demand by net class*) puts the counters'
-register read, state and update at 31% of the global route's wire, and the nets over the SRAMs at 45%
-of run ctr's overflow markers; a crossbar array on the east side (78,136), detour buffers beside the
-SRAMs (17,379), a denser placement (35,314), mapping for area and CUGR were each tried and dropped. The
+two-cycle path (C3), the class decode moved into the pickers (C4), and the register words selected at
+their owners, so that each bucket returns one 32-bit word to the counters' read in place of 69 bits
+(C5). The crossbar, TDM, AXI and counters units are now mapped for fewer cells by a second synthesis
+(108,886 cells). The main cause of the misses is the global route's overflow: 20,896 track segments at
+1ada5cf, 14,371 in run ctr, 19,531 in run r4 (main before C5), 16,249 with C5 (run b8) and 9,580 with C5
+and the area mapping (run c8, main at 9be1071), against the few hundred that a detailed route can clear
+(*Register words selected at their owners, and area mapping by unit*). In c8 the overflow sits in the
+counters' region and across the crossbar array's middle column, and clk_core misses by 3.6 ns on the
+global route, worst in the counters' release update. The detailed router left about 56,000 violations
+at 1ada5cf, the register read and the counters' updates missed clk_core at ss, and the clock trees,
+balanced on placement parasitics, missed their insertion and skew targets at ss once routed. The demand
+record (*Global route demand by net class*) put the counters' register read, state and update at 31% of
+run ctr's global route wire, and the nets over the SRAMs at 45% of its overflow markers; a crossbar
+array on the east side (78,136), detour buffers beside the SRAMs (17,379), a denser placement (35,314),
+mapping the packet logic for area and CUGR were each tried and dropped. The
 table gives each target against the latest measured figure, with the run that made it; `runs/` has the
 records, and `runs/signoff.csv` the recorded sign-off figures.
 
@@ -57,10 +60,10 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | all 2,048 slots switched every frame | 2,048 | bench test=workload, build/tb/so6 at 9e7c37d |
-| bench, coverage 90% of lines and branches | 16 of 16 bench items pass (runs 47 s in all); 99.9% lines (963 of 964), 98.7% branches (461 of 467) | CI's test command in a clean-clone dry run of `.ci/run` at 093ad4b (RTL 079206c) |
-| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30; survivor: a queue head-stamp bit stuck at 0), 100% (20 of 20) | same run, 093ad4b |
-| about 38,000 cells as placed | 113,979 at synthesis with the class decode, 40 flows (**open**); corrected plan about 112,900 (1,960 a flow, 34,400 independent of the flow count); 127,516 placed at 1ada5cf | run r3; specification, *Corrected cell budget* (syntheses at 32, 40 and 48 flows); clean checkout, 1ada5cf |
-| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.235 ns (17 endpoints, TNS -0.9 ns); on the global route -3.584 ns (2,263 endpoints, a bucket's class into a picker's turn quantum) | run r4, 093ad4b |
+| bench, coverage 90% of lines and branches | 16 of 16 bench items pass (runs 54 s in all, beside three flow runs); 99.9% lines, 98.7% branches | CI's test command in a clean-clone dry run of `.ci/run` at 9be1071 |
+| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30; survivor: a queue head-stamp bit stuck at 0), 100% (20 of 20) | same run, 9be1071 |
+| about 38,000 cells as placed | 108,886 at synthesis with the word selects and five units mapped for area, 40 flows (**open**); 124,570 placed with the trees on the global route; corrected plan about 112,900 (1,960 a flow, 34,400 independent of the flow count) | run c8, 9be1071; specification, *Corrected cell budget* (syntheses at 32, 40 and 48 flows) |
+| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.605 ns (79 endpoints, TNS -18.6 ns); on the global route -3.600 ns (2,813 endpoints, the counters' release update) | run c8, 9be1071 |
 | clk_half, clk_quarter setup at ss within 5% at placement | +1.495 ns, +18.531 ns | run ctr, 414d6ca |
 | outline 1.6:1 at 44% starting utilization | 3,381.46 x 2,113.44 um, 1.6000:1, 44% | run ctr, 414d6ca |
 | 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass; 50.26% of the core used as routed, filler left out | check-floorplan in `make signoff`, clean checkout (1ada5cf); CI at abef3a6 on the stitched placement |
@@ -71,7 +74,7 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | skew 0.6 ns in each domain | 0.953 / 0.991 / 0.200 ns at ss (clk_core and clk_half **open**), every domain passes at ff | same run, routed |
 | crossing skew 0.7 ns | 0.251 to 0.881 ns at ss (quarter to half **open**), 0.073 to 0.452 ns at ff | same run, routed |
 | setup and hold in both modes at ss and ff (sign-off) | func: setup -4.894 ns at ss (4,993 endpoints, counters' register read), recovery -0.393 ns, hold -0.014 ns at ff (1 endpoint); shift: hold -0.402 ns at ss (31 input endpoints) (**open**) | `make signoff`, clean checkout (1ada5cf) |
-| global routing with no overflow on met1 to met4 | 19,531 overflowing segments after 8 extra iterations (**open**); 12,044 in run r3 (same netlist, placement on 7 threads); 14,371 in run ctr; 20,896 at 1ada5cf | run r3 (class decode, pins off the SRAM stretches); run ctr (414d6ca); clean checkout (1ada5cf) |
+| global routing with no overflow on met1 to met4 | 9,580 overflowing segments after 8 extra iterations (**open**); 16,249 with the word selects alone; 19,531 before them | run c8 (9be1071); run b8 (1c365a4); run r4 (093ad4b) |
 | detailed routing, antennas, DRC and LVS clean | router: 56,324 violations after 3 iterations; antenna: 2,409 nets; sign-off: routing 17,559 shorts, DRC 18,991 markers in 16 rules, LVS 5,176 shorts and 25,902 wires on the SRAMs' obstructed met1 (**open**) | `make signoff`, clean checkout (1ada5cf) |
 | static IR drop 3% per rail | 0.39% on VDD and on VSS, 161 mW (an estimate: the SRAM's power is the specification's figure) | `make signoff`, clean checkout (1ada5cf) |
 | slew, capacitance and clock slew limits | 6,340 pins over the slew limit and 865 over capacitance at ss; clock pins over 150 ps at tt: 2,215 (**open**) | `make signoff`, clean checkout (1ada5cf) |
@@ -105,11 +108,17 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 - The router stops after three iterations, and its antenna round runs only on a route with at most
   1,000 violations left, so no routed run has antenna diodes. Both limits keep a run on an overflowing
   route within a working session.
-- The shift-mode hold stage, the scan port buffers, the class decode and the pin stretches have run only
-  to the global route (runs ctr and r3); no routed run or sign-off run has them yet.
+- The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
+  and the area mapping have run only to the global route (runs ctr, r3, b8 and c8); no routed run or
+  sign-off run has them yet.
+- Mapping the counters for area moved the worst global-route path into their release update (-3.600 ns
+  in run c8 against -2.971 ns in a bucket without it), although no counters endpoint failed at
+  placement.
 - In RTL simulation the divided clocks rise a delta cycle after clk_core, so half-domain flops take a
   core value from the same edge, and a core-to-half path one cycle short passes the bench. The assertion
   of review row C3 catches that for the register read; other crossings rely on the timing constraints.
+- The outline is held at the die frozen with the RTL at 414d6ca. A netlist that derives a larger die at
+  44% starts above 44% in it (44.16% for the 115,736 cells of run b8).
 - The same RTL synthesized in two folders gave 113,208 and 113,238 cells (the second with the
   assertion, which synthesis removes; the queue and the TDM receiver differed too). The cause was not
   traced; a rebuild at another path may differ by some tens of cells.
@@ -141,12 +150,12 @@ The RTL is frozen at commit 414d6ca. It was first frozen at af230d4, the RTL of 
 to m1route; the sign-off run on m1route then found the counters' update and register read behind 2,894
 of the 5,056 failing setup endpoints and the block's worst path, and the counters were rebuilt in two
 stages (*Counters in two stages*). From here an RTL change needs a reason from a report, a review or a
-failing test. Two changes have come since, each with its report: the assertion `address_held` in the
+failing test. Three changes have come since, each with its report: the assertion `address_held` in the
 counters (ab71232, review row C3, removed by synthesis), which makes the register read a two-cycle path,
-and the class decode in the pickers (079206c, review row C4), from the global route's demand record. The
-outline that the 44% starting utilization gives for this RTL is the same with the class decode (run r3,
-113,979 cells at synthesis), and the locked limits hold the die to at most 7,150,000 um2 (run ctr,
-floorplan of 414d6ca's synthesis, 113,208 cells):
+the class decode in the pickers (079206c, review row C4), and the word selects at the register owners
+(1c365a4, review row C5), both from the global route's demand record. The outline is the one that 44%
+gave at 414d6ca, and the floorplan holds it when a netlist derives a larger one; the locked limits hold
+the die to at most 7,150,000 um2 (run ctr, floorplan of 414d6ca's synthesis, 113,208 cells):
 
 | figure | value |
 |---|---|
@@ -168,8 +177,9 @@ signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants
 
 CI (`.ci/run`) runs it beside the flow through global placement and scan stitching (6 and 8 threads),
 then the floorplan and scan check on that database and `signoff run --early` on it. A clean-clone dry run
-with an empty HOME at 093ad4b passed in 1,610 s: the bench side took about 840 s, the flow to the stitched
-placement 1,199 s (synthesis 319 s, placement 701 s), the early sign-off 398 s. Every stage of the
+with an empty HOME at 9be1071 passed in 1,777 s beside three flow runs on the same machine: the bench side
+and the flow to the stitched placement both ended at 1,342 s (the two syntheses 363 and 539 s side by
+side), the early sign-off took 423 s. At 093ad4b, on an idle machine, it took 1,610 s. Every stage of the
 flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile), since a run repeats exactly only
 at a fixed count; `runs/signoff.csv` still holds a run made on 10.
 
@@ -177,7 +187,7 @@ at a fixed count; `runs/signoff.csv` still holds a run made on 10.
 
 | target | what it does |
 |---|---|
-| `make synth` | ORFS synthesis to `build/flow/results/1_synth.v` |
+| `make synth` | two ORFS syntheses side by side, merged by module into `build/flow/results/1_synth.v` |
 | `make floorplan pins scan pdn place stitch repair detail` | the Tcl stages to detailed placement, each saving its database under `build/flow/results/` |
 | `make cts cts_trim cts_repair cts_hold shift_hold grt route final gds` | clock trees, root delay, setup and hold repair, hold repair in shift mode, global and detailed routing, fill, GDS |
 | `make views` | hand-off views of the final block in `build/flow/views/`: abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of both modes |
