@@ -35,8 +35,10 @@ proc clock_domain {net} {
 }
 set domain_of {}
 
-# Flops of each domain in a serpentine order: bands 100 um high, left to right and back.
-set band [expr {100 * [$block getDbUnitsPerMicron]}]
+# Flops of each domain in a serpentine order: bands 30 um high, left to right and back. On run b8's
+# placement one serpentine through all 13,592 scan flops is shortest with bands of 27 to 33 um (298 mm
+# from flop to flop, against 482 mm with bands of 100 um).
+set band [expr {30 * [$block getDbUnitsPerMicron]}]
 set domains {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {

@@ -112,6 +112,14 @@ the area mapping of the five units; both on 8 threads from synthesis to ``grt``.
      - 9,580
      - 14.30
      - -3.600 (2,813)
+   * - d8, as c8 with scan bands of 30 um
+     - 108,886
+     - -0.677 (579)
+     - -0.905 (244)
+     - 1,449 / 2,949 / 2,415 / 1,028
+     - 7,841
+     - 14.18
+     - -4.256 (2,818)
 
 In c8 no endpoint of the five area-mapped units fails at placement (``scripts/func_slack.tcl`` on
 ``3_4_placed``: 44 failing endpoints in the queue, 19 in a picker, 13 in buckets, 3 in port shapers, worst
@@ -124,6 +132,20 @@ domain in both runs, and c8's ``shift_hold`` leaves +0.056 ns on scan_clk.
 Stage times in seconds (8 threads, three runs side by side): b8 synth 331, place 879, repair 1,142,
 cts_repair 5,469, grt 1,303; c8 synth 332 with the second synthesis 486 beside it, place 526, repair
 1,383, cts_repair 2,664, grt 1,236.
+
+Scan chain order
+----------------
+
+The stitch stage orders each domain's flops in a serpentine of bands across the die and cuts it into
+chains. A scratch measure on b8's global placement put one serpentine through all 13,592 scan flops at
+482 mm from flop to flop with the stage's bands of 100 um, and at 298 mm with bands of 27 to 33 um
+(454 mm at 10 um). Run d8 is c8 with bands of 30 um: its global placement is c8's to the bit (the same
+``3_1_global.odb``), and from the stitch on it overflows by 7,841 against 9,580 with 0.12 m less wire.
+Its placed clk_core is -0.677 ns (579 endpoints) against -0.605 ns (79), 0.067 ns past the 5% bound
+at placement, and on the global route -4.256 ns, again in the counters' release update
+(``bytes_write[29]``); hold misses on the global route's parasitics by 0.139 ns on 6 clk_half endpoints.
+So the shorter chains lower the overflow, and the repair after placement, which the new SCD loads change,
+came out worse in this one placement. The flow takes the 30 um bands (``flow/stitch.tcl``).
 
 Thread count
 ------------
@@ -152,11 +174,28 @@ Run c8, 7,917 markers with 9,334 overflow:
 What the runs decide
 --------------------
 
-C5 took 17% off the overflow of r4 on an otherwise equal flow, and the area mapping of the counters and
-the slow units a further 41%, with 4.3% less wire. In c8 the overflow has left the band between the
+C5 took 17% off the overflow of r4 on an otherwise equal flow, the area mapping of the counters and
+the slow units a further 41%, with 4.3% less wire, and the shorter scan chains another 18%. In c8 the overflow has left the band between the
 buckets and the crossbar array. It sits in the counters' region in the east and in vertical crossings of
 the middle column of the crossbar array (XD1 and XM2), so the counters' own update and read structure
-and the nets that cross the array's middle column are the next causes to work on. 9,580 segments are
-still far above the few hundred that a detailed route can clear, and clk_core misses by 3.6 ns on the
-global route, so the flow keeps C5 and the area mapping (main at 9be1071) and the closure stays open.
-No net demand record was made of these runs.
+and the nets that cross the array's middle column are the next causes to work on. 7,841 segments are
+still far above the few hundred that a detailed route can clear, and clk_core misses by 3.6 to 4.3 ns on
+the global route, so the flow keeps C5, the area mapping and the 30 um bands, and the closure stays open.
+
+``scripts/net_demand.tcl`` on c8's ``5_1_grt.odb`` (one thread) confirms the picture. The counters' three
+classes make 60.3% of the nets' demand in the overflowing gcell edges outside and inside the SRAMs
+(update path 23.8%, read multiplexer 18.2%, state and address into both 18.3%) while they hold 21.3% of
+the guides, and the crossbar's own nets make 72.8% of the demand inside the SRAMs' footprints:
+
+.. code-block:: text
+
+   tile     x, y (um)              overflow   demand   room  classes (share of the demand)
+   (10,2)   2800-3080, 700-1050        1730    11051   9321  counters, update path 27.8%; counters, read multiplexer 22.2%; ...
+   (9,2)    2520-2800, 700-1050        1204     7922   6718  counters, read multiplexer 28.6%; counters, update path 19.6%; ...
+   (8,4)    2240-2520, 1400-1750        565      574      9  other, xbar 93.9%; other, axi 6.1%
+
+Each counter flop takes its data from one of the write stage's 80 broadcast bits and feeds both the
+update's and the register read's 40-input selects, so the counters' region carries three wide buses
+over all 40 flows. A scratch run with one site of padding on each side of the counters' cells (e8)
+was started to test whether more room there helps; it had not reached the global route when this record
+was written.

@@ -471,3 +471,13 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 0.821 (synthesis)
      - *Register words selected at their owners, and area mapping by unit*
+   * - d8, as c8 with scan chains stitched in bands of 30 um
+     - 9be1071 with the stitch change
+     - global routing
+     - -4.256 (global route parasitics)
+     - -3,157.3
+     - -0.139 (clk_half, global route parasitics)
+     - 7,841
+     - -
+     - 0.821 (synthesis)
+     - *Register words selected at their owners, and area mapping by unit*

@@ -41,11 +41,12 @@ two-cycle path (C3), the class decode moved into the pickers (C4), and the regis
 their owners, so that each bucket returns one 32-bit word to the counters' read in place of 69 bits
 (C5). The crossbar, TDM, AXI and counters units are now mapped for fewer cells by a second synthesis
 (108,886 cells). The main cause of the misses is the global route's overflow: 20,896 track segments at
-1ada5cf, 14,371 in run ctr, 19,531 in run r4 (main before C5), 16,249 with C5 (run b8) and 9,580 with C5
-and the area mapping (run c8, main at 9be1071), against the few hundred that a detailed route can clear
-(*Register words selected at their owners, and area mapping by unit*). In c8 the overflow sits in the
-counters' region and across the crossbar array's middle column, and clk_core misses by 3.6 ns on the
-global route, worst in the counters' release update. The detailed router left about 56,000 violations
+1ada5cf, 14,371 in run ctr, 19,531 in run r4 (main before C5), 16,249 with C5 (run b8), 9,580 with C5
+and the area mapping (run c8) and 7,841 with scan chains stitched in 30 um bands as well (run d8, the
+flow of main), against the few hundred that a detailed route can clear (*Register words selected at
+their owners, and area mapping by unit*). In these runs the overflow sits in the counters' region, whose
+nets make 60% of the demand where it overflows, and across the crossbar array's middle column, and
+clk_core misses by 3.6 to 4.3 ns on the global route, worst in the counters' release update. The detailed router left about 56,000 violations
 at 1ada5cf, the register read and the counters' updates missed clk_core at ss, and the clock trees,
 balanced on placement parasitics, missed their insertion and skew targets at ss once routed. The demand
 record (*Global route demand by net class*) put the counters' register read, state and update at 31% of
@@ -63,7 +64,7 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | bench, coverage 90% of lines and branches | 16 of 16 bench items pass (runs 54 s in all, beside three flow runs); 99.9% lines, 98.7% branches | CI's test command in a clean-clone dry run of `.ci/run` at 9be1071 |
 | mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30; survivor: a queue head-stamp bit stuck at 0), 100% (20 of 20) | same run, 9be1071 |
 | about 38,000 cells as placed | 108,886 at synthesis with the word selects and five units mapped for area, 40 flows (**open**); 124,570 placed with the trees on the global route; corrected plan about 112,900 (1,960 a flow, 34,400 independent of the flow count) | run c8, 9be1071; specification, *Corrected cell budget* (syntheses at 32, 40 and 48 flows) |
-| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.605 ns (79 endpoints, TNS -18.6 ns); on the global route -3.600 ns (2,813 endpoints, the counters' release update) | run c8, 9be1071 |
+| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.677 ns (579 endpoints, TNS -103.0 ns, **open**); on the global route -4.256 ns (2,818 endpoints, the counters' release update); -0.605 ns and -3.600 ns with bands of 100 um | run d8 (flow of main); run c8 (9be1071) |
 | clk_half, clk_quarter setup at ss within 5% at placement | +1.495 ns, +18.531 ns | run ctr, 414d6ca |
 | outline 1.6:1 at 44% starting utilization | 3,381.46 x 2,113.44 um, 1.6000:1, 44% | run ctr, 414d6ca |
 | 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass; 50.26% of the core used as routed, filler left out | check-floorplan in `make signoff`, clean checkout (1ada5cf); CI at abef3a6 on the stitched placement |
@@ -74,7 +75,7 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | skew 0.6 ns in each domain | 0.953 / 0.991 / 0.200 ns at ss (clk_core and clk_half **open**), every domain passes at ff | same run, routed |
 | crossing skew 0.7 ns | 0.251 to 0.881 ns at ss (quarter to half **open**), 0.073 to 0.452 ns at ff | same run, routed |
 | setup and hold in both modes at ss and ff (sign-off) | func: setup -4.894 ns at ss (4,993 endpoints, counters' register read), recovery -0.393 ns, hold -0.014 ns at ff (1 endpoint); shift: hold -0.402 ns at ss (31 input endpoints) (**open**) | `make signoff`, clean checkout (1ada5cf) |
-| global routing with no overflow on met1 to met4 | 9,580 overflowing segments after 8 extra iterations (**open**); 16,249 with the word selects alone; 19,531 before them | run c8 (9be1071); run b8 (1c365a4); run r4 (093ad4b) |
+| global routing with no overflow on met1 to met4 | 7,841 overflowing segments after 8 extra iterations (**open**); 9,580 with scan bands of 100 um; 16,249 with the word selects alone; 19,531 before them | run d8 (flow of main); run c8 (9be1071); run b8 (1c365a4); run r4 (093ad4b) |
 | detailed routing, antennas, DRC and LVS clean | router: 56,324 violations after 3 iterations; antenna: 2,409 nets; sign-off: routing 17,559 shorts, DRC 18,991 markers in 16 rules, LVS 5,176 shorts and 25,902 wires on the SRAMs' obstructed met1 (**open**) | `make signoff`, clean checkout (1ada5cf) |
 | static IR drop 3% per rail | 0.39% on VDD and on VSS, 161 mW (an estimate: the SRAM's power is the specification's figure) | `make signoff`, clean checkout (1ada5cf) |
 | slew, capacitance and clock slew limits | 6,340 pins over the slew limit and 865 over capacitance at ss; clock pins over 150 ps at tt: 2,215 (**open**) | `make signoff`, clean checkout (1ada5cf) |
