@@ -196,6 +196,8 @@ the guides, and the crossbar's own nets make 72.8% of the demand inside the SRAM
 
 Each counter flop takes its data from one of the write stage's 80 broadcast bits and feeds both the
 update's and the register read's 40-input selects, so the counters' region carries three wide buses
-over all 40 flows. A scratch run with one site of padding on each side of the counters' cells (e8)
-was started to test whether more room there helps; it had not reached the global route when this record
-was written.
+over all 40 flows. A scratch run (e8) gave the counters' cells one site of padding on each side with
+``set_placement_padding -instances`` before the global placement, to give them more room. Its global
+placement reported the same movable area (1,020,492 um2) and the same congestion in every routability
+iteration as c8's, so the global placer does not take padding set per instance, and the run was stopped.
+Room for the counters needs another means, or fewer wires in their region.
