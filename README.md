@@ -61,8 +61,8 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | all 2,048 slots switched every frame | 2,048 | bench test=workload, build/tb/so6 at 9e7c37d |
-| bench, coverage 90% of lines and branches | 16 of 16 bench items pass (runs 54 s in all, beside three flow runs); 99.9% lines, 98.7% branches | CI's test command in a clean-clone dry run of `.ci/run` at 9be1071 |
-| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30; survivor: a queue head-stamp bit stuck at 0), 100% (20 of 20) | same run, 9be1071 |
+| bench, coverage 90% of lines and branches | 16 of 16 bench items pass (runs 45 s in all); 99.9% lines, 98.7% branches | CI's test command in a clean-clone dry run of `.ci/run` at acf672d |
+| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30; survivor: a queue head-stamp bit stuck at 0), 100% (20 of 20) | same run, acf672d |
 | about 38,000 cells as placed | 108,886 at synthesis with the word selects and five units mapped for area, 40 flows (**open**); 124,570 placed with the trees on the global route; corrected plan about 112,900 (1,960 a flow, 34,400 independent of the flow count) | run c8, 9be1071; specification, *Corrected cell budget* (syntheses at 32, 40 and 48 flows) |
 | clk_core setup at ss within 5% at placement (-0.61 ns) | -0.677 ns (579 endpoints, TNS -103.0 ns, **open**); on the global route -4.256 ns (2,818 endpoints, the counters' release update); -0.605 ns and -3.600 ns with bands of 100 um | run d8 (flow of main); run c8 (9be1071) |
 | clk_half, clk_quarter setup at ss within 5% at placement | +1.495 ns, +18.531 ns | run ctr, 414d6ca |
@@ -178,11 +178,12 @@ signoff run signoff/bwm.toml --only lock,design,bench,coverage,mutants
 
 CI (`.ci/run`) runs it beside the flow through global placement and scan stitching (6 and 8 threads),
 then the floorplan and scan check on that database and `signoff run --early` on it. A clean-clone dry run
-with an empty HOME at 9be1071 passed in 1,777 s beside three flow runs on the same machine: the bench side
-and the flow to the stitched placement both ended at 1,342 s (the two syntheses 363 and 539 s side by
-side), the early sign-off took 423 s. At 093ad4b, on an idle machine, it took 1,610 s. Every stage of the
-flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile), since a run repeats exactly only
-at a fixed count; `runs/signoff.csv` still holds a run made on 10.
+with an empty HOME at acf672d passed in 1,212 s alone on the machine: the bench side and
+the flow to the stitched placement both ended at 948 s (the two syntheses 267 and 404 s side by side,
+placement 409 s), the early sign-off took 256 s. At 9be1071, beside three flow runs, it took 1,777 s.
+Every stage of the flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile). Runs b7 and
+b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every stage comparable;
+`runs/signoff.csv` still holds a run made on 10.
 
 ## Make targets
 
