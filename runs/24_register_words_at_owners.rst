@@ -201,3 +201,8 @@ over all 40 flows. A scratch run (e8) gave the counters' cells one site of paddi
 placement reported the same movable area (1,020,492 um2) and the same congestion in every routability
 iteration as c8's, so the global placer does not take padding set per instance, and the run was stopped.
 Room for the counters needs another means, or fewer wires in their region.
+
+``scripts/macro_crossings.py`` on d8's global route finds 56 nets that make 2,823 of its 6,687 congestion
+markers straight across SRAMs: 21 across XD1, 21 across XM2 and 14 across XM3, and none across the
+descriptor pair or the array's west column. They are the crossbar's own logic and repair nets, three
+nets of clk_core's upper tree and two of the counters. Where these nets start and end was not traced.
