@@ -264,24 +264,6 @@ are kept in the same form.
        after a half reset). Hand-made faults fail the bench: the direction bits swapped in the bucket's
        control word, the picker's class bit 0 dropped, and the counters' direction select taken from the
        class bits.
-   * - C6
-     - Counter word select at each flow. The register read ORed all 96 counter bits of each flow, packets,
-       bytes, drops and sojourn, over eight flows a group, and chose one of the four group words by the
-       word index. The read multiplexer made 18.2% of the demand in the overflowing gcell edges of run
-       c8's global route (run record *Register words selected at their owners, and area mapping by
-       unit*). Each flow now chooses its addressed word from its own counters and clear flags, ANDs it
-       with its decode flop and the counter region flop, and the groups OR 32 bits a flow. Worked cases:
-       the select, the word index, the clear flags and the region are the same flops in the same
-       ``cb_req`` cycle, at most one decode flop is set, and a word of a cleared counter reads as zero in
-       both forms, so every read stage bit is the same function of the same flops. Writes, clears,
-       updates, the forwarding of the write stage and ``cb_err`` are unchanged.
-     - low
-     - A formal equivalence check of the counters unit before and after (Yosys ``equiv_make``,
-       ``equiv_simple`` and ``equiv_induct``, the clock gates as black boxes) proves all 9,787 compared
-       signals equal; a copy with the drops and sojourn words swapped fails it on 80. The read stage's
-       paths keep the two periods of C3.
-     - test=axi,counter_races (every flow's four counters), test=resets, the equivalence check
-       (run record *Counter word select at each flow*)
 
 Some limits stand after the fixes, and the specification states them.
 

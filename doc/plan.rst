@@ -631,9 +631,8 @@ taken a cycle before the clear. No event is lost either way.
 A core register read takes the registers as they stand in its ``cb_req`` cycle. A release counter whose
 flow is in the write stage in that cycle reads as the write stage's result, so a release is visible to
 reads one cycle after its descriptor has entered the release FIFO. That is the earliest edge on which the
-descriptor can leave the release port, so the counts never lag the port. Each flow selects its addressed
-counter word beside its own counters, zero unless the flow is addressed, and the 32-bit words of the flows
-are gathered in groups of eight into read stage registers at the end of the ``cb_req`` cycle, and ORed into the 32-bit
+descriptor can leave the release port, so the counts never lag the port. The counters' words are gathered
+in groups of eight into read stage registers at the end of the ``cb_req`` cycle, and ORed into the 32-bit
 read data at the end of the next. A flow register is selected in its bucket and a quantum in its picker,
 from the counters' decode flops, so the read stage takes one 32-bit word from the buckets and one 16-bit
 word from each picker. The AXI unit samples the read data at the end of the second clk_half cycle

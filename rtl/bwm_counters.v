@@ -373,49 +373,49 @@ module bwm_counters #(
 
   // Read selection
   // A read takes the registers as they stand in its cb_req cycle, before the updates of that cycle's edge,
-  // and a release counter that the write stage holds reads as its new value. Each flow selects its
-  // addressed word beside its own counters, zero unless the flow is addressed, so only 32 bits a flow
-  // travel to the read stage. The flows' words are ORed in groups of eight into the read stage
-  // registers, which are ORed into the read data one cycle later. The AXI unit samples the read data four
-  // core cycles after it raised the request, one cycle after this.
+  // and a release counter that the write stage holds reads as its new value. The flows are gathered in
+  // groups of eight into the read stage registers, which are ORed into the read data one cycle later. The
+  // AXI unit samples the read data four core cycles after it raised the request, one cycle after this.
   localparam GROUP_SIZE = 8;
   localparam GROUPS = (NUM_FLOWS + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  wire [32*NUM_FLOWS-1:0] counter_read_word;
-
-  genvar read_select_flow;
-
-  generate
-    for (read_select_flow = 0; read_select_flow < NUM_FLOWS; read_select_flow = read_select_flow + 1)
-    begin : flow_read_words
-      wire        read_hit = address_select[read_select_flow] & counter_region;
-      reg  [31:0] word;
-
-      always @(*) begin
-        case (address_word)
-          2'd0: word = packets_zero[read_select_flow] ? 32'd0 : packets_stored[32*read_select_flow +: 32];
-          2'd1: word = bytes_zero[read_select_flow] ? 32'd0 : bytes_stored[32*read_select_flow +: 32];
-          2'd2: word = drops_zero[read_select_flow] ? 32'd0 : {16'd0, drops_stored[16*read_select_flow +: 16]};
-          default: word = sojourn_zero[read_select_flow] ? 32'd0
-                                                         : {16'd0, sojourn_stored[16*read_select_flow +: 16]};
-        endcase
-      end
-
-      assign counter_read_word[32*read_select_flow +: 32] = word & {32{read_hit}};
-    end
-  endgenerate
-
   reg [32*GROUPS-1:0] group_word;
+  reg [31:0]          packets_word;
+  reg [31:0]          bytes_word;
+  reg [15:0]          drops_word;
+  reg [15:0]          sojourn_word;
 
   integer group;
   integer read_flow;
 
   always @(*) begin
     group_word = {32*GROUPS{1'b0}};
-    for (group = 0; group < GROUPS; group = group + 1)
-      for (read_flow = group * GROUP_SIZE; read_flow < (group + 1) * GROUP_SIZE; read_flow = read_flow + 1)
-        if (read_flow < NUM_FLOWS)
-          group_word[32*group +: 32] = group_word[32*group +: 32] | counter_read_word[32*read_flow +: 32];
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      packets_word = 32'd0;
+      bytes_word = 32'd0;
+      drops_word = 16'd0;
+      sojourn_word = 16'd0;
+      for (read_flow = group * GROUP_SIZE; read_flow < (group + 1) * GROUP_SIZE; read_flow = read_flow + 1) begin
+        if (read_flow < NUM_FLOWS) begin
+          if (address_select[read_flow] && !packets_zero[read_flow])
+            packets_word = packets_word | packets_stored[32*read_flow +: 32];
+          if (address_select[read_flow] && !bytes_zero[read_flow])
+            bytes_word = bytes_word | bytes_stored[32*read_flow +: 32];
+          if (address_select[read_flow] && !drops_zero[read_flow])
+            drops_word = drops_word | drops_stored[16*read_flow +: 16];
+          if (address_select[read_flow] && !sojourn_zero[read_flow])
+            sojourn_word = sojourn_word | sojourn_stored[16*read_flow +: 16];
+        end
+      end
+      if (counter_region) begin
+        case (address_word)
+          2'd0: group_word[32*group +: 32] = packets_word;
+          2'd1: group_word[32*group +: 32] = bytes_word;
+          2'd2: group_word[32*group +: 32] = {16'd0, drops_word};
+          default: group_word[32*group +: 32] = {16'd0, sojourn_word};
+        endcase
+      end
+    end
   end
 
   // Flow registers, as the buckets selected them

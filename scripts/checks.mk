@@ -84,38 +84,3 @@ reset-sim-netlist: $(DFT_BUILD)/reset_sram.v
 	test -f $(SYNTH_NETLIST) || { echo "reset-sim-netlist: no netlist $(SYNTH_NETLIST)"; exit 1; }
 	$(call reset_simulate,$(DFT_BUILD)/reset_netlist,-DGATE_LEVEL $(SYNTH_NETLIST))
 	if grep -qx 'RESET PASS' $(DFT_BUILD)/reset_netlist/reset_sim.log; then echo 'RESET PASS'; else echo 'RESET FAIL'; exit 1; fi
-
-# Formal equivalence of the counters unit against its RTL before review row C6 (the word select at each
-# flow), taken from git at 9be1071: every register and output of the two must be equal (Yosys equiv_make,
-# equiv_simple, equiv_induct), with the clock gates as black boxes. The fault copy swaps the drops and
-# sojourn words of the new select and must fail.
-EQUIV_BUILD := $(CURDIR)/build/equiv
-EQUIV_REFERENCE := 9be1071
-define equiv_counters
-	mkdir -p $(EQUIV_BUILD)
-	git show $(EQUIV_REFERENCE):rtl/bwm_counters.v > $(EQUIV_BUILD)/reference.v
-	printf '%s\n' 'read_verilog -sv -noassert tests/equiv/clock_gate_blackbox.v' \
-	  'read_verilog -sv -noassert $(EQUIV_BUILD)/reference.v' 'rename bwm_counters gold' \
-	  'read_verilog -sv -noassert $(1)' 'rename bwm_counters gate' 'proc' 'opt_clean' 'flatten' 'async2sync' \
-	  'equiv_make gold gate equiv' 'hierarchy -top equiv' 'equiv_simple -seq 2' 'equiv_induct -seq 2' \
-	  'equiv_status -assert' > $(EQUIV_BUILD)/$(2).ys
-	yosys -q -l $(EQUIV_BUILD)/$(2).log -s $(EQUIV_BUILD)/$(2).ys > /dev/null
-endef
-
-.PHONY: equiv-counters equiv-counters-fault
-equiv-counters:
-	$(call equiv_counters,rtl/bwm_counters.v,equiv)
-	grep 'Equivalence successfully proven' $(EQUIV_BUILD)/equiv.log
-
-equiv-counters-fault:
-	mkdir -p $(EQUIV_BUILD)
-	sed -e "s/2'd2: word = drops_zero/2'd3: word = drops_zero/" \
-	  -e "s/default: word = sojourn_zero/2'd2: word = sojourn_zero/" rtl/bwm_counters.v > $(EQUIV_BUILD)/swapped.v
-	! cmp -s rtl/bwm_counters.v $(EQUIV_BUILD)/swapped.v
-	if $(MAKE) --no-print-directory -f scripts/checks.mk equiv-one SOURCE=$(EQUIV_BUILD)/swapped.v; then \
-	  echo "equiv-counters-fault: the check passed the swapped words"; exit 1; fi
-	grep 'unproven \$$equiv cells' $(EQUIV_BUILD)/fault.log
-
-.PHONY: equiv-one
-equiv-one:
-	$(call equiv_counters,$(SOURCE),fault)
