@@ -481,3 +481,23 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - 0.821 (synthesis)
      - *Register words selected at their owners, and area mapping by unit*
+   * - f4, as d8 with the routability iterations read from the global router (4 threads, stopped after the placement probe)
+     - acf672d with a scratch change of ``flow/place.tcl``
+     - detailed placement, global route probe
+     - -6.307 (placement parasitics)
+     - -1,317.9
+     - +0.049
+     - 78,745 (placement probe; d8: 3,754)
+     - -
+     - -
+     - *Routability iterations driven by the global router*
+   * - g8, review row C6 (the counter word select at each flow), 8 threads
+     - a7c792e (withdrawn in 9fbec3f)
+     - global routing
+     - -3.382 (global route parasitics)
+     - -2,165.2
+     - -
+     - 116,923 (placement probe 96,191)
+     - -
+     - -
+     - *Counter word select at each flow, withdrawn*
