@@ -6,12 +6,15 @@ clk_half and clk_quarter from it. This page lists the views that chip integratio
 must provide, and what it can rely on. The ports and registers themselves are specified in *Interface of
 the bandwidth manager*.
 
-The figures on this page come from the database of the clean-checkout build at 1ada5cf (runs: Sign-off
-from a clean checkout), whose RTL is earlier than the frozen 414d6ca and whose die is 3,372.72 x
-2,108.00 um. We call it the 1ada5cf build below. The views and the clock report were made from its final
-database with the scripts of this repository. The block is not signed off (see Known limitations). The
-release run from the frozen RTL has not been made yet, and every figure here is to be replaced by its
-own, from ``make signoff`` followed by ``make views clock-report`` in its checkout.
+The clock figures on this page come from run d8, the flow of main built on 8 threads with the frozen
+outline of 3,381.46 x 2,113.44 um, whose files differ from this repository's in comments alone (runs:
+Detailed route and sign-off of main, and the router's iterations). The other figures come from the
+database of the clean-checkout build at 1ada5cf (runs: Sign-off from a clean checkout), whose RTL is
+earlier than the frozen 414d6ca and whose die is 3,372.72 x 2,108.00 um; we call it the 1ada5cf build
+below. The views and the clock reports were made from the final databases with the scripts of this
+repository. The block is not signed off (see Known limitations): both routes stopped the router after
+its third iteration, with violations left, so every figure here is to be replaced by the release run's
+own, from ``make signoff`` in its checkout.
 
 Hand-off views
 --------------
@@ -196,7 +199,7 @@ AXI4-Lite port against clk_half, so the framers and the AXI master must run on d
 same phase, rising together with the block's. ``clk_core`` and ``scan_clk`` are assumed to be driven by
 ``sky130_fd_sc_hd__clkbuf_8``.
 
-Measured on the 1ada5cf build by ``make clock-report``, with each corner's SPEF:
+Measured on run d8's final database by ``make clock-report``, with each corner's SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -208,33 +211,34 @@ Measured on the 1ada5cf build by ``make clock-report``, with each corner's SPEF:
      - Insertion at ff, mean (range), ns
      - Skew at ff, ns
    * - clk_core
-     - 12,628
-     - 4.122 (3.534 to 4.575), **missed**
-     - 1.041, **missed**
-     - 1.572 (1.374 to 1.733)
-     - 0.358
+     - 13,028
+     - 4.035 (3.417 to 4.805), **missed**
+     - 1.388, **missed**
+     - 1.540 (1.328 to 1.819)
+     - 0.492
    * - clk_half
      - 431
-     - 4.416 (4.039 to 5.066), **missed**
-     - 1.027, **missed**
-     - 1.626 (1.465 to 1.866)
-     - 0.401
+     - 4.807 (4.112 to 5.639), **missed**
+     - 1.527, **missed**
+     - 1.755 (1.474 to 2.098)
+     - 0.624, **missed**
    * - clk_quarter
      - 163
-     - 4.206 (4.114 to 4.344), **missed** by 6 ps
-     - 0.230
-     - 1.489 (1.452 to 1.550)
-     - 0.098
+     - 4.043 (3.905 to 4.109)
+     - 0.204
+     - 1.444 (1.392 to 1.473)
+     - 0.081
 
-Skew at the registers of each crossing is within 0.7 ns at both corners except clk_quarter to clk_half
-at ss, 0.923 ns. The timing model gives the tree as it stands: at ss, 0.440 to 4.527 ns from the
-``clk_core`` pin (rising), where the shortest branch is the dividers' early tap. At ff the figures are
-0.175 and 1.716 ns.
+Skew at the registers of each crossing at ss: clk_core to clk_half 0.188 ns, clk_quarter to clk_core
+0.399 ns, and clk_half to clk_core 1.027, clk_half to clk_quarter 1.510 and clk_quarter to clk_half
+1.733 ns, **missed**; at ff every crossing is within 0.7 ns except clk_quarter to clk_half, 0.706 ns.
+The timing model of the 1ada5cf build gave the tree at ss as 0.440 to 4.527 ns from the ``clk_core``
+pin (rising), where the shortest branch is the dividers' early tap, and 0.175 to 1.716 ns at ff; run
+d8's models were built but not read for this figure.
 
-The six inter-clock groups of the 1ada5cf build, with the SPEF of each corner and the functional
-constraints as sign-off reads them. A group counts one path per endpoint, and the worst path of each
-group is named in the report. The hold figure marked (SRAM) ends at an SRAM address pin, whose hold
-check comes from the SRAM's typical view, so it is an estimate.
+The six inter-clock groups of run d8, with the SPEF of each corner and the functional constraints as
+sign-off reads them. A group counts one path per endpoint, and the worst path of each group is named in
+the report (``build/flow/reports/clocks_ss.rpt`` and ``clocks_ff.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -247,16 +251,16 @@ check comes from the SRAM's typical view, so it is an estimate.
      - Hold, ff (ns)
    * - clk_core to clk_half
      - 34
-     - 4.385
-     - 0.820
-     - 9.393
-     - 0.230
+     - 3.735
+     - 0.752
+     - 9.220
+     - 0.290
    * - clk_half to clk_core
-     - 3,171
-     - 0.631
-     - 0.825
-     - 7.852
-     - 0.156
+     - 3,189
+     - 1.704
+     - 0.821
+     - 8.321
+     - 0.114
    * - clk_core to clk_quarter
      - none
      - no paths
@@ -265,22 +269,25 @@ check comes from the SRAM's typical view, so it is an estimate.
      - no paths
    * - clk_quarter to clk_core
      - 223
-     - 0.769
-     - 1.019
-     - 7.916
-     - 0.171
+     - 1.450
+     - 1.000
+     - 8.040
+     - 0.172
    * - clk_half to clk_quarter
      - 81
-     - 16.815
-     - 1.047
-     - 21.074
-     - 0.360
+     - 16.136
+     - 1.003
+     - 20.764
+     - 0.319
    * - clk_quarter to clk_half
      - 266
-     - 7.021
-     - 0.649 (SRAM)
-     - 17.964
-     - 0.145 (SRAM)
+     - 12.634
+     - -0.382, **missed**
+     - 19.692
+     - -0.317, **missed**
+
+The two hold misses end at ``u_xbar/data_write_enable[0]`` from ``u_tdm_rx/ingress_parity``, where
+clk_half's leaves reach up to 5.639 ns at ss against clk_quarter's 4.109 ns.
 
 Divider sync
 ------------
@@ -526,10 +533,12 @@ ports' arcs against ``scan_clk``, whose tree spans 0.672 to 5.321 ns at ss.
 Known limitations
 -----------------
 
-* The 1ada5cf build is not signed off. Its sign-off run failed setup in functional mode at ss by
-  4.894 ns and hold in shift mode at ss by 0.402 ns, with routing, antenna, DRC and LVS failures from a
-  congested route (runs: Sign-off from a clean checkout). The pending list of the sign-off
-  configuration gives every open item with its figure.
+* Neither build is signed off. Run d8's sign-off failed setup in functional mode at ss by 5.646 ns,
+  hold at tt by 0.427 ns and in shift mode at ss by 0.245 ns (a clk_quarter to clk_half path), with
+  routing, antenna, DRC and LVS failures from a route that the router left after three iterations
+  (runs: Detailed route and sign-off of main, and the router's iterations). The 1ada5cf build's failed
+  setup by 4.894 ns and shift hold by 0.402 ns (runs: Sign-off from a clean checkout). The pending list
+  of the sign-off configuration gives every open item with its figure.
 * Its clock trees miss the insertion targets of all three clocks at ss, the 0.6 ns skew of clk_core and
   clk_half at ss, and the 0.7 ns crossing skew from clk_quarter to clk_half at ss (0.923 ns).
 * Its RTL is earlier than the frozen 414d6ca, and its die (3,372.72 x 2,108.00 um) is smaller than the

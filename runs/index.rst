@@ -501,3 +501,23 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - -
      - -
      - *Counter word select at each flow, withdrawn*
+   * - d8, routed and signed off (``make signoff`` in its scratch checkout, 8 threads)
+     - acf672d (files as main's but for comments)
+     - sign-off
+     - -5.646 (sign-off, ss)
+     - -4,029
+     - -0.427 (tt), -0.317 (ff)
+     - 7,841
+     - 44,606 router violations; 15,549 markers of the kit's deck
+     - 1.172
+     - *Detailed route and sign-off of main, and the router's iterations*
+   * - dr30, d8's global route with ``route_iterations`` 29 (8 threads, scratch setting)
+     - acf672d with a scratch setting
+     - detailed routing (running when last recorded)
+     - -
+     - -
+     - -
+     - 7,841
+     - see the record
+     - 1.172
+     - *Detailed route and sign-off of main, and the router's iterations*

@@ -8,33 +8,41 @@ framers' packet credits. It is one flat sky130hd block with eight `sky130_sram_2
 macros, clocked by clk_core at 81.92 MHz with clk_half and clk_quarter divided on the block, in a
 functional and a scan shift mode.
 
-![Routed bwm](runs/img/17_clean_checkout_routed.png)
+![Routed bwm](runs/img/27_d8_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design
 review in `doc/design_review.rst`, and the notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has run once from a clean checkout (1ada5cf): every
-stage from synthesis to GDS, the whole sign-off in both modes at ss, tt and ff, and our own checks,
-in 3 h 58 min on 10 threads. Sign-off passes 21 checks; routing, antenna, DRC, LVS, slack, clocks and
-electrical fail and are rows of `signoff/pending`, and `record` failed because the committed slack was
-m1route's (renewed since). Of our own checks the clock report misses 5 figures at ss, and the floorplan
-and scan check (81 of 81), the scan shift simulation, the four-state reset simulation and the views
-pass. The summary that the run wrote:
+The block is **not signed off**. The latest whole sign-off is run d8, the flow of main (its files differ
+from main's in comments alone) on 8 threads: every stage from synthesis to GDS, `make signoff` with the
+whole sign-off in both modes at ss, tt and ff, and our own checks, built in a scratch folder over two
+sessions (*Detailed route and sign-off of main, and the router's iterations*). Sign-off passes 21 checks;
+routing, antenna, DRC, LVS, slack, clocks and electrical fail and are rows of `signoff/pending`, and
+`record` failed because `runs/signoff.csv` held the 1ada5cf run's figures (renewed from d8 since). Of our
+own checks the clock report misses 7 figures at ss and 2 at ff, and the floorplan and scan check (81 of
+81), the scan shift simulation, the four-state reset simulation and the views pass. The summary that the
+run wrote:
 
 ```
-FAIL  signoff run signoff/bwm.toml -j 10
+FAIL  signoff run signoff/bwm.toml -j 8
 SIGNOFF FAIL bwm (not signed off): 21 passed; failed: record; open: routing, antenna, drc, lvs,
 slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
-FAIL  make --no-print-directory clock-report CLOCK_SPEF=.../6_final.spef
+FAIL  make --no-print-directory clock-report
 pass  make --no-print-directory check-floorplan PLACED=.../6_final.odb
 pass  make --no-print-directory scan-sim ODB=.../6_final.odb
 pass  make --no-print-directory reset-sim
 pass  make --no-print-directory views
 ```
 
-The RTL was then changed once more and frozen again at 414d6ca (the counters in two stages, see
+In d8 the router, stopped after its third iteration as the flow sets it, left 44,606 violations, 72% of
+them where the global route had room. Run dr30 routed the same global route with more iterations and came
+down to 2,206 after 11 iterations; so the iteration cap, set while the global route overflowed by 20,000 segments,
+is the larger part of the routing class, and the next whole run takes more iterations.
+
+Before d8, the one whole run from a clean checkout was at 1ada5cf (3 h 58 min on 10 threads, 21
+checks passed, the same seven open). The RTL was then changed once more and frozen again at 414d6ca (the counters in two stages, see
 below), and that RTL has run to the global route only (run ctr). Since then three changes went in, each
 with its review row and bench test: an assertion in the counters that makes the register read a
 two-cycle path (C3), the class decode moved into the pickers (C4), and the register words selected at
@@ -52,7 +60,9 @@ balanced on placement parasitics, missed their insertion and skew targets at ss 
 record (*Global route demand by net class*) put the counters' register read, state and update at 31% of
 run ctr's global route wire, and the nets over the SRAMs at 45% of its overflow markers; a crossbar
 array on the east side (78,136), detour buffers beside the SRAMs (17,379), a denser placement (35,314),
-mapping the packet logic for area and CUGR were each tried and dropped. The
+mapping the packet logic for area, CUGR, routability iterations read from the global router (78,745 at
+the placement probe, run f4) and a counter word select at each flow (116,923 after the trees, run g8,
+review row C6 withdrawn) were each tried and dropped. The
 table gives each target against the latest measured figure, with the run that made it; `runs/` has the
 records, and `runs/signoff.csv` the recorded sign-off figures.
 
@@ -67,18 +77,18 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | clk_core setup at ss within 5% at placement (-0.61 ns) | -0.677 ns (579 endpoints, TNS -103.0 ns, **open**); on the global route -4.256 ns (2,818 endpoints, the counters' release update); -0.605 ns and -3.600 ns with bands of 100 um | run d8 (flow of main); run c8 (9be1071) |
 | clk_half, clk_quarter setup at ss within 5% at placement | +1.495 ns, +18.531 ns | run ctr, 414d6ca |
 | outline 1.6:1 at 44% starting utilization | 3,381.46 x 2,113.44 um, 1.6000:1, 44% | run ctr, 414d6ca |
-| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass; 50.26% of the core used as routed, filler left out | check-floorplan in `make signoff`, clean checkout (1ada5cf); CI at abef3a6 on the stitched placement |
+| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass on the final database | check-floorplan in `make signoff`, run d8 (flow of main); CI on the stitched placement at acf672d |
 | constraints, exceptions and taps before routing | pass: exceptions 3, constrained 19, sdc 21, placement and taps 2 of 2 (SIGNOFF PARTIAL) | `signoff run --early` in CI's clean clone at abef3a6, on the stitched placement |
-| scan shift through every chain | 8 of 8 chains, 13,192 scan flops (SCAN PASS), 223 s | scan-sim in `make signoff`, clean checkout (1ada5cf) |
-| no control output unknown after each reset (four-state) | RESET PASS on the RTL and on run_m1's synthesized netlist (95a084f) | reset-sim in `make signoff` (1ada5cf), reset-sim-netlist |
-| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 3.974 / 4.258 / 4.089 ns at ss (clk_core and clk_half **open**); 3.739 / 4.198 / 3.891 ns with placement parasitics | clock report in `make signoff` on the final database and SPEF, and `cts_trim`, clean checkout (1ada5cf) |
-| skew 0.6 ns in each domain | 0.953 / 0.991 / 0.200 ns at ss (clk_core and clk_half **open**), every domain passes at ff | same run, routed |
-| crossing skew 0.7 ns | 0.251 to 0.881 ns at ss (quarter to half **open**), 0.073 to 0.452 ns at ff | same run, routed |
-| setup and hold in both modes at ss and ff (sign-off) | func: setup -4.894 ns at ss (4,993 endpoints, counters' register read), recovery -0.393 ns, hold -0.014 ns at ff (1 endpoint); shift: hold -0.402 ns at ss (31 input endpoints) (**open**) | `make signoff`, clean checkout (1ada5cf) |
+| scan shift through every chain | 8 of 8 chains, 13,592 scan flops (six of 2,170 or 2,171 on clk_core, 407 on clk_half, 163 on clk_quarter), SCAN PASS, 300 s | scan-sim in `make signoff` on the final netlist, run d8 |
+| no control output unknown after each reset (four-state) | RESET PASS on the RTL; on run_m1's synthesized netlist (95a084f) | reset-sim in `make signoff`, run d8; reset-sim-netlist |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 4.035 / 4.807 / 4.043 ns at ss (clk_core and clk_half **open**); 3.974 / 4.258 / 4.089 ns at 1ada5cf | clock report in `make signoff` on the final database and each corner's SPEF, run d8 (flow of main); clean checkout (1ada5cf) |
+| skew 0.6 ns in each domain | 1.388 / 1.527 / 0.204 ns at ss, 0.492 / 0.624 / 0.081 ns at ff (clk_core and clk_half **open**) | same run, d8 |
+| crossing skew 0.7 ns | 0.188 to 1.733 ns at ss (half to core, half to quarter, quarter to half **open**), 0.098 to 0.706 ns at ff (quarter to half **open**) | same run, d8 |
+| setup and hold in both modes at ss and ff (sign-off) | func: setup -5.646 ns at ss (2,782 of 31,049 endpoints, the counters' release update), removal -0.222 ns at ss (2), hold -0.317 ns at ff and -0.427 ns at tt (quarter to half, `ingress_parity` to `data_write_enable[0]`); shift: hold -0.245 ns at ss on the same path (**open**) | `make signoff`, run d8 (flow of main) |
 | global routing with no overflow on met1 to met4 | 7,841 overflowing segments after 8 extra iterations (**open**); 9,580 with scan bands of 100 um; 16,249 with the word selects alone; 19,531 before them | run d8 (flow of main); run c8 (9be1071); run b8 (1c365a4); run r4 (093ad4b) |
-| detailed routing, antennas, DRC and LVS clean | router: 56,324 violations after 3 iterations; antenna: 2,409 nets; sign-off: routing 17,559 shorts, DRC 18,991 markers in 16 rules, LVS 5,176 shorts and 25,902 wires on the SRAMs' obstructed met1 (**open**) | `make signoff`, clean checkout (1ada5cf) |
-| static IR drop 3% per rail | 0.39% on VDD and on VSS, 161 mW (an estimate: the SRAM's power is the specification's figure) | `make signoff`, clean checkout (1ada5cf) |
-| slew, capacitance and clock slew limits | 6,340 pins over the slew limit and 865 over capacitance at ss; clock pins over 150 ps at tt: 2,215 (**open**) | `make signoff`, clean checkout (1ada5cf) |
+| detailed routing, antennas, DRC and LVS clean | router: 44,606 violations after 3 iterations, in run dr30 down to 2,206 after 11 iterations; antenna: 2,165 nets; sign-off: routing 14,165 shorts, DRC 15,549 markers in 13 rules, LVS 4,867 shorts and 14,197 wires on the SRAMs' obstructed met1 (**open**) | `make signoff`, run d8 (flow of main); run dr30 (d8's global route, more iterations) |
+| static IR drop 3% per rail | 0.47% on VDD, 0.46% on VSS, 157 mW (an estimate: the SRAM's power is the specification's figure) | `make signoff`, run d8 |
+| slew, capacitance and clock slew limits | 6,022 pins over the slew limit and 978 over capacitance at ss; clock pins over 150 ps at tt: 2,857 of 13,592 (**open**) | `make signoff`, run d8 |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
@@ -107,8 +117,10 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 - No timing repair has run after hold repair on any routed run: repair on the global route's parasitics
   does not end its first pass on a route with this overflow, and `grt` leaves it out.
 - The router stops after three iterations, and its antenna round runs only on a route with at most
-  1,000 violations left, so no routed run has antenna diodes. Both limits keep a run on an overflowing
-  route within a working session.
+  1,000 violations left, so no routed run has antenna diodes. Run dr30 showed that the cap hides most of
+  what the router clears (44,606 violations after the third iteration, and in run dr30 down to 2,206 after 11 iterations); the flow
+  keeps the cap until a whole run with more iterations has renewed the sign-off figures, since
+  `runs/signoff.csv` holds d8's.
 - The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
   and the area mapping have run only to the global route (runs ctr, r3, b8 and c8); no routed run or
   sign-off run has them yet.
@@ -125,13 +137,15 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   traced; a rebuild at another path may differ by some tens of cells.
 - The ECO stages on the routed database (`flow/eco.tcl`; `make eco_setup` at the slow corner, `make
   eco_hold` at the fast one: repair on extracted parasitics, legalization of the new and resized cells
-  alone, incremental global and detailed routing of the touched nets) are written but have not run on any
-  database, since no route of the present RTL exists. `final` still reads the route stage's database.
+  alone, incremental global and detailed routing of the touched nets) are written but have not run to
+  their end: a trial of `eco_setup` on d8's route was stopped in its slew repair to give the machine to
+  run dr30. `final` still reads the route stage's database.
 - Sign-off reads the SRAM view's address and mask pins against the constraints' 1.5 ns, while the flow
   holds them to 0.5 ns in its copy of the view; the view's timing tables end at 0.04 ns either way.
 - `make signoff` has run once from a clean checkout, at 1ada5cf, which holds the RTL frozen before the
-  counters' change (*Sign-off from a clean checkout*). The frozen RTL (414d6ca) has run to the global
-  route only.
+  counters' change (*Sign-off from a clean checkout*). The sign-off of the present flow (run d8) was
+  built stage by stage in a scratch checkout over two sessions, not from a clean checkout; its stages
+  repeat at 8 threads (dr30's first three router iterations equal d8's to the count).
 - The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
   scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
   alone, not in the sign-off constraints.
