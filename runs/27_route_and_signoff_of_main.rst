@@ -101,7 +101,12 @@ Sign-off of d8
 ``record`` failed because ``runs/signoff.csv`` held the 1ada5cf run's figures. The ``lock`` check has
 nothing to compare in a scratch folder outside the project's place. The routing check's rule item did
 not run: its tile session was killed for memory (13.3 GB) while dr30 and another run shared the
-machine, so that item stands as not run, and the check is open on its shorts anyway.
+machine, so that item stands as not run in that sign-off. It ran in a second session of sign-off on the
+same build, ``signoff run signoff/bwm.toml --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record -j 2``, which also wrote ``runs/signoff.csv`` from d8's figures: 37,817 markers of the router's
+own rule check (met1 shorts 21,814, met1 spacing 7,213, met2 shorts 2,958, met3 shorts 1,999, met3
+spacing 1,905, met2 spacing 1,300, and 627 more on met4 and the cuts), with no open nets and no net
+outside the die or above met4.
 
 .. list-table::
    :header-rows: 1

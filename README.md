@@ -197,7 +197,8 @@ the flow to the stitched placement both ended at 948 s (the two syntheses 267 an
 placement 409 s), the early sign-off took 256 s. At 9be1071, beside three flow runs, it took 1,777 s.
 Every stage of the flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile). Runs b7 and
 b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every stage comparable;
-`runs/signoff.csv` still holds a run made on 10.
+`runs/signoff.csv` holds run d8's figures, made on 8 threads (`signoff run --only ... --record` on
+d8's build).
 
 ## Make targets
 
