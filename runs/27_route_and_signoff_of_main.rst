@@ -79,8 +79,13 @@ All iterations so far, each with its time on 8 threads (the machine shared with 
    iteration  8     2,552 violations    3.5 min
    iteration  9     2,397 violations    4.1 min
    iteration 10     2,206 violations    8.7 min
+   iteration 11     2,086 violations    9.5 min
+   iteration 12     2,008 violations   10.3 min
+   iteration 13     1,979 violations    8.7 min
+   iteration 14     1,895 violations   11.2 min
+   iteration 15     1,888 violations   16.3 min
 
-When this record was last written the run was in its twelfth iteration, 2,206 violations after the eleventh; it goes on to its thirtieth, and its end is not part of this record.
+When this record was last written the run was in its seventeenth iteration, 1,888 violations after the sixteenth; it goes on to its thirtieth, and its end is not part of this record.
 
 .. dr30 progress end
 

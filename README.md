@@ -38,7 +38,7 @@ pass  make --no-print-directory views
 
 In d8 the router, stopped after its third iteration as the flow sets it, left 44,606 violations, 72% of
 them where the global route had room. Run dr30 routed the same global route with more iterations and came
-down to 2,206 after 11 iterations; so the iteration cap, set while the global route overflowed by 20,000 segments,
+down to 1,888 after 16 iterations; so the iteration cap, set while the global route overflowed by 20,000 segments,
 is the larger part of the routing class, and the next whole run takes more iterations.
 
 Before d8, the one whole run from a clean checkout was at 1ada5cf (3 h 58 min on 10 threads, 21
@@ -86,7 +86,7 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | crossing skew 0.7 ns | 0.188 to 1.733 ns at ss (half to core, half to quarter, quarter to half **open**), 0.098 to 0.706 ns at ff (quarter to half **open**) | same run, d8 |
 | setup and hold in both modes at ss and ff (sign-off) | func: setup -5.646 ns at ss (2,782 of 31,049 endpoints, the counters' release update), removal -0.222 ns at ss (2), hold -0.317 ns at ff and -0.427 ns at tt (quarter to half, `ingress_parity` to `data_write_enable[0]`); shift: hold -0.245 ns at ss on the same path (**open**) | `make signoff`, run d8 (flow of main) |
 | global routing with no overflow on met1 to met4 | 7,841 overflowing segments after 8 extra iterations (**open**); 9,580 with scan bands of 100 um; 16,249 with the word selects alone; 19,531 before them | run d8 (flow of main); run c8 (9be1071); run b8 (1c365a4); run r4 (093ad4b) |
-| detailed routing, antennas, DRC and LVS clean | router: 44,606 violations after 3 iterations, in run dr30 down to 2,206 after 11 iterations; antenna: 2,165 nets; sign-off: routing 14,165 shorts, DRC 15,549 markers in 13 rules, LVS 4,867 shorts and 14,197 wires on the SRAMs' obstructed met1 (**open**) | `make signoff`, run d8 (flow of main); run dr30 (d8's global route, more iterations) |
+| detailed routing, antennas, DRC and LVS clean | router: 44,606 violations after 3 iterations, in run dr30 down to 1,888 after 16 iterations; antenna: 2,165 nets; sign-off: routing 14,165 shorts, DRC 15,549 markers in 13 rules, LVS 4,867 shorts and 14,197 wires on the SRAMs' obstructed met1 (**open**) | `make signoff`, run d8 (flow of main); run dr30 (d8's global route, more iterations) |
 | static IR drop 3% per rail | 0.47% on VDD, 0.46% on VSS, 157 mW (an estimate: the SRAM's power is the specification's figure) | `make signoff`, run d8 |
 | slew, capacitance and clock slew limits | 6,022 pins over the slew limit and 978 over capacitance at ss; clock pins over 150 ps at tt: 2,857 of 13,592 (**open**) | `make signoff`, run d8 |
 
@@ -118,7 +118,7 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   does not end its first pass on a route with this overflow, and `grt` leaves it out.
 - The router stops after three iterations, and its antenna round runs only on a route with at most
   1,000 violations left, so no routed run has antenna diodes. Run dr30 showed that the cap hides most of
-  what the router clears (44,606 violations after the third iteration, and in run dr30 down to 2,206 after 11 iterations); the flow
+  what the router clears (44,606 violations after the third iteration, and in run dr30 down to 1,888 after 16 iterations); the flow
   keeps the cap until a whole run with more iterations has renewed the sign-off figures, since
   `runs/signoff.csv` holds d8's.
 - The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
@@ -194,7 +194,8 @@ CI (`.ci/run`) runs it beside the flow through global placement and scan stitchi
 then the floorplan and scan check on that database and `signoff run --early` on it. A clean-clone dry run
 with an empty HOME at acf672d passed in 1,212 s alone on the machine: the bench side and
 the flow to the stitched placement both ended at 948 s (the two syntheses 267 and 404 s side by side,
-placement 409 s), the early sign-off took 256 s. At 9be1071, beside three flow runs, it took 1,777 s.
+placement 409 s), the early sign-off took 256 s. At 9be1071, beside three flow runs, it took 1,777 s, and at 24d8644, beside a detailed route and a
+sign-off session, 1,279 s (bench 16 of 16, mutants and coverage passing, floorplan and early sign-off).
 Every stage of the flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile). Runs b7 and
 b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every stage comparable;
 `runs/signoff.csv` holds run d8's figures, made on 8 threads (`signoff run --only ... --record` on
