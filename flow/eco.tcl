@@ -56,6 +56,16 @@ foreach inst [$block getInsts] {
   dict set statuses [$inst getName] [$inst getPlacementStatus]
 }
 
+# Antennas (eco_antenna_diodes in settings_route.tcl)
+# Diodes go in on the routed wires, since this stage routes the whole block again anyway. The repair
+# legalizes its diodes among the placed cells. No cell is LOCKED here: with the unchanged cells LOCKED
+# during this legalization, the one after the repair below left 92 overlaps of resized cells.
+if {$eco_corner eq "slow" && $eco_antenna_diodes} {
+  set antenna_nets [check_antennas]
+  set diodes [repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin -diode_only]
+  puts "eco: $antenna_nets nets over the antenna ratio on the routed wires, $diodes diodes"
+}
+
 global_route -start_incremental
 
 if {$eco_corner eq "slow"} {

@@ -31,7 +31,7 @@ proc drc_count {report} {
 set violations [drc_count $reports/5_2_route_drc.rpt]
 puts "route: $violations violations listed in the DRC report"
 if {[check_antennas] && $violations <= $antenna_route_violations} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
   detailed_route -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
 }

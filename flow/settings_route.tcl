@@ -12,6 +12,15 @@ set route_iterations 12
 # crowded route clears little.
 set antenna_route_violations 1000
 
+# Antenna repair, in the route stage and the ECO
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# Diodes in the ECO's slow session, before its second detailed route. On run r10's route the repair put
+# 12,609 diodes on the 2,092 nets over the ratio, and the router then left 196,264 and 117,647 violations
+# after iterations 0 and 1, against 117,862 and 59,838 without them, so the ECO inserts none.
+set eco_antenna_diodes 0
+
 # Detours round the SRAMs after the global route and in the ECO's slow session (flow/macro_detour.tcl).
 # In run h8, 1,995 of the router's 2,008 violations after iteration 12 lay inside the outlines of three
 # crossbar SRAMs, on 86 nets that the global route takes straight across them. A signal net whose guides
