@@ -139,8 +139,8 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route.tcl flow/settings_ro
 	$(call stage,route)
 
 # ECO on the routed database, one corner a session: slew, capacitance and setup at the slow corner, then hold
-# at the fast one, each on the extracted wires and routed again incrementally. These stages have not run yet,
-# so final still reads the route stage's database.
+# at the fast one, each on the extracted wires and routed again. final reads the slow session's database;
+# the hold session has run only on the route stage's database so far, not after the slow one.
 $(RESULTS)/5_3_eco_setup.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/macro_detour.tcl flow/settings_route.tcl $(LATE)
 	mkdir -p $(LOGS) $(BWM_BUILD)/reports
 	/usr/bin/time -f "eco_setup: %e s, %M kB" env ECO_CORNER=slow $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_setup.log
@@ -149,7 +149,7 @@ $(RESULTS)/5_4_eco_hold.odb: $(RESULTS)/5_3_eco_setup.odb flow/eco.tcl flow/macr
 	mkdir -p $(LOGS) $(BWM_BUILD)/reports
 	/usr/bin/time -f "eco_hold: %e s, %M kB" env ECO_CORNER=fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_hold.log
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/final.tcl $(LATE)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_3_eco_setup.odb flow/final.tcl $(LATE)
 	$(call stage,final)
 
 # GDS streamed by KLayout from the final DEF, with the cells' and the SRAM's layouts merged in. The

@@ -136,6 +136,9 @@ detailed_route -output_drc $reports/${eco_output}_drc.rpt -droute_end_iter $rout
 global_connect
 check_antennas -report_file $reports/${eco_output}_antennas.rpt
 
+# The database is written before the extraction, which rewrites each net's wire and drops the router's
+# patch rectangles: on ORFS's gcd example 17 of 17 went, and run e1's final DEF kept none of the 12,035
+# that r10's route had, which left 4,738 met3 min-area markers in sign-off's routing check.
+write_db $results/$eco_output.odb
 eco_extract after
 report_stage ${eco_output}_after
-write_db $results/$eco_output.odb

@@ -4,7 +4,7 @@ set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 set ::clock_tree_built 1
-open_stage 5_2_route.odb
+open_stage 5_3_eco_setup.odb
 set_propagated_clock [all_clocks]
 
 # Names
