@@ -143,8 +143,11 @@ run that checks the fix.
      - sign-off timing in shift mode on the routed block. In the release run r10 it misses hold by
        0.237, 0.363 and 0.277 ns at ss, tt and ff (8, 30 and 36 endpoints, ``ingress_parity`` to
        ``data_write_enable[0]``, clk_quarter to clk_half, the same path that misses in functional
-       mode), so the case stays open (run record *Release run, wider channels after the trees, and
-       repair after routing*)
+       mode). After the ECO's slow session (run e1) it misses by 0.156, 0.286 and 0.219 ns. The ECO's
+       hold session on r10's route (run h1) passes every shift-mode hold item, worst +0.036 ns at ff,
+       but does not yet run in the flow after the slow session, so the case stays open (run records
+       *Release run, wider channels after the trees, and repair after routing*; *Counters' placement
+       density, and the ECO on extracted parasitics*)
    * - S4
      - Capacity bucket without an upper limit. An idle direction at 1,500 bytes a frame collected
        12 MB of credit in one second, more than the bucket can hold, and could then release far beyond

@@ -661,3 +661,53 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - 53,366 after iteration 2 (r10 45,701)
      - -
      - *Release run, wider channels after the trees, and repair after routing*
+   * - p1, counters' region at half placement density from XM2's west edge (4 threads, scratch ``place.tcl``)
+     - 804ee9c with a scratch stage, r10's ``2_4_pdn.odb``
+     - global routing
+     - -3.309 (global route parasitics; -0.474 placed)
+     - -1,986.8
+     - -
+     - 8,010 (report's sum after the detours 16,492; probe 4,273), 108 nets across SRAMs after the detours
+     - -
+     - -
+     - *Counters' placement density, and the ECO on extracted parasitics*
+   * - p2, the same from XM2's east edge (4 threads)
+     - 804ee9c with a scratch stage, r10's ``2_4_pdn.odb``
+     - global routing
+     - -3.118 (global route parasitics; -0.223 placed)
+     - -2,271.7
+     - -
+     - 6,845 (report's sum after the detours 16,213; probe 3,300), 121 nets across SRAMs after the detours
+     - -
+     - -
+     - *Counters' placement density, and the ECO on extracted parasitics*
+   * - p3, p2 and no cells under the descriptor pair (3 threads)
+     - 804ee9c with a scratch stage, r10's ``2_4_pdn.odb``
+     - placement probe (stopped in the trees)
+     - -0.776 (placed)
+     - -366.7
+     - -
+     - probe 12,818
+     - -
+     - -
+     - *Counters' placement density, and the ECO on extracted parasitics*
+   * - e1, the ECO's slow session on r10's route, whole second detailed route, ``final``, GDS and sign-off (8 threads)
+     - the commit that adds *Counters' placement density, and the ECO on extracted parasitics*, r10's ``5_2_route.odb``
+     - sign-off (SIGNOFF OPEN, 21 passed)
+     - -3.502 (sign-off; -3.160 on the stage's extraction, -5.047 before)
+     - -1,269
+     - -0.256 (sign-off, func at ff; -0.344 at tt)
+     - -
+     - 1,230 router violations; sign-off DRC 536 in 7 rules and 4,737 m3.6 (patches dropped by the extraction)
+     - 1.194
+     - *Counters' placement density, and the ECO on extracted parasitics*
+   * - h1, the ECO's hold session on r10's route, whole second detailed route, scratch ``final`` (6 threads)
+     - the commit that adds *Counters' placement density, and the ECO on extracted parasitics*, r10's ``5_2_route.odb``
+     - sign-off of routing, slack, electrical, clocks and antenna
+     - -5.880 (sign-off)
+     - -4,196
+     - +0.036 (sign-off, worst hold item, func and shift at ff)
+     - -
+     - 1,285 router violations
+     - -
+     - *Counters' placement density, and the ECO on extracted parasitics*

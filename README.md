@@ -50,8 +50,23 @@ array's overflow from 4,857 to 1,444 but doubled the counters' region's, 8,612 s
 The global route still overflows by 7,841 segments; its attempts are listed in `signoff/pending`. Setup
 at ss misses by 5.676 ns in the counters' release update, which takes the router's detours round the
 congestion. Repair on the global route's parasitics (run rb) takes clk_core there from -4.256 to -2.058
-ns, with 1,661 more overflow in the congestion report's sum, and is not yet routed; the ECO stage's trial on r10's route (run re) was
-stopped in the router's third iteration.
+ns, with 1,661 more overflow in the congestion report's sum, and is not yet routed. The ECO stage's
+trial on r10's route (run re) was stopped in the router's third iteration; run e1 below ran it to its end.
+
+Since the release, the ECO's slow session runs between `route` and `final` (`flow/eco.tcl`; *Counters'
+placement density, and the ECO on extracted parasitics*). Run e1 is that session on r10's routed
+database, then `final`, the GDS and the whole sign-off command on 8 threads: SIGNOFF OPEN, 21 checks
+pass (`record` wrote the run's figures to `runs/signoff.csv` and was not compared), and the same seven
+are open. On the extraction of its own wires clk_core went from -5.047 to -3.160 ns; in sign-off, setup
+at ss from -5.676 to -3.502 ns (1,804 endpoints, a bucket's direction through a picker into the queue's
+`nonempty` flags), func hold at tt from -0.422 to -0.344 ns, slew pins at ss from 6,085 to 2,908 and
+capacitance pins from 984 to 258; the router left 1,230 violations against 1,253, and the clock report
+misses 7 figures at ss and none at ff. Its extraction after the second route dropped the router's
+12,035 patch rectangles before the database was written, which gave 4,737 met3 minimum-area markers in
+DRC and 4,738 in the routing check; the stage now writes its database first. The ECO's hold session has
+run on r10's route alone (run h1, six hold buffers), not yet after the slow session: there every hold and
+removal item of sign-off passes in both modes at ss, tt and ff (worst +0.036 ns at ff), and setup stays
+at r10's figure (-5.880 ns).
 
 Before r10, the one whole run from a clean checkout was at 1ada5cf (3 h 58 min on 10 threads, 21
 checks passed, the same seven open). The RTL was then changed once more and frozen again at 414d6ca (the counters in two stages, see
@@ -91,16 +106,16 @@ records, and `runs/signoff.csv` the recorded sign-off figures.
 | outline 1.6:1 at 44% starting utilization | 3,381.46 x 2,113.44 um, 1.6000:1, 44% | run ctr, 414d6ca |
 | 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass on the final database | check-floorplan in `make signoff`'s steps, release run r10 (84c132e); CI on the stitched placement at acf672d |
 | constraints, exceptions and taps before routing | pass: exceptions 3, constrained 19, sdc 21, placement and taps 2 of 2 (SIGNOFF PARTIAL) | `signoff run --early` in CI's clean clone at abef3a6, on the stitched placement |
-| scan shift through every chain | 8 of 8 chains, 13,592 scan flops (six of 2,170 or 2,171 on clk_core, 407 on clk_half, 163 on clk_quarter), SCAN PASS, 200 s | scan-sim in `make signoff`'s steps on the final netlist, release run r10 (84c132e) |
+| scan shift through every chain | 8 of 8 chains, 13,592 scan flops (six of 2,170 or 2,171 on clk_core, 407 on clk_half, 163 on clk_quarter), SCAN PASS, 166 s | scan-sim on the final netlist of run e1; release run r10 (200 s) |
 | no control output unknown after each reset (four-state) | RESET PASS on the RTL; on run_m1's synthesized netlist (95a084f) | reset-sim in `make signoff`'s steps, run r10; reset-sim-netlist |
-| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 4.061 / 4.803 / 4.048 ns at ss (clk_core and clk_half **open**) | clock report in `make signoff`'s steps on the final database and each corner's SPEF, release run r10 (84c132e) |
-| skew 0.6 ns in each domain | 1.435 / 1.508 / 0.197 ns at ss, 0.506 / 0.615 / 0.078 ns at ff (clk_core and clk_half **open**) | same run, r10 |
-| crossing skew 0.7 ns | 0.136 to 1.704 ns at ss (half to core, half to quarter, quarter to half **open**), 0.111 to 0.694 ns at ff | same run, r10 |
-| setup and hold in both modes at ss and ff (sign-off) | func: setup -5.676 ns at ss (2,777 of 31,049 endpoints, the counters' release update), removal -0.220 ns at ss (2), hold -0.313 ns at ff and -0.422 ns at tt (quarter to half, `ingress_parity` to `data_write_enable[0]`); shift: hold -0.237 ns at ss on the same path (**open**) | sign-off of release run r10 (84c132e) |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 4.004 / 4.744 / 4.014 ns at ss (clk_core and clk_half **open**); r10: 4.061 / 4.803 / 4.048 | clock report on the final database and each corner's view SPEF, run e1 (r10's route and the ECO's slow session) |
+| skew 0.6 ns in each domain | 1.449 / 1.429 / 0.173 ns at ss, 0.497 / 0.561 / 0.067 ns at ff (clk_core and clk_half **open** at ss) | same run, e1 |
+| crossing skew 0.7 ns | 0.162 to 1.625 ns at ss (half to core, half to quarter, quarter to half **open**), 0.095 to 0.641 ns at ff | same run, e1 |
+| setup and hold in both modes at ss and ff (sign-off) | func: setup -3.502 ns at ss (1,804 of 31,049 endpoints, a bucket's direction through a picker into the queue's `nonempty` flags), removal -0.132 ns at ss (4), hold -0.256 ns at ff and -0.344 ns at tt (quarter to half, `ingress_parity` to `data_write_enable[0]`); shift: hold -0.286 ns at tt on the same path (**open**); r10: setup -5.676 ns, hold -0.422 ns at tt; the hold session on r10's route passes every hold and removal item (worst +0.036 ns at ff) | sign-off of run e1; run h1 (`--only routing,slack,electrical,clocks,antenna`) |
 | global routing with no overflow on met1 to met4 | 7,841 overflowing segments after 8 extra iterations (**open**); 9,580 with scan bands of 100 um; 16,249 with the word selects alone; 19,531 before them | run d8 (flow of main); run c8 (9be1071); run b8 (1c365a4); run r4 (093ad4b) |
-| detailed routing, antennas, DRC and LVS clean | router: 1,253 violations after iteration 12, 1,251 of them inside four crossbar SRAMs (h8: 2,008); antenna: 2,092 nets; sign-off: routing 87 shorts and 1,314 rule markers, DRC 652 markers in 8 rules, LVS 1 short and 957 wires on the SRAMs' obstructed met1 (**open**) | sign-off of release run r10 (84c132e); run h8 |
-| static IR drop 3% per rail | 0.47% on VDD, 0.46% on VSS, 157.1 mW (an estimate: the SRAM's power is the specification's figure) | sign-off of run r10 |
-| slew, capacitance and clock slew limits | 6,085 pins over the slew limit and 984 over capacitance at ss; clock pins over 150 ps at tt: 2,843 of 13,592 (**open**) | sign-off of run r10 |
+| detailed routing, antennas, DRC and LVS clean | router: 1,230 violations after the ECO's second route (r10: 1,253, 1,251 of them inside four crossbar SRAMs); antenna: 2,025 nets; sign-off: routing 85 shorts and 1,308 rule markers, DRC 536 markers in 7 rules, LVS 2 shorts and 1,002 wires on the SRAMs' obstructed met1, besides about 4,740 met3 minimum-area markers from the patches that the ECO's extraction dropped (**open**) | sign-off of run e1; release run r10 |
+| static IR drop 3% per rail | 0.47% on VDD, 0.46% on VSS, 157.8 mW (an estimate: the SRAM's power is the specification's figure) | sign-off of run e1 |
+| slew, capacitance and clock slew limits | 2,908 pins over the slew limit and 258 over capacitance at ss (r10: 6,085 and 984); clock pins over 150 ps at tt: 2,943 of 13,592 (**open**) | sign-off of run e1 |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
@@ -131,8 +146,7 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   estimate from a SPEF file over placement estimates lets it finish (run rb, in a scratch `grt`), but
   `grt` leaves it out until a detailed route has judged it.
 - The router stops after iteration 12 (`flow/settings_route.tcl`, from run dr30's counts), and its
-  antenna round runs only on a route with at most 1,000 violations left, so no routed run has antenna
-  diodes yet (run r10: 1,253 violations, 2,092 nets over the antenna ratio).
+  antenna round runs only on a route with at most 1,000 violations left (run r10: 1,253 violations).
 - The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
   and the area mapping first ran to the global route only (runs ctr, r3, b8 and c8); runs rel and r10
   route and sign off the flow with all of them.
@@ -147,20 +161,30 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 - The same RTL synthesized in two folders gave 113,208 and 113,238 cells (the second with the
   assertion, which synthesis removes; the queue and the TDM receiver differed too). The cause was not
   traced; a rebuild at another path may differ by some tens of cells.
-- The ECO stages on the routed database (`flow/eco.tcl`; `make eco_setup` at the slow corner, `make
-  eco_hold` at the fast one) have not run to their end, and `make signoff` leaves them out. The detailed
-  router lays every net with guides again, in the same session as in a fresh one, and drops the wires of
-  a net whose guides are taken away (`scripts/drt_rerun_probe.tcl`), so no call of it routes only the
-  changed nets; the ECO now takes every net's wires off after its incremental global route and routes
-  the repaired netlist whole, a second full detailed route. Its trial on r10's route repaired setup from
-  -5.047 ns on the extraction to -2.481 ns by the repair's estimate, and was stopped in the router's third
-  iteration by a memory guard that kept the sign-off command running beside it (*Release run, wider
-  channels after the trees, and repair after routing*). `final` reads the route stage's database.
+- The ECO's slow session (`flow/eco.tcl`, `make eco_setup`) runs in `make signoff` between `route` and
+  `final`, and adds a second full detailed route (70 minutes on 8 threads here): the detailed router
+  lays every net with guides again in any session and drops the wires of a net whose guides are taken
+  away (`scripts/drt_rerun_probe.tcl`), so no call of it routes only the changed nets. It repairs before
+  that route, so nets that the new route lays longer keep slew and setup misses (run e1: 2,908 slew pins
+  at ss). Its fast session (`make eco_hold`) took hold at ff on the flow's extraction from -0.427 to
+  -0.049 ns on r10's route (run h1), but has not run after the slow session, and `final` reads the slow
+  session's database.
+- OpenRCX's extraction rewrites every net's wire and drops the detailed router's patch rectangles (17 of
+  17 on ORFS's gcd example). Run e1 wrote its database after that extraction, so its layout lacks the
+  12,035 min-area patches of r10's route, and sign-off counts about 4,740 met3 minimum-area markers in
+  DRC and in the routing check. `flow/eco.tcl` now writes the database first; run e2 repeats e1 that way.
+- Antenna diodes on the routed wires (12,609 for 2,092 nets) doubled the ECO router's violations at its
+  first two iterations, so no routed run has diodes yet (run e1: 2,025 nets over the antenna ratio).
+- A placement moves far with small changes to its inputs: a soft blockage over the 63 um strip under
+  the descriptor pair took the placement probe from 3,300 to 12,818 overflow (runs p2 and p3), so a
+  single run of a floorplan setting does not measure that setting alone.
 - Sign-off reads the SRAM view's address and mask pins against the constraints' 1.5 ns, while the flow
   holds them to 0.5 ns in its copy of the view; the view's timing tables end at 0.04 ns either way.
 - `make signoff` has run twice from a clean checkout: at 1ada5cf, which holds the RTL frozen before the
   counters' change (*Sign-off from a clean checkout*), and at 84c132e (run r10, the release run), whose
   sign-off command had to run a second time in the same build after the kernel stopped it for memory.
+  With the ECO's slow session in the chain it has not run from a clean checkout: run e1 took r10's
+  routed database, whose inputs equal the present flow's, and ran the later stages and sign-off on it.
 - The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
   scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
   alone, not in the sign-off constraints.
@@ -223,9 +247,9 @@ machine, it passed in 597 s (bench side and flow to the stitched placement both 
 and scan check 81 of 81; early sign-off 4 checks passed).
 Every stage of the flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile). Runs b7 and
 b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every stage comparable;
-`runs/signoff.csv` holds run rel's figures, made on 8 threads (`signoff run --only ... --record` on
-rel's build at 910e6d9, the first whole run with the detours round the SRAMs); the same `--record` run
-on the release run r10's build wrote a file equal byte for byte, so it is r10's as well.
+`runs/signoff.csv` holds run e1's figures, written by its whole sign-off run with `--record` on 8
+threads (r10's route, then the ECO's slow session, `final` and the GDS of the Makefile as it stands);
+the release run r10's figures are in the release note.
 
 ## Make targets
 
@@ -233,8 +257,8 @@ on the release run r10's build wrote a file equal byte for byte, so it is r10's 
 |---|---|
 | `make synth` | two ORFS syntheses side by side, merged by module into `build/flow/results/1_synth.v` |
 | `make floorplan pins scan pdn place stitch repair detail` | the Tcl stages to detailed placement, each saving its database under `build/flow/results/` |
-| `make cts cts_trim cts_repair cts_hold shift_hold grt route final gds` | clock trees, root delay, setup and hold repair, hold repair in shift mode, global routing with detours round the SRAMs, detailed routing, fill, GDS |
-| `make eco_setup eco_hold` | ECO on the routed database: repair on extracted parasitics, then a whole second detailed route (not yet run to its end, and not part of `make signoff`) |
+| `make cts cts_trim cts_repair cts_hold shift_hold grt route final gds` | clock trees, root delay, setup and hold repair, hold repair in shift mode, global routing with detours round the SRAMs, detailed routing, fill (after `eco_setup`), GDS |
+| `make eco_setup eco_hold` | ECO on the routed database: repair on extracted parasitics, then a whole second detailed route; `final` reads `eco_setup`'s database, and `eco_hold` is not yet part of `make signoff` |
 | `make route-violations` | the router's violations by place: inside each SRAM's outline or outside every macro |
 | `make views` | hand-off views of the final block in `build/flow/views/`: abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of both modes |
 | `make power-sources` | regenerates the grid's feed points for sign-off (`signoff/power_sources.toml`) from the power grid database |
