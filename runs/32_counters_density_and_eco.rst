@@ -305,7 +305,10 @@ the ECO extracted its new wires (``eco_extract after``) before writing the datab
 each net's wire on the way. A scratch test on ORFS's gcd example (its ``5_1_grt.odb``, three router
 iterations) showed it: the DEF written after the route holds 17 patches, the DEF written after
 ``extract_parasitics`` none. ``flow/eco.tcl`` now writes the database before that extraction, and run e2
-repeats e1 with that order.
+repeats e1 with that order (the flow of the commit that adds this record, 8 threads, 4,594 s beside
+other runs). Its router counts equal e1's at every iteration and its stage report after the ECO equals
+e1's (clk_core -3.160 ns, TNS -861.2 ns, 1,259 endpoints); its final DEF holds 11,704 patch rectangles
+(r10 12,035, e1 none). ``signoff run --only routing,drc,slack -j 8`` on e2: the routing check counts 85 shorts and 1,305 markers and no min-area marker (e1: 85, 1,308 and 4,738); its DRC was still running when the session's runs were stopped, so the kit's deck has not judged e2; slack gives e1's figures to the picosecond (setup -3.502 ns at ss, hold -0.344 ns at tt).
 
 The ECO's fast session on r10's route
 -------------------------------------
@@ -361,7 +364,9 @@ reports stand at +0.312, +0.110 and +0.036 ns in func and +0.292, +0.110 and +0.
 ff), against r10's -0.369, -0.422 and -0.313 ns in func. So six hold buffers on the quarter to half path
 close the hold class and review case S3's shift-mode hold on r10's route. Setup at ss is r10's less
 0.2 ns (-5.880 ns), since the session repairs no setup. Its slew and capacitance (6,026 and 984 pins at
-ss) stay r10's.
+ss) stay r10's. Its routing check counts 95 shorts and 4,920 met3 min-area markers, from the same
+extraction before the database was written, and its clock items are r10's (scan_clk's port skew 3.580
+ns, 297 ps of clock pin slew at tt).
 
 What follows
 ------------

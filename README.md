@@ -47,7 +47,10 @@ d8's 38) but gave no less overflow in all, since the counters' region moves with
 width is the setting `crossbar_channel`, still 60 um: after the clock trees (run rc) 100 um took the
 array's overflow from 4,857 to 1,444 but doubled the counters' region's, 8,612 segments in all against
 7,841, with clk_core 1.8 ns worse on the global route.
-The global route still overflows by 7,841 segments; its attempts are listed in `signoff/pending`. Setup
+The global route still overflows by 7,841 segments; its attempts are listed in `signoff/pending`. The
+latest, half the placement density over the counters' region (runs p1 and p2), cleared most of that
+region's overflow but moved it to the queue round the east descriptor SRAM, with over twice the nets
+across SRAMs after the detours, so the placement is unchanged. Setup
 at ss misses by 5.676 ns in the counters' release update, which takes the router's detours round the
 congestion. Repair on the global route's parasitics (run rb) takes clk_core there from -4.256 to -2.058
 ns, with 1,661 more overflow in the congestion report's sum, and is not yet routed. The ECO stage's
@@ -63,7 +66,9 @@ at ss from -5.676 to -3.502 ns (1,804 endpoints, a bucket's direction through a 
 capacitance pins from 984 to 258; the router left 1,230 violations against 1,253, and the clock report
 misses 7 figures at ss and none at ff. Its extraction after the second route dropped the router's
 12,035 patch rectangles before the database was written, which gave 4,737 met3 minimum-area markers in
-DRC and 4,738 in the routing check; the stage now writes its database first. The ECO's hold session has
+DRC and 4,738 in the routing check; the stage now writes its database first, and run e2 (e1 in that
+order, the same router counts and slack) keeps 11,704 patches and has no min-area marker in the routing
+check (its DRC run was stopped unfinished). The ECO's hold session has
 run on r10's route alone (run h1, six hold buffers), not yet after the slow session: there every hold and
 removal item of sign-off passes in both modes at ss, tt and ff (worst +0.036 ns at ff), and setup stays
 at r10's figure (-5.880 ns).
@@ -172,7 +177,8 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 - OpenRCX's extraction rewrites every net's wire and drops the detailed router's patch rectangles (17 of
   17 on ORFS's gcd example). Run e1 wrote its database after that extraction, so its layout lacks the
   12,035 min-area patches of r10's route, and sign-off counts about 4,740 met3 minimum-area markers in
-  DRC and in the routing check. `flow/eco.tcl` now writes the database first; run e2 repeats e1 that way.
+  DRC and in the routing check. `flow/eco.tcl` now writes the database first; run e2 repeats e1 that way
+  with 11,704 patches and no min-area marker in the routing check; the kit's DRC has not judged e2.
 - Antenna diodes on the routed wires (12,609 for 2,092 nets) doubled the ECO router's violations at its
   first two iterations, so no routed run has diodes yet (run e1: 2,025 nets over the antenna ratio).
 - A placement moves far with small changes to its inputs: a soft blockage over the 63 um strip under
