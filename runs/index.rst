@@ -711,3 +711,13 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - 1,285 router violations
      - -
      - *Counters' placement density, and the ECO on extracted parasitics*
+   * - e2, run e1 again with the ECO's database written before its last extraction (8 threads)
+     - de8c769, r10's ``5_2_route.odb``
+     - sign-off of routing and slack (DRC stopped unfinished)
+     - -3.502 (sign-off)
+     - -1,269
+     - -0.256 (sign-off, func at ff)
+     - -
+     - 1,230 router violations; routing check 85 shorts, 1,305 markers, no min-area marker
+     - -
+     - *Counters' placement density, and the ECO on extracted parasitics*

@@ -250,7 +250,8 @@ sign-off session, 1,279 s (bench 16 of 16, mutants and coverage passing, floorpl
 coverage and mutants passing, floorplan and scan check 81 of 81, early sign-off), and at d52f361, beside
 a sign-off session, in 1,329 s. At 6c91c21 (the release note's commit), alone on this session's faster
 machine, it passed in 597 s (bench side and flow to the stitched placement both ended at 468 s; floorplan
-and scan check 81 of 81; early sign-off 4 checks passed).
+and scan check 81 of 81; early sign-off 4 checks passed). At 21f4683, beside the ECO's detailed route of run e2 and
+niced below it, it passed in 906 s.
 Every stage of the flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile). Runs b7 and
 b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every stage comparable;
 `runs/signoff.csv` holds run e1's figures, written by its whole sign-off run with `--record` on 8
