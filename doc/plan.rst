@@ -579,7 +579,9 @@ of ``cred_count``. The port shaper registers them in a clk_quarter register, whi
 every sample, and adds each sample once in clk_core when it sees the flag change. A credit is spent on
 the core edge after its descriptor leaves the release port (through the registered ``rel_fire``). A pick
 counts as in flight from P until that same edge, so a release moves the credits and the picks in flight
-together and leaves their difference alone. The counter is signed, 16 bits wide, and saturates at
+together and leaves their difference alone. ``rel_fire`` is a flop that no reset clears, so every
+transfer ends its pick, those on the edge where the quarter domain enters reset and on the edge after
+it included; the picks in flight are a core count that only ``core_rst_n`` clears. The counter is signed, 16 bits wide, and saturates at
 32,767. It and its flag are core flops that only ``quarter_rst_n`` clears, so a core reset keeps them
 and no sample is counted twice. A quarter reset clears the counter while up to six descriptors of that
 direction are already picked. Those still leave afterwards, so the counter can fall to -6 before the

@@ -126,14 +126,13 @@ module bwm_release (
   end
 
   // Credit spend
-  // A descriptor that leaves on the edge where the core reset asserts has still reached the framer, so
-  // its spend is cleared only with the credit counters, by the quarter reset.
-  always @(posedge core_clk or negedge quarter_rst_n) begin
-    if (!quarter_rst_n)
-      rel_fire <= 1'b0;
-    else
-      rel_fire <= pop;
-  end
+  // rel_fire ends a pick in flight and spends its credit on the edge after its transfer, for every
+  // transfer: no reset clears it. A descriptor that leaves on the edge where the core reset asserts has
+  // still reached the framer, and one that leaves on the edge where the quarter domain enters reset, or
+  // on the edge after it, still ends its pick. rel_valid is 0 throughout a core reset, so rel_fire is 0
+  // from the first core edge in reset.
+  always @(posedge core_clk)
+    rel_fire <= pop;
 
   always @(posedge core_clk) begin
     if (from_store)
