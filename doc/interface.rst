@@ -77,7 +77,8 @@ Ports
    * - ``enq_data[35:0]``
      - in
      - clk_core
-     - {flow[5:0], length[13:0], handle[15:0]}
+     - {flow[5:0], length[13:0], handle[15:0]}, with a length of 0 to 16,383 bytes. A length of 0 is
+       queued and released like any other.
    * - ``enq_drop``
      - out
      - clk_core
@@ -130,24 +131,28 @@ A frame is 2,560 clk_quarter cycles (125 us). The ingress frame timer T counts
 0 to 2,559 and is loaded with 0 in the cycle in which ``tdm_in_fsync`` of the
 reference direction (``TDM_CTRL.ref``) is sampled high. An ingress fsync of any
 direction that is sampled high while T is not 0 sets that direction's bit in
-``TDM_STATUS.misaligned``. Slot p of every direction occupies cycles 5p to 5p+4
-of T. The byte of the cycle in which the strobe is high is taken; with no strobe
-in the window the byte is 0xFF, and with several the last one is taken.
+``STATUS`` bits 3:0. The fsync that loads T, and every fsync sampled in the
+same cycle, sets no misaligned bit. Slot p of every direction occupies cycles 5p
+to 5p+4 of T. The byte of the cycle in which the strobe is high is taken; with
+no strobe in the window the byte is 0xFF, and with several the last one is
+taken.
 
 The egress frame timer E equals T delayed by D = 8 cycles: E = (T - 8) mod
-2560. Egress slot p occupies cycles 5p to 5p+4 of E, ``tdm_out_strobe`` is high
-in cycle 5p, and ``tdm_out_fsync`` in cycle 0. In the egress frame that starts
+2560. After T is reloaded, E runs on for 8 cycles and then restarts at 0.
+Egress slot p occupies cycles 5p to 5p+4 of E, ``tdm_out_strobe`` is high in
+cycle 5p, and ``tdm_out_fsync`` in cycle 0. In the egress frame that starts
 8 cycles after ingress frame k ends, egress slot s of direction d carries the
 ingress byte of direction a, slot b of frame k when the active map entry of
 (d, s) is connected with source (a, b), and the entry's idle code otherwise.
 Until an ingress frame has been written completely after a half-domain reset,
-and while the quarter domain is in reset, the idle code is sent (quarter reset:
-all outputs zero).
+connected slots send 0xFF. While the quarter domain is in reset, all TDM outputs
+are zero.
 
 A reference fsync that is sampled while T is not at its wrap reloads T in mid
 frame, for example after a write that moves ``TDM_CTRL.ref`` to a direction of
 another frame phase. The egress frames around that jump carry mixed data from
-the ingress frames on both sides of it.
+the ingress frames on both sides of it. From the reload of T to the end of the
+egress slot 0 that follows it, the egress bytes of every slot are undefined.
 
 Register map
 ------------
@@ -193,7 +198,8 @@ honour every byte strobe.
      - [3:0] misaligned ingress fsync per direction (sticky, write 1 to clear);
        [8] swap pending, equal to ``XBAR_CTRL`` bit 0; [9] count running; [10]
        copy running; [11] active page
-       (0: A, 1: B); [16] core domain in reset; [17] quarter domain in reset
+       (0: A, 1: B); [16] core domain in reset; [17] quarter domain in reset.
+       Bits 9 and 10 read 0 while the pages are cleared after a half reset.
    * - 0x0010
      - ``NUM_FLOWS``
      - half
@@ -271,7 +277,11 @@ honour every byte strobe.
      - half
      - RW (byte strobes)
      - shadow page entry of egress slot s, direction d: [15] connected; if set
-       [10:9] source direction and [8:0] source slot, else [7:0] idle code
+       [10:9] source direction and [8:0] source slot, else [7:0] idle code.
+       Reads return all 16 bits of an entry as written.
+
+The flow index f runs from 0 to ``NUM_FLOWS`` - 1, and the addresses of higher
+flows are unmapped.
 
 Where requests meet
 -------------------
@@ -321,13 +331,17 @@ Core-domain events are counted in core cycles, and a core register write lands o
      - The swap goes first. The write waits until the copy after the swap has ended (about 512 clk_half
        cycles), and then writes the new shadow page.
    * - Swap request during a copy
-     - The request waits for the copy to end, then the count runs and the swap follows.
+     - The request waits for the copy to end. A map access that waits for the same copy is served
+       first, and the count runs after it. The swap follows the count.
        ``XBAR_CTRL`` bit 0 reads 1 from the request until the swap. A request while one is pending, or
        a write of 0, has no effect.
    * - Swap timing
      - The swap commits at the first ingress frame wrap (T = 0) after a count that no map write has
        followed. The egress frame that starts 8 cycles later is the first on the new page, and
-       ``CONN_COUNT`` changes at that wrap.
+       ``CONN_COUNT`` changes at that wrap. A quarter reset counts as a wrap only as the quarter domain
+       enters reset after an odd number of clk_quarter edges since it last left reset: a swap whose
+       count is done then commits. Leaving reset commits no swap, and a swap still pending after a
+       quarter reset commits at the first wrap after it.
    * - Access to a core register while the core domain is in reset
      - SLVERR, and the write changes nothing. So is an access during which the core domain enters
        reset. Once ``STATUS`` bit 16 reads 0, core register accesses are served.
