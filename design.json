@@ -71,7 +71,7 @@
       "+test=swap",
       "+test=limits",
       "+test=tdm_edges",
-      "+test=credits",
+      "+test=credits,quarter_credits",
       "+test=sync_phase",
       "+test=stamp",
       "+test=rates",

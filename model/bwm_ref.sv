@@ -556,6 +556,17 @@ package bwm_ref_pkg;
         model_error($sformatf("direction %0d released %0d packets on %0d framer credits since the quarter reset", d, released[d], granted[d]));
     endfunction
 
+    // A descriptor that leaves on the core edge after the quarter domain enters reset spends its credit on
+    // the next edge, while the counter is held cleared: its pick ends and no credit is charged.
+    function void end_pick(int d);
+      if (picked_before_total > 0 && picked_before[d] > 0) begin
+        picked_before_total--;
+        picked_before[d]--;
+        if (picked_before_total == 0)
+          end_picked_before();
+      end
+    endfunction
+
     function longint balance(int d);
       return granted[d] - released[d];
     endfunction

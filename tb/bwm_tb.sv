@@ -500,7 +500,10 @@ module bwm_tb;
     length = data[29:16];
     handle = data[15:0];
     queues.release_packet(at_edge, dir, flow, length, handle);
-    credits.spend(dir);
+    if (in_reset[QUARTER] && at_edge == entry_edge[QUARTER] + 1)
+      credits.end_pick(dir);
+    else
+      credits.spend(dir);
     framer_buffer[dir]++;
     buckets.debit(flow, length, at_edge);
     capacity.debit(dir, length);
@@ -1967,6 +1970,108 @@ module bwm_tb;
     while (in_reset[CORE])
       @(ev_core);
     configure_flows(16, DIRECTIONS);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------
+  // test=quarter_credits (rule 5): a pick is in flight until the core edge after its descriptor leaves
+  // the release port, so the transfers on the edge where the quarter domain enters reset and on the
+  // edge after it still end their picks, and repeated quarter resets leave no pick counted in flight
+
+  localparam int QUARTER_DIRECTION = 1;
+  localparam int QUARTER_FLOW = 5;
+  localparam int QUARTER_BUFFERS = 12;
+  localparam int QUARTER_RESETS = 3;
+
+  task automatic expect_quarter_credits(input int expected, input string when);
+    int value;
+    reg_read(credits_addr(QUARTER_DIRECTION), value);
+    if (value != expected || longint'(value) != credits.balance(QUARTER_DIRECTION))
+      fail($sformatf("%s: CREDITS[%0d] reads %0d, expected %0d (the framer holds %0d outstanding)", when, QUARTER_DIRECTION, value, expected, credits.balance(QUARTER_DIRECTION)));
+  endtask
+
+  // Six picked descriptors wait in the release FIFO when rst_quarter_n falls right after the quarter
+  // edge Q0, and rel_ready rises in the next core cycle. The domain enters reset on Q0 + 8, and a
+  // descriptor leaves on every core edge up to the one after the entry.
+  task automatic quarter_credits_round(input int round);
+    longint first_edge;
+    longint first_tick;
+    longint entry;
+    bit left [longint];
+    rel_ready_next = 0;
+    for (int i = 0; i < QUARTER_BUFFERS; i++)
+      enq_script.push_back('{flow: QUARTER_FLOW, length: 64});
+    while (enq_script.size() > 0 || enq_have)
+      @(ev_core);
+    wait_core(16);
+    if (!rel_valid)
+      fail($sformatf("reset %0d: no descriptor offered with rel_ready low", round));
+
+    @(ev_quarter);
+    first_edge = edge_count;
+    first_tick = quarter_ticks;
+    rst_quarter_n = 0;
+    rel_ready_next = 1;
+    while (!in_reset[QUARTER]) begin
+      @(ev_core);
+      if (rel_fire)
+        left[edge_count + 1] = 1;
+    end
+    entry = entry_edge[QUARTER];
+    if (entry != first_edge + 8)
+      fail($sformatf("reset %0d: quarter domain entered reset %0d core edges after Q0", round, entry - first_edge));
+    for (longint e = first_edge + 2; e <= entry + 1; e++)
+      if (!left.exists(e))
+        fail($sformatf("reset %0d: no transfer on core edge Q0 + %0d (entry at Q0 + %0d)", round, e - first_edge, entry - first_edge));
+
+    while (quarter_ticks < first_tick + 6)
+      @(ev_quarter);
+    rst_quarter_n = 1;
+    while (!port_ready(QUARTER))
+      @(ev_core);
+    wait_quiet(48, 4000);
+    if (queues.outstanding() > 0 || rel_valid)
+      fail($sformatf("reset %0d: %0d descriptors still queued or offered", round, queues.outstanding()));
+    expect_quarter_credits(QUARTER_BUFFERS, $sformatf("after quarter reset %0d", round));
+  endtask
+
+  task automatic test_quarter_credits();
+    longint start;
+    longint released;
+    int value;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      framer_window[d] = QUARTER_BUFFERS;
+      framer_drain_every[d] = 1;
+      framer_return[d] = 1;
+    end
+    bring_up();
+    reg_write(port_capacity_addr(QUARTER_DIRECTION), 16'hFFFF);
+    set_flow(QUARTER_FLOW, QUARTER_DIRECTION, 0, 20'hFFFFF, 16'hFFFF, DESCRIPTORS, 1);
+    wait_frames(1);
+    expect_quarter_credits(QUARTER_BUFFERS, "before the quarter resets");
+
+    for (int round = 1; round <= QUARTER_RESETS; round++)
+      quarter_credits_round(round);
+
+    // no more credits: the 12 held pass and no pick is left in flight to block one of them
+    framer_return[QUARTER_DIRECTION] = 0;
+    wait_core(16);
+    start = flow_releases[QUARTER_FLOW];
+    for (int i = 0; i < 16; i++)
+      enq_script.push_back('{flow: QUARTER_FLOW, length: 64});
+    while (enq_script.size() > 0 || enq_have)
+      @(ev_core);
+    wait_quiet(64, 4000);
+    released = flow_releases[QUARTER_FLOW] - start;
+    reg_read(credits_addr(QUARTER_DIRECTION), value);
+    $display("quarter_credits: %0d of 16 packets released on %0d credits after %0d quarter resets, CREDITS[%0d] reads %0d", released, QUARTER_BUFFERS, QUARTER_RESETS, QUARTER_DIRECTION, value);
+    if (released != QUARTER_BUFFERS)
+      fail($sformatf("%0d packets released on %0d credits after %0d quarter resets", released, QUARTER_BUFFERS, QUARTER_RESETS));
+    if (value != 0 || longint'(value) != credits.balance(QUARTER_DIRECTION))
+      fail($sformatf("CREDITS[%0d] reads %0d after its credits were spent, the framer holds %0d outstanding", QUARTER_DIRECTION, value, credits.balance(QUARTER_DIRECTION)));
+
+    framer_return[QUARTER_DIRECTION] = 1;
+    drain(4000);
+    check_counters(QUARTER_FLOW, QUARTER_FLOW);
   endtask
 
   // ---------------------------------------------------------------------------------------------------
@@ -3562,6 +3667,7 @@ module bwm_tb;
       "tdm_edges": test_tdm_edges();
       "swap": test_swap();
       "credits": test_credits();
+      "quarter_credits": test_quarter_credits();
       "resets": test_resets();
       "sync_phase": test_sync_phase();
       "stamp": test_stamp();
