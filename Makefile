@@ -245,8 +245,11 @@ clock-report: $(CLOCK_DB) $(SRAM_LIB) $(filter-out placement,$(CLOCK_SPEF_ss) $(
 	mkdir -p $(LOGS) $(BWM_BUILD)/reports
 	status=0; $(call CLOCK_REPORT,ss) || status=1; $(call CLOCK_REPORT,ff) || status=1; exit $$status
 
-# The report must fail on a database without clock trees, on a SPEF that is missing, and on one that
-# holds only the first 50,000 nets.
+# The report must fail on a database without clock trees, on a SPEF that is missing, on one that holds
+# only the first 50,000 nets, and on a database in which one launch register of the clk_core to clk_half
+# crossing, a counters' read word bit that starts no endpoint's worst path, takes its clock two tree
+# levels up (scripts/clock_tap_fault.tcl), with the placement estimate for the moved pin.
+CLOCK_FAULT_REGISTER := u_counters/cb_rdata[8]$$_DFF_PN0_
 clock-report-fault: $(RESULTS)/3_4_placed.odb $(CLOCK_DB) $(SRAM_LIB) $(CLOCK_SPEF_ss)
 	mkdir -p $(LOGS) $(BWM_BUILD)/faults
 	if ODB=$(RESULTS)/3_4_placed.odb CORNER=ss SPEF=placement REPORT=$(BWM_BUILD)/faults/clocks_placed.rpt \
@@ -262,6 +265,12 @@ clock-report-fault: $(RESULTS)/3_4_placed.odb $(CLOCK_DB) $(SRAM_LIB) $(CLOCK_SP
 	    $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/clock_report_fault_part.log 2>&1; then \
 	  echo "clock-report-fault: the report passed a SPEF without most nets"; exit 1; fi
 	grep 'without parasitics' $(LOGS)/clock_report_fault_part.log
+	ODB=$(CLOCK_DB) FAULTY=$(BWM_BUILD)/faults/clock_tap.odb REGISTER='$(CLOCK_FAULT_REGISTER)' LEVELS=2 \
+	  $(OPENROAD) scripts/clock_tap_fault.tcl > $(LOGS)/clock_report_fault_tap.log 2>&1
+	if ODB=$(BWM_BUILD)/faults/clock_tap.odb CORNER=ss SPEF=placement REPORT=$(BWM_BUILD)/faults/clocks_tap.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl >> $(LOGS)/clock_report_fault_tap.log 2>&1; then \
+	  echo "clock-report-fault: the report passed an early launch register"; exit 1; fi
+	grep '^clk_core to clk_half .* FAIL .*cb_rdata\[8\]' $(BWM_BUILD)/faults/clocks_tap.rpt
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and our own checks.
 # Each step runs even when one before it fails, and the summary lists every result.

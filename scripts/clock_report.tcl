@@ -151,8 +151,8 @@ line ""
 
 # Paths between clocks
 # Each group is every path from registers or ports of one clock to those of another, with one path per
-# endpoint. A group without a path says so. The registers that launch and capture its setup paths are
-# kept for the crossing skew below, by name, since the next search frees the paths.
+# endpoint. A group without a path says so. The endpoints of its setup paths are kept for the crossing
+# skew below, by name, since the next search frees the paths.
 proc group_paths {launch capture side} {
   return [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -180,22 +180,16 @@ foreach launch {clk_core clk_half clk_quarter} {
     }
     foreach {check side} {setup max hold min} {
       set paths [group_paths $launch $capture $side]
-      set launch_pins {}
-      set capture_pins {}
+      set endpoints {}
       set worst ""
       foreach path $paths {
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
           set worst $path
         }
-        foreach {end point} [list launch [get_property $path startpoint] capture [get_property $path endpoint]] {
-          set clock_pin [register_clock_pin $point]
-          if {$clock_pin ne "" && [info exists arrivals($clock_pin)]} {
-            dict set ${end}_pins $clock_pin $arrivals($clock_pin)
-          }
-        }
+        lappend endpoints [get_full_name [get_property $path endpoint]]
       }
       if {$side eq "max"} {
-        dict set crossings "$launch to $capture" [list [llength $paths] $launch_pins $capture_pins]
+        dict set crossings "$launch to $capture" $endpoints
       }
       if {$worst eq ""} {
         line [format "%-26s %-5s %9d %9s  %s" "$launch to $capture" $check 0 - "no paths"]
@@ -217,17 +211,53 @@ foreach launch {clk_core clk_half clk_quarter} {
 line ""
 
 # Skew at the crossings
-# For each pair of clocks we take every register that launches or captures a setup path between them,
-# and report the largest difference between a capture and a launch arrival, which bounds every pair.
-line [format "%-26s %9s %9s %11s %11s  %s" "crossing (launch, capture)" launches captures "launch(ns)" "capture(ns)" "skew(ns)"]
-dict for {name crossing} $crossings {
-  lassign $crossing count launch_pins capture_pins
-  if {!$count} {
-    line [format "%-26s %9d %9d %11s %11s  %s" $name 0 0 - - "no paths"]
+# The capture registers of a group are the endpoints of its setup paths, and its launch registers are
+# every register start point in the fan-in of those endpoints that the launch clock clocks, whether or
+# not it starts an endpoint's worst path. The skew judged is the largest difference between a capture
+# and a launch arrival of the group, which bounds every pair. Beside it stands the largest difference
+# within a pair joined by a path, with that pair.
+proc clock_pin_of {point} {
+  if {![info exists ::clock_pin_cache($point)]} {
+    set ::clock_pin_cache($point) [register_clock_pin [get_pins $point]]
+  }
+  return $::clock_pin_cache($point)
+}
+
+line [format "%-26s %9s %9s %11s %11s %9s  %-4s  %8s  %s" "crossing (launch, capture)" launches captures \
+  "launch(ns)" "capture(ns)" "skew(ns)" "" "pair(ns)" "worst joined pair (launch, capture)"]
+dict for {name endpoints} $crossings {
+  set launch [lindex $name 0]
+  if {![llength $endpoints]} {
+    line [format "%-26s %9d %9d %11s %11s %9s" $name 0 0 - - "no paths"]
     continue
   }
+  set launch_pins {}
+  set capture_pins {}
+  set skew -1.0
+  set worst_pair {}
+  foreach endpoint $endpoints {
+    set capture_pin [clock_pin_of $endpoint]
+    if {$capture_pin eq "" || ![info exists arrivals($capture_pin)]} {
+      continue
+    }
+    set capture_time $arrivals($capture_pin)
+    dict set capture_pins $capture_pin $capture_time
+    foreach start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] {
+      set launch_pin [clock_pin_of [get_full_name $start]]
+      if {$launch_pin eq "" || ![info exists arrivals($launch_pin)]
+          || [pin_clock [get_pins $launch_pin]] ne $launch} {
+        continue
+      }
+      dict set launch_pins $launch_pin $arrivals($launch_pin)
+      set pair_skew [expr {abs($capture_time - $arrivals($launch_pin))}]
+      if {$pair_skew > $skew} {
+        set skew $pair_skew
+        set worst_pair [list $launch_pin $capture_pin]
+      }
+    }
+  }
   if {![dict size $launch_pins] || ![dict size $capture_pins]} {
-    line [format "%-26s %9d %9d %11s %11s  %s" $name [dict size $launch_pins] [dict size $capture_pins] - - \
+    line [format "%-26s %9d %9d %11s %11s %9s" $name [dict size $launch_pins] [dict size $capture_pins] - - \
       "ports only"]
     continue
   }
@@ -235,10 +265,11 @@ dict for {name crossing} $crossings {
   set launch_high [tcl::mathfunc::max {*}[dict values $launch_pins]]
   set capture_low [tcl::mathfunc::min {*}[dict values $capture_pins]]
   set capture_high [tcl::mathfunc::max {*}[dict values $capture_pins]]
-  set skew [expr {max(abs($capture_high - $launch_low), abs($launch_high - $capture_low))}]
-  line [format "%-26s %9d %9d %11s %11s  %.3f %s" $name [dict size $launch_pins] [dict size $capture_pins] \
-    [format "%.2f-%.2f" $launch_low $launch_high] [format "%.2f-%.2f" $capture_low $capture_high] $skew \
-    [judge [expr {$skew <= $crossing_skew_limit}]]]
+  set bound [expr {max(abs($capture_high - $launch_low), abs($launch_high - $capture_low))}]
+  line [format "%-26s %9d %9d %11s %11s %9.3f  %-4s  %8.3f  %s, %s" $name [dict size $launch_pins] \
+    [dict size $capture_pins] [format "%.2f-%.2f" $launch_low $launch_high] \
+    [format "%.2f-%.2f" $capture_low $capture_high] $bound [judge [expr {$bound <= $crossing_skew_limit}]] \
+    $skew [lindex $worst_pair 0] [lindex $worst_pair 1]]
 }
 line ""
 line "misses: $misses"
