@@ -14,7 +14,13 @@ reports, the floorplan and scan check and the scan shift simulation were made by
 database with the scripts of this repository. Its sign-off command was stopped by the kernel's
 out-of-memory killer while other runs shared the machine, and was run again in the same build with the
 same command, beside one other run; the sign-off figures below are those of that second pass, which gave
-SIGNOFF OPEN. The block is not signed off (see Known limitations).
+SIGNOFF OPEN. The block is not signed off (see Known limitations). The clock tables under Clocks are the
+exception: they come from run r11r, the final database of run r11's route (a clean checkout of fd7f6d6,
+whose release stage keeps ``rel_fire`` without reset) without the ECO, measured by the clock report that
+takes every register in the fan-in of a crossing's capture registers as a launch register (runs: Picks
+in flight across a quarter reset, the clock report's crossing sets, and run r11). r10's database is not
+at hand to be measured that way, and its crossing figures, from the start points of each endpoint's
+worst path alone, are lower bounds.
 
 Hand-off views
 --------------
@@ -69,8 +75,8 @@ SPEF sessions run first, since the clock report reads their files.
 
 ``make clock-report`` adds ``build/flow/reports/clocks_ss.rpt`` and ``clocks_ff.rpt``, the clock and
 inter-clock report described under Clocks, from the final database and the SPEF of each corner, one
-corner a session (in run r10 about a minute and a half each). It fails while any clock figure misses
-its target, as it does for run r10 (seven misses at ss and one at ff), and writes both reports
+corner a session (in run r11r about a minute and a half each). It fails while any clock figure misses
+its target, as it does for run r11r (nine misses at ss, none at ff), and writes both reports
 regardless.
 
 Outline, pins and layers
@@ -207,7 +213,8 @@ AXI4-Lite port against clk_half, so the framers and the AXI master must run on d
 same phase, rising together with the block's. ``clk_core`` and ``scan_clk`` are assumed to be driven by
 ``sky130_fd_sc_hd__clkbuf_8``.
 
-Measured on run r10's final database by ``make clock-report``, with each corner's SPEF:
+Measured on run r11r's final database (run r11's route of fd7f6d6, without the ECO) by the clock
+report of ``make clock-report``, with each corner's SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -220,31 +227,29 @@ Measured on run r10's final database by ``make clock-report``, with each corner'
      - Skew at ff, ns
    * - clk_core
      - 13,028
-     - 4.061 (3.425 to 4.860), **missed**
-     - 1.435, **missed**
-     - 1.548 (1.331 to 1.837)
-     - 0.506
+     - 3.887 (3.454 to 4.481), **missed**
+     - 1.027, **missed**
+     - 1.481 (1.327 to 1.738)
+     - 0.411
    * - clk_half
      - 431
-     - 4.803 (4.104 to 5.612), **missed**
-     - 1.508, **missed**
-     - 1.754 (1.472 to 2.088)
-     - 0.615, **missed**
+     - 4.388 (4.027 to 5.137), **missed**
+     - 1.110, **missed**
+     - 1.638 (1.452 to 1.891)
+     - 0.439
    * - clk_quarter
      - 163
-     - 4.048 (3.908 to 4.105)
-     - 0.197
-     - 1.447 (1.393 to 1.471)
-     - 0.078
+     - 4.487 (4.276 to 5.276), **missed**
+     - 1.000, **missed**
+     - 1.613 (1.528 to 1.922)
+     - 0.394
 
-Skew at the registers of each crossing at ss: clk_core to clk_half 0.136 ns, clk_quarter to clk_core
-0.387 ns, and clk_half to clk_core 1.011, clk_half to clk_quarter 1.506 and clk_quarter to clk_half
-1.704 ns, **missed**; at ff every crossing is within 0.7 ns (clk_quarter to clk_half 0.694 ns).
-The functional timing models of run r10 give the tree as 0.436 to 4.816 ns from the ``clk_core`` pin at
-ss (rising), where the shortest branch is the dividers' early tap, and 0.173 to 1.821 ns at ff. These
-are estimates, since the tree's arcs reach the SRAMs' clock pins.
+The crossing skew is the largest difference between the clock arrival of any capture register of a
+crossing and that of any launch register, where the launch registers are every register start point in
+the fan-in of the capture registers. At ss, with the largest difference within a pair joined by a path
+in brackets: clk_core to clk_half 0.266 ns (0.265), clk_half to clk_core 0.708 ns (0.644), **missed**, clk_half to clk_quarter 0.449 ns (0.315), clk_quarter to clk_core 1.564 ns (1.463), **missed**, clk_quarter to clk_half 0.955 ns (0.863), **missed**. At ff every crossing is within 0.7 ns (clk_core to clk_half 0.090, clk_half to clk_core 0.241, clk_half to clk_quarter 0.319, clk_quarter to clk_core 0.490, clk_quarter to clk_half 0.350 ns).
 
-The six inter-clock groups of run r10, with the SPEF of each corner and the functional constraints as
+The six inter-clock groups of run r11r, with the SPEF of each corner and the functional constraints as
 sign-off reads them. A group counts one path per endpoint, and the worst path of each group is named in
 the report (``build/flow/reports/clocks_ss.rpt`` and ``clocks_ff.rpt``) and in the second table.
 
@@ -259,16 +264,16 @@ the report (``build/flow/reports/clocks_ss.rpt`` and ``clocks_ff.rpt``) and in t
      - Hold, ff (ns)
    * - clk_core to clk_half
      - 34
-     - 3.651
-     - 0.797
-     - 9.192
-     - 0.303
+     - 1.868
+     - 1.105
+     - 8.720
+     - 0.375
    * - clk_half to clk_core
      - 3,189
-     - 1.715
-     - 0.771
-     - 8.326
-     - 0.098
+     - 0.604
+     - 0.956
+     - 8.153
+     - 0.162
    * - clk_core to clk_quarter
      - none
      - no paths
@@ -276,26 +281,26 @@ the report (``build/flow/reports/clocks_ss.rpt`` and ``clocks_ff.rpt``) and in t
      - no paths
      - no paths
    * - clk_quarter to clk_core
-     - 223
-     - 1.424
-     - 1.006
-     - 8.012
-     - 0.174
+     - 222
+     - 0.733
+     - 1.861
+     - 7.752
+     - 0.509
    * - clk_half to clk_quarter
      - 81
-     - 16.125
-     - 0.995
-     - 20.761
-     - 0.315
+     - 17.268
+     - 0.945
+     - 21.205
+     - 0.409
    * - clk_quarter to clk_half
      - 266
-     - 12.540
-     - -0.369, **missed**
-     - 19.660
-     - -0.313, **missed**
+     - 10.594
+     - 0.280
+     - 19.048
+     - -0.124, **missed**
 
-The worst path of each group, as the reports of run r10 name its start and end registers (without the
-synthesis suffix and pin). It is the same at both corners except for the setup of clk_half to clk_core.
+The worst path of each group, as the reports of run r11r name its start and end registers (without
+the synthesis suffix and pin), at ss and, where it differs, at ff.
 
 .. list-table::
    :header-rows: 1
@@ -312,32 +317,35 @@ synthesis suffix and pin). It is the same at both corners except for the setup o
      - ``u_clocks/u_core_rst_sync/second_stage`` to ``u_axi/core_in_reset``
    * - clk_half to clk_core
      - setup
-     - ss: ``u_axi/access_addr[7]`` to the gate pin of ``g_bucket[24].u_bucket/u_control_gate/u_cell``;
-       ff: ``u_axi/access_wdata[15]`` to ``g_bucket[13].u_bucket/rate[15]``
+     - ss: ``u_axi/access_addr[6]`` to the gate pin of ``g_bucket[21].u_bucket/u_control_gate/u_cell``;
+       ff: ``u_axi/access_addr[5]`` to the gate pin of ``g_bucket[21].u_bucket/u_control_gate/u_cell``
    * - clk_half to clk_core
      - hold
      - ``u_axi/cb_start`` to ``u_axi/start_seen``
-   * - clk_half to clk_quarter
-     - setup
-     - ``u_xbar/reference_direction[0]`` to ``u_tdm_rx/ingress_word[15]``
-   * - clk_half to clk_quarter
-     - hold
-     - ``u_xbar/egress_word[11]`` to ``u_tdm_tx/tdm_out_data[11]``
    * - clk_quarter to clk_core
      - setup
-     - ``u_tdm_rx/frame_toggle`` to ``g_direction[3].u_port_shaper/ok_with_grant``
+     - ss: ``u_tdm_rx/frame_toggle`` to ``g_direction[0].u_port_shaper/ok_without_grant``;
+       ff: ``u_tdm_rx/frame_toggle`` to ``g_direction[3].u_port_shaper/ok_with_grant``
    * - clk_quarter to clk_core
      - hold
-     - ``g_direction[3].u_port_shaper/credit_toggle`` to ``g_direction[3].u_port_shaper/credit_seen``
+     - ``g_direction[2].u_port_shaper/credit_toggle`` to ``g_direction[2].u_port_shaper/credit_seen``
+   * - clk_half to clk_quarter
+     - setup
+     - ss: ``u_xbar/reference_direction[0]`` to ``u_tdm_rx/ingress_word[0]``;
+       ff: ``u_xbar/reference_direction[0]`` to ``u_tdm_rx/ingress_word[28]``
+   * - clk_half to clk_quarter
+     - hold
+     - ``u_xbar/egress_word[1]`` to ``u_tdm_tx/tdm_out_data[1]``
    * - clk_quarter to clk_half
      - setup
-     - ``u_tdm_rx/ingress_slot[5]`` to ``u_xbar/xb_rdata[2]``
+     - ``u_tdm_rx/ingress_slot[3]`` to ``u_xbar/map_read_slot[14]``
    * - clk_quarter to clk_half
      - hold
-     - ``u_tdm_rx/ingress_parity`` to ``u_xbar/data_write_enable[0]``
+     - ``u_tdm_rx/quarter_phase`` to ``u_xbar/phase_seen``
 
-The two hold misses end at ``u_xbar/data_write_enable[0]`` from ``u_tdm_rx/ingress_parity``, where
-clk_half's leaves reach up to 5.612 ns at ss against clk_quarter's 4.105 ns.
+
+The hold miss at ff ends at ``u_xbar/phase_seen`` from ``u_tdm_rx/quarter_phase``; sign-off counts it at tt
+and ff in func mode (-0.041 and -0.124 ns).
 
 Divider sync
 ------------
@@ -602,9 +610,10 @@ Known limitations
   ``u_xbar/data_write_enable[0]``. Its antenna check found 2,092 nets over the ratio. The router left
   1,253 violations after iteration 12, and the global route still takes 47 nets across SRAMs after the
   detours. The pending list of the sign-off configuration gives every open item with its figure.
-* Run r10's clock trees miss the insertion targets of clk_core (4.061 ns mean) and clk_half (4.803 ns)
-  at ss, the 0.6 ns skew of clk_core and clk_half at ss and of clk_half at ff, and the 0.7 ns crossing
-  skew from clk_half to clk_core, clk_half to clk_quarter and clk_quarter to clk_half at ss.
+* Run r11r's clock trees miss the insertion targets of all three clocks at ss (3.887, 4.388 and 4.487 ns
+  mean), the 0.6 ns skew of each domain at ss, and the 0.7 ns crossing skew from clk_half to clk_core,
+  clk_quarter to clk_core and clk_quarter to clk_half at ss; at ff every clock figure passes. Run r10's
+  trees missed the insertion of clk_core and clk_half and their skew at ss, and clk_half's skew at ff.
 * The SRAMs have a typical view only, which stands in at both corners. Every figure through an SRAM pin
   is an estimate. In the models this concerns only the clock tree arcs, since no data port reaches an
   SRAM pin before a flop.

@@ -721,3 +721,23 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - 1,230 router violations; routing check 85 shorts, 1,305 markers, no min-area marker
      - -
      - *Counters' placement density, and the ECO on extracted parasitics*
+   * - r11, ``make gds`` from a clean checkout (8 threads), the ECO's slow session stopped
+     - fd7f6d6
+     - detailed route
+     - -4.541 (global route); -1.012 (placed)
+     - -32.0 (placed)
+     - -
+     - 11,061
+     - 1,810 router violations
+     - -
+     - *Picks in flight across a quarter reset, the clock report's crossing sets, and run r11*
+   * - r11r, r11's route through ``final`` and the GDS without the ECO, signed off (6 threads)
+     - 54df616, r11's ``5_2_route.odb``
+     - sign-off
+     - -5.842 (sign-off)
+     - -6,949
+     - -0.124 (sign-off, func at ff)
+     - -
+     - 890 (kit deck); routing check 92 shorts, 1,898 markers
+     - 1.170
+     - *Picks in flight across a quarter reset, the clock report's crossing sets, and run r11*
