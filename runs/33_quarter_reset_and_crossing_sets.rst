@@ -1,5 +1,5 @@
 Picks in flight across a quarter reset, the clock report's crossing sets, and run r11
-===================================================================================
+=====================================================================================
 
 Picks in flight across a quarter reset
 --------------------------------------
@@ -194,3 +194,8 @@ at 1.111 ns and names ``u_counters/cb_rdata[8]``.
 What was not run: the ECO's slow and hold sessions on r11, the views' abstract LEF and timing models of
 r11r, ``make clock-report-fault`` as a whole on r11r (its fourth case was run by hand as above), and a
 sign-off of r11 with the ECO.
+
+``runs/signoff.csv`` is now run r11r's: ``signoff run signoff/bwm.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 4 --out build/signoff_record``
+in r11r's folder (35 min, beside the whole sign-off) wrote its 17 figures (``record``: N/A, written and
+not compared); setup -5.8418 ns, hold -0.526474 ns, cell area 1.1699e+06 um2, power 157.69 mW.

@@ -8,7 +8,7 @@ framers' packet credits. It is one flat sky130hd block with eight `sky130_sram_2
 macros, clocked by clk_core at 81.92 MHz with clk_half and clk_quarter divided on the block, in a
 functional and a scan shift mode.
 
-![Routed bwm, release run r10](runs/img/31_r10_routed.png)
+![Routed bwm, run r11 (fd7f6d6, the route stage)](runs/img/33_r11_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design
 review in `doc/design_review.rst`, the notes for chip integration in `doc/integration.rst`, and the
@@ -16,111 +16,74 @@ release note of version 1.0 in `doc/release_1.0.rst`.
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is handed off with listed misses from its release run, r10:
-`make signoff` in a clean checkout of 84c132e on 8 threads, every stage from synthesis (184 minutes on
-this machine), with the detours round the SRAMs in the global route and the router stopped after
-iteration 12 (*Release run, wider channels after the trees, and repair after routing*). Its sign-off
-command was stopped once by the kernel's out-of-memory killer while other runs shared the machine, and
-was run again in the same build with the same command; that pass gave SIGNOFF OPEN: 22 checks pass,
-`record` among them, and routing, antenna, DRC, LVS, slack, clocks and electrical are open, each a row of
-`signoff/pending`. The release bars (`signoff run --release`) and the release note are in
-`doc/release_1.0.rst`. Run r10 repeats run rel, which built the same flow in steps, to the figure.
-`make signoff`'s own steps:
+The block is **not signed off**. The latest run is r11, from a clean checkout of fd7f6d6 on 8 threads
+(`NUM_CORES=8 make gds`, every stage from synthesis; the release stage's `rel_fire` without reset). Its
+route stage ended after 3 h 50 min on this machine (synthesis 316 and 461 s side by side, repair 1,003 s,
+`cts_repair` 2,440 s, `grt` 935 s, `route` 7,897 s), and the ECO's slow session, which routes the whole
+block once more, was stopped in its first minutes, since it would not have ended in the time left for
+sign-off. Run r11r is r11's routed database (`5_2_route.odb`) taken through `flow/final.tcl` and the GDS
+in a scratch build, without the ECO, and signed off there at 54df616 (the bench, scripts and documents of
+this commit; RTL and flow equal fd7f6d6's) with `signoff run signoff/bwm.toml -j 6`, beside the own checks
+of `make signoff` (*Picks in flight across a quarter reset, the clock report's crossing sets, and run
+r11*):
 
 ```
-SIGNOFF OPEN bwm (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks,
-electrical; not applicable: lock, frozen, rebuilt, levels, faults
-FAIL  make --no-print-directory clock-report    (7 misses at ss, 1 at ff)
-pass  make --no-print-directory check-floorplan PLACED=.../6_final.odb    (81 passed, 0 failed)
-pass  make --no-print-directory scan-sim ODB=.../6_final.odb    (SCAN PASS, 200 s)
-pass  make --no-print-directory reset-sim    (RESET PASS)
-pass  make --no-print-directory views
+SIGNOFF FAIL bwm (not signed off): 21 passed; failed: record; open: routing, antenna, drc, lvs, slack,
+clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+FAIL  clock report at ss    (9 misses: insertion and skew of every clock, 3 crossings)
+pass  clock report at ff    (0 misses)
+pass  check-floorplan on 6_final.odb    (81 passed, 0 failed, 0 skipped)
+pass  scan-sim on 6_final.odb    (SCAN PASS, 278 s)
+pass  reset-sim    (RESET PASS, on the RTL of fd7f6d6)
+not run  views: only the SPEF at ss and ff (for the clock report); no abstract LEF or timing model of r11r
 ```
 
-The detours took the router's violations from run h8's 2,008 to 1,253, sign-off's routing shorts from
-125 to 87, the kit's DRC markers from 3,231 to 652 and the wires on the SRAMs' inner met1 from 15,624 to
-957. 1,251 of the 1,253 violations still lie inside SRAMs: 47 nets run across them after the detours,
-most of them detour pieces that the global route pushes out of the full 60 um channels between the
-array's columns, and three nets of clk_core's upper tree, which the detours leave as they are. Channels
-of 100 um between the columns halved the nets across SRAMs at the placement probe (run w1: 18 against
-d8's 38) but gave no less overflow in all, since the counters' region moves with each placement; the
-width is the setting `crossbar_channel`, still 60 um: after the clock trees (run rc) 100 um took the
-array's overflow from 4,857 to 1,444 but doubled the counters' region's, 8,612 segments in all against
-7,841, with clk_core 1.8 ns worse on the global route.
-The global route still overflows by 7,841 segments; its attempts are listed in `signoff/pending`. The
-latest, half the placement density over the counters' region (runs p1 and p2), cleared most of that
-region's overflow but moved it to the queue round the east descriptor SRAM, with over twice the nets
-across SRAMs after the detours, so the placement is unchanged. Setup
-at ss misses by 5.676 ns in the counters' release update, which takes the router's detours round the
-congestion. Repair on the global route's parasitics (run rb) takes clk_core there from -4.256 to -2.058
-ns, with 1,661 more overflow in the congestion report's sum, and is not yet routed. The ECO stage's
-trial on r10's route (run re) was stopped in the router's third iteration; run e1 below ran it to its end.
+`record` failed because `runs/signoff.csv` then held run e1's figures (setup -5.842 ns against e1's
+recorded -3.502 ns); `signoff run signoff/bwm.toml --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record -j 4` in the same folder then wrote r11r's 17 figures into it. Each open item is a row of `signoff/pending` with its figure.
+Release 1.0 was handed off with listed
+misses from its release run r10 (`doc/release_1.0.rst`, whose release bars and figures stay r10's).
 
-Since the release, the ECO's slow session runs between `route` and `final` (`flow/eco.tcl`; *Counters'
-placement density, and the ECO on extracted parasitics*). Run e1 is that session on r10's routed
-database, then `final`, the GDS and the whole sign-off command on 8 threads: SIGNOFF OPEN, 21 checks
-pass (`record` wrote the run's figures to `runs/signoff.csv` and was not compared), and the same seven
-are open. On the extraction of its own wires clk_core went from -5.047 to -3.160 ns; in sign-off, setup
-at ss from -5.676 to -3.502 ns (1,804 endpoints, a bucket's direction through a picker into the queue's
-`nonempty` flags), func hold at tt from -0.422 to -0.344 ns, slew pins at ss from 6,085 to 2,908 and
-capacitance pins from 984 to 258; the router left 1,230 violations against 1,253, and the clock report
-misses 7 figures at ss and none at ff. Its extraction after the second route dropped the router's
-12,035 patch rectangles before the database was written, which gave 4,737 met3 minimum-area markers in
-DRC and 4,738 in the routing check; the stage now writes its database first, and run e2 (e1 in that
-order, the same router counts and slack) keeps 11,704 patches and has no min-area marker in the routing
-check (its DRC run was stopped unfinished). The ECO's hold session has
-run on r10's route alone (run h1, six hold buffers), not yet after the slow session: there every hold and
-removal item of sign-off passes in both modes at ss, tt and ff (worst +0.036 ns at ff), and setup stays
-at r10's figure (-5.880 ns).
+The main cause of the misses is still the global route's overflow, in the counters' region and across
+the crossbar array's middle column. r11's netlist differs from r10's by one flop's reset, and its
+placement moved: placed clk_core -1.012 ns (68 endpoints, TNS -32.0 ns; r10 -0.677 ns, 579 endpoints),
+11,061 overflowing segments after the trees (r10 7,841), 57 nets across SRAMs before the detours and 54
+after (r10 61 and 47), clk_core -4.541 ns on the global route (r10 -4.256 ns). The router left 1,810
+violations after iteration 12 (116,093 at iteration 0, 50,318 at 2; r10 106,776, 45,701 and 1,253), 1,807
+of them inside five crossbar SRAMs that nets cross. Without the ECO, setup at ss misses by 5.842 ns
+(3,455 endpoints, a bucket's class index through a picker into the queue's `nonempty` flags) and 6,181
+pins are over the slew limit. The ECO's slow session has run to its end on r10's route only (run e1: setup
+-5.676 -> -3.502 ns, slew pins 6,085 -> 2,908, *Counters' placement density, and the ECO on extracted
+parasitics*), and its hold session on r10's route alone (run h1: every hold and removal item passes in
+both modes at ss, tt and ff, worst +0.036 ns at ff); neither has run on r11. The attempts on the global
+route are listed in the `global_routing` row of `signoff/pending`, each with its record.
 
-Before r10, the one whole run from a clean checkout was at 1ada5cf (3 h 58 min on 10 threads, 21
-checks passed, the same seven open). The RTL was then changed once more and frozen again at 414d6ca (the counters in two stages, see
-below), and that RTL has run to the global route only (run ctr). Since then three changes went in, each
-with its review row and bench test: an assertion in the counters that makes the register read a
-two-cycle path (C3), the class decode moved into the pickers (C4), and the register words selected at
-their owners, so that each bucket returns one 32-bit word to the counters' read in place of 69 bits
-(C5). The crossbar, TDM, AXI and counters units are now mapped for fewer cells by a second synthesis
-(108,886 cells). The main cause of the misses is the global route's overflow: 20,896 track segments at
-1ada5cf, 14,371 in run ctr, 19,531 in run r4 (main before C5), 16,249 with C5 (run b8), 9,580 with C5
-and the area mapping (run c8) and 7,841 with scan chains stitched in 30 um bands as well (run d8, the
-flow of main), against the few hundred that a detailed route can clear (*Register words selected at
-their owners, and area mapping by unit*). In these runs the overflow sits in the counters' region, whose
-nets make 60% of the demand where it overflows, and across the crossbar array's middle column, and
-clk_core misses by 3.6 to 4.3 ns on the global route, worst in the counters' release update. The detailed router left about 56,000 violations
-at 1ada5cf, the register read and the counters' updates missed clk_core at ss, and the clock trees,
-balanced on placement parasitics, missed their insertion and skew targets at ss once routed. The demand
-record (*Global route demand by net class*) put the counters' register read, state and update at 31% of
-run ctr's global route wire, and the nets over the SRAMs at 45% of its overflow markers; a crossbar
-array on the east side (78,136), detour buffers beside the SRAMs (17,379), a denser placement (35,314),
-mapping the packet logic for area, CUGR, routability iterations read from the global router (78,745 at
-the placement probe, run f4) and a counter word select at each flow (116,923 after the trees, run g8,
-review row C6 withdrawn) were each tried and dropped. The
-table gives each target against the latest measured figure, with the run that made it; `runs/` has the
-records, and `runs/signoff.csv` the recorded sign-off figures.
+The table gives each target against the latest measured figure, with the run that made it; `runs/` has
+the records, and `runs/signoff.csv` the recorded sign-off figures (run r11r).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
 | one enqueue per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | one release per core cycle | 1,000 per 1,000 cycles | bench test=workload, build/tb/so6 at 9e7c37d |
 | all 2,048 slots switched every frame | 2,048 | bench test=workload, build/tb/so6 at 9e7c37d |
-| bench, coverage 90% of lines and branches | 16 of 16 bench items pass (runs 45 s in all); 99.9% lines, 98.7% branches | CI's test command in a clean-clone dry run of `.ci/run` at acf672d |
-| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30; survivor: a queue head-stamp bit stuck at 0), 100% (20 of 20) | same run, acf672d |
+| bench, coverage 90% of lines and branches | 16 of 16 bench items pass (the runs take 50 s in all, test=quarter_credits among them); 99.9% lines, 98.7% branches | CI's test command at f560d30; CI's clean-clone dry run at 54df616 passed |
+| mutants 85% of 30, 70% of 20 in control | 96.7% (29 of 30; survivor: a queue head-stamp bit stuck at 0), 100% (20 of 20) | same run, f560d30; sign-off of run r11r |
 | about 38,000 cells as placed | 108,886 at synthesis with the word selects and five units mapped for area, 40 flows (**open**); 124,570 placed with the trees on the global route; corrected plan about 112,900 (1,960 a flow, 34,400 independent of the flow count) | run c8, 9be1071; specification, *Corrected cell budget* (syntheses at 32, 40 and 48 flows) |
-| clk_core setup at ss within 5% at placement (-0.61 ns) | -0.677 ns (579 endpoints, TNS -103.0 ns, **open**); on the global route -4.256 ns (2,818 endpoints, the counters' release update); -0.605 ns and -3.600 ns with bands of 100 um | run d8 (flow of main); run c8 (9be1071) |
+| clk_core setup at ss within 5% at placement (-0.61 ns) | -1.012 ns (68 endpoints, TNS -32.0 ns, **open**); on the global route -4.541 ns (3,216 endpoints, the counters' drop counters); r10: -0.677 ns and -4.256 ns | run r11 (fd7f6d6, clean checkout); release run r10 |
 | clk_half, clk_quarter setup at ss within 5% at placement | +1.495 ns, +18.531 ns | run ctr, 414d6ca |
 | outline 1.6:1 at 44% starting utilization | 3,381.46 x 2,113.44 um, 1.6000:1, 44% | run ctr, 414d6ca |
-| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass on the final database | check-floorplan in `make signoff`'s steps, release run r10 (84c132e); CI on the stitched placement at acf672d |
+| 60 um channels, pin sides, macro orientation, scan chains | 81 of 81 checks pass on the final database | check-floorplan on run r11r's final database; CI on the stitched placement at 54df616 |
 | constraints, exceptions and taps before routing | pass: exceptions 3, constrained 19, sdc 21, placement and taps 2 of 2 (SIGNOFF PARTIAL) | `signoff run --early` in CI's clean clone at abef3a6, on the stitched placement |
-| scan shift through every chain | 8 of 8 chains, 13,592 scan flops (six of 2,170 or 2,171 on clk_core, 407 on clk_half, 163 on clk_quarter), SCAN PASS, 166 s | scan-sim on the final netlist of run e1; release run r10 (200 s) |
-| no control output unknown after each reset (four-state) | RESET PASS on the RTL; on run_m1's synthesized netlist (95a084f) | reset-sim in `make signoff`'s steps, run r10; reset-sim-netlist |
-| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 4.004 / 4.744 / 4.014 ns at ss (clk_core and clk_half **open**); r10: 4.061 / 4.803 / 4.048 | clock report on the final database and each corner's view SPEF, run e1 (r10's route and the ECO's slow session) |
-| skew 0.6 ns in each domain | 1.449 / 1.429 / 0.173 ns at ss, 0.497 / 0.561 / 0.067 ns at ff (clk_core and clk_half **open** at ss) | same run, e1 |
-| crossing skew 0.7 ns | 0.162 to 1.625 ns at ss (half to core, half to quarter, quarter to half **open**), 0.095 to 0.641 ns at ff | same run, e1 |
-| setup and hold in both modes at ss and ff (sign-off) | func: setup -3.502 ns at ss (1,804 of 31,049 endpoints, a bucket's direction through a picker into the queue's `nonempty` flags), removal -0.132 ns at ss (4), hold -0.256 ns at ff and -0.344 ns at tt (quarter to half, `ingress_parity` to `data_write_enable[0]`); shift: hold -0.286 ns at tt on the same path (**open**); r10: setup -5.676 ns, hold -0.422 ns at tt; the hold session on r10's route passes every hold and removal item (worst +0.036 ns at ff) | sign-off of run e1; run h1 (`--only routing,slack,electrical,clocks,antenna`) |
-| global routing with no overflow on met1 to met4 | 7,841 overflowing segments after 8 extra iterations (**open**); 9,580 with scan bands of 100 um; 16,249 with the word selects alone; 19,531 before them | run d8 (flow of main); run c8 (9be1071); run b8 (1c365a4); run r4 (093ad4b) |
-| detailed routing, antennas, DRC and LVS clean | router: 1,230 violations after the ECO's second route (r10: 1,253, 1,251 of them inside four crossbar SRAMs); antenna: 2,025 nets; sign-off: routing 85 shorts and 1,308 rule markers, DRC 536 markers in 7 rules, LVS 2 shorts and 1,002 wires on the SRAMs' obstructed met1, besides about 4,740 met3 minimum-area markers from the patches that the ECO's extraction dropped (**open**) | sign-off of run e1; release run r10 |
-| static IR drop 3% per rail | 0.47% on VDD, 0.46% on VSS, 157.8 mW (an estimate: the SRAM's power is the specification's figure) | sign-off of run e1 |
-| slew, capacitance and clock slew limits | 2,908 pins over the slew limit and 258 over capacitance at ss (r10: 6,085 and 984); clock pins over 150 ps at tt: 2,943 of 13,592 (**open**) | sign-off of run e1 |
+| scan shift through every chain | 8 of 8 chains, 13,592 scan flops, SCAN PASS, 278 s | scan-sim on the final netlist of run r11r |
+| no control output unknown after each reset (four-state) | RESET PASS on the RTL; on run_m1's synthesized netlist (95a084f) | reset-sim on the RTL of fd7f6d6; reset-sim-netlist |
+| insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 3.887 / 4.388 / 4.487 ns at ss (all three **open**); e1: 4.004 / 4.744 / 4.014 | clock report on the final database and each corner's view SPEF, run r11r; run e1 (r10's route and the ECO's slow session) |
+| skew 0.6 ns in each domain | 1.027 / 1.110 / 1.000 ns at ss (**open**), 0.411 / 0.439 / 0.394 ns at ff | same run, r11r |
+| crossing skew 0.7 ns, every launch register in the fan-in of each crossing's capture registers | at ss core to half 0.266, half to core 0.708, half to quarter 0.449, quarter to core 1.564, quarter to half 0.955 ns (three **open**); at ff 0.090 to 0.490 ns | same run, r11r |
+| setup and hold in both modes at ss and ff (sign-off) | func: setup -5.842 ns at ss (3,455 of 31,039 endpoints, a bucket's class index through a picker into the queue's `nonempty` flags), hold -0.041 ns at tt and -0.124 ns at ff (`quarter_phase` to the crossbar's `phase_seen`), removal passes; shift: hold -0.526 / -0.345 / -0.241 ns at ss / tt / ff (scan_in[7] and rst_quarter_n into the quarter reset synchronizer) (**open**); with the ECO's slow session on r10's route setup was -3.502 ns (run e1), and its hold session there passed every hold and removal item (run h1) | sign-off of run r11r (no ECO); runs e1 and h1 |
+| global routing with no overflow on met1 to met4 | 11,061 overflowing segments after 8 extra iterations (**open**); r10 and d8 7,841 | run r11 (fd7f6d6); release run r10 |
+| detailed routing, antennas, DRC and LVS clean | router: 1,810 violations after iteration 12, 1,807 inside five crossbar SRAMs; antenna: 2,069 nets; sign-off: routing 92 shorts and 1,898 rule markers, DRC 890 markers in 8 rules and no met3 minimum-area marker, LVS 1 short and 3,768 wires on the SRAMs' obstructed met1 (**open**) | run r11; sign-off of run r11r |
+| static IR drop 3% per rail | 0.47% on VDD, 0.47% on VSS, 157.7 mW (an estimate: the SRAM's power is the specification's figure) | sign-off of run r11r |
+| slew, capacitance and clock slew limits | 6,181 pins over the slew limit and 965 over capacitance at ss; clock pins over 150 ps at tt: 2,816 of 13,592 (worst 309.0 ps in the counters) (**open**); e1 (ECO): 2,908 and 258 | sign-off of run r11r; run e1 |
 
 What is open is listed in `signoff/pending`, each row with its figure. Known weaknesses beside it:
 
@@ -146,12 +109,12 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 - A read that meets the counters' write stage returns the write stage's result. Without that bypass a
   read returns the counter one cycle older, which the interface allows, so no bench run can tell the
   two apart, and the fault survives the bench (*Counters in two stages*).
-- No timing repair has run after hold repair on any routed run. Repair on the global route's parasitics
-  did not end its first pass with the global route as the resizer's parasitics source; reading that
+- The flow repairs timing on routed parasitics only in the ECO's slow session, after the detailed route
+  (run e1 on r10's route). Repair on the global route's parasitics did not end its first pass with the global route as the resizer's parasitics source; reading that
   estimate from a SPEF file over placement estimates lets it finish (run rb, in a scratch `grt`), but
   `grt` leaves it out until a detailed route has judged it.
 - The router stops after iteration 12 (`flow/settings_route.tcl`, from run dr30's counts), and its
-  antenna round runs only on a route with at most 1,000 violations left (run r10: 1,253 violations).
+  antenna round runs only on a route with at most 1,000 violations left (run r11: 1,810 violations).
 - The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
   and the area mapping first ran to the global route only (runs ctr, r3, b8 and c8); runs rel and r10
   route and sign off the flow with all of them.
@@ -172,13 +135,12 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   away (`scripts/drt_rerun_probe.tcl`), so no call of it routes only the changed nets. It repairs before
   that route, so nets that the new route lays longer keep slew and setup misses (run e1: 2,908 slew pins
   at ss). Its fast session (`make eco_hold`) took hold at ff on the flow's extraction from -0.427 to
-  -0.049 ns on r10's route (run h1), but has not run after the slow session, and `final` reads the slow
-  session's database.
+  -0.049 ns on r10's route (run h1, at 639114f), but has not run after the slow session, and `final` reads the slow
+  session's database. Neither session has run on r11's route.
 - OpenRCX's extraction rewrites every net's wire and drops the detailed router's patch rectangles (17 of
-  17 on ORFS's gcd example). Run e1 wrote its database after that extraction, so its layout lacks the
-  12,035 min-area patches of r10's route, and sign-off counts about 4,740 met3 minimum-area markers in
-  DRC and in the routing check. `flow/eco.tcl` now writes the database first; run e2 repeats e1 that way
-  with 11,704 patches and no min-area marker in the routing check; the kit's DRC has not judged e2.
+  17 on ORFS's gcd example), so `flow/eco.tcl` writes its database before its last extraction. Run e2
+  (r10's route) keeps 11,704 patches that way and has no min-area marker in the routing check; the kit's
+  DRC has not judged an ECO database written in this order.
 - Antenna diodes on the routed wires (12,609 for 2,092 nets) doubled the ECO router's violations at its
   first two iterations, so no routed run has diodes yet (run e1: 2,025 nets over the antenna ratio).
 - A placement moves far with small changes to its inputs: a soft blockage over the 63 um strip under
@@ -186,18 +148,18 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   single run of a floorplan setting does not measure that setting alone.
 - Sign-off reads the SRAM view's address and mask pins against the constraints' 1.5 ns, while the flow
   holds them to 0.5 ns in its copy of the view; the view's timing tables end at 0.04 ns either way.
-- `make signoff` has run twice from a clean checkout: at 1ada5cf, which holds the RTL frozen before the
-  counters' change (*Sign-off from a clean checkout*), and at 84c132e (run r10, the release run), whose
-  sign-off command had to run a second time in the same build after the kernel stopped it for memory.
-  With the ECO's slow session in the chain it has not run from a clean checkout: run e1 took r10's
-  routed database, whose inputs equal the present flow's, and ran the later stages and sign-off on it.
+- `make signoff` has run to its end from a clean checkout twice, at 1ada5cf and at 84c132e (run r10,
+  the release run), both before the ECO's slow session joined the chain. Run r11 ran the chain of
+  fd7f6d6 from a clean checkout to the detailed route only; its sign-off (run r11r) judges that route
+  without the ECO.
 - The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
   scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
   alone, not in the sign-off constraints.
 - A quarter reset that asserts while `frame_toggle` is high gives the core one extra frame tick
   (*Known limitations* in the specification).
-- The bench's twelve runs take about 40 s in all (sign-off notes when the total passes 40 s), of which
-  the run of test=axi and test=counter_races takes 6 to 9 s with its 65,600 drops.
+- The bench's twelve runs take about 50 s in all (sign-off notes when the total passes 40 s; 50 s in
+  CI's test command at f560d30), of which the run of test=axi and test=counter_races takes 6 to 9 s with
+  its 65,600 drops.
 - The four-state reset simulation of the synthesized netlist holds the two divider flops, which have no
   reset, at 0 until the first aligned edge, since gate models do not resolve the unknown state as the
   RTL's default branch does.
@@ -251,12 +213,11 @@ coverage and mutants passing, floorplan and scan check 81 of 81, early sign-off)
 a sign-off session, in 1,329 s. At 6c91c21 (the release note's commit), alone on this session's faster
 machine, it passed in 597 s (bench side and flow to the stitched placement both ended at 468 s; floorplan
 and scan check 81 of 81; early sign-off 4 checks passed). At 21f4683, beside the ECO's detailed route of run e2 and
-niced below it, it passed in 906 s.
+niced below it, it passed in 906 s, and at 54df616, beside run r11's clock tree repair and niced below
+it, in 1,143 s.
 Every stage of the flow and `make signoff` run on 8 threads (`NUM_CORES` in the Makefile). Runs b7 and
 b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every stage comparable;
-`runs/signoff.csv` holds run e1's figures, written by its whole sign-off run with `--record` on 8
-threads (r10's route, then the ECO's slow session, `final` and the GDS of the Makefile as it stands);
-the release run r10's figures are in the release note.
+`runs/signoff.csv` holds run r11r's figures, written by that `--record` run on r11r's final database; the release run r10's figures are in the release note.
 
 ## Make targets
 
@@ -272,6 +233,7 @@ the release run r10's figures are in the release note.
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make check-floorplan-fault` | shows that check failing on a moved SRAM |
 | `make clock-report` | insertion, skew and crossing skew per clock, and the six inter-clock groups, at ss and ff |
+| `make clock-report-fault` | shows the clock report failing on a database without trees, on a missing or partial SPEF, and on an early launch register that starts no worst path |
 | `make scan-sim`, `make scan-sim-fault` | shift through all eight chains, and the same failing on a broken chain |
 | `make reset-sim`, `make reset-sim-fault`, `make reset-sim-netlist` | four-state reset simulation, its failing case, and the netlist run |
 | `make early` | `signoff run --early` on the placed database |
