@@ -272,6 +272,37 @@ clock-report-fault: $(RESULTS)/3_4_placed.odb $(CLOCK_DB) $(SRAM_LIB) $(CLOCK_SP
 	  echo "clock-report-fault: the report passed an early launch register"; exit 1; fi
 	grep '^clk_core to clk_half .* FAIL .*cb_rdata\[8\]' $(BWM_BUILD)/faults/clocks_tap.rpt
 
+# Design rules over the SRAMs, where sign-off's drc reads the kit's macro as a black box and checks the
+# block's metal against the macro's but not the block's cuts against the macro's: the kit's KLayout deck
+# on a window round each SRAM cut out of the GDS, with pin and fill shapes counted as metal
+# (scripts/macro_drc.py). The kit's SRAM alone gives no marker under the same rules.
+MACRO_DRC_GDS ?= $(RESULTS)/6_final.gds
+MACRO_DRC = $(PYTHON_EXE) scripts/macro_drc.py --macro $(SRAM) --count 8 --threads $(NUM_CORES)
+.PHONY: macro-drc macro-drc-fault
+macro-drc: $(MACRO_DRC_GDS)
+	mkdir -p $(LOGS) $(BWM_BUILD)/reports
+	$(MACRO_DRC) --gds $(MACRO_DRC_GDS) --out $(BWM_BUILD)/reports/macro_drc 2>&1 | tee $(LOGS)/macro_drc.log
+
+# The check must fail on a copy of the GDS with two via1 cuts 0.10 um apart and two overlapping via3 cuts
+# over the first SRAM (the south-west descriptor SRAM): that window must gain a via.2 and a via3.1 marker
+# against the same check on the GDS itself.
+FAULT_GDS := $(BWM_BUILD)/faults/macro_drc.gds
+macro-drc-fault: $(MACRO_DRC_GDS)
+	mkdir -p $(LOGS) $(BWM_BUILD)/faults
+	$(MACRO_DRC) --gds $(MACRO_DRC_GDS) --out $(BWM_BUILD)/faults/macro_drc_base > $(LOGS)/macro_drc_fault.log 2>&1 || true
+	$(MACRO_DRC) --gds $(MACRO_DRC_GDS) --out $(BWM_BUILD)/faults/macro_drc --fault $(FAULT_GDS) | tee -a $(LOGS)/macro_drc_fault.log
+	if $(MACRO_DRC) --gds $(FAULT_GDS) --out $(BWM_BUILD)/faults/macro_drc >> $(LOGS)/macro_drc_fault.log 2>&1; then \
+	  echo "macro-drc-fault: the check passed a GDS with cuts too close over an SRAM"; exit 1; fi
+	for rule in via.2 via3.1; do \
+	  base=$$(awk -v r="$$rule" '/^window/ { w = $$1 } w == "window0" && $$1 == r { print $$2 + 0 }' \
+	    $(BWM_BUILD)/faults/macro_drc_base/macro_drc.rpt); \
+	  fault=$$(awk -v r="$$rule" '/^window/ { w = $$1 } w == "window0" && $$1 == r { print $$2 + 0 }' \
+	    $(BWM_BUILD)/faults/macro_drc/macro_drc.rpt); \
+	  echo "macro-drc-fault: window0 $$rule: $${base:-0} markers on the GDS, $${fault:-0} on the faulty copy"; \
+	  test "$${fault:-0}" -gt "$${base:-0}" || exit 1; \
+	done
+	echo 'macro-drc-fault: MACRO DRC FAIL with via.2 and via3.1 over the first SRAM, as required'
+
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and our own checks.
 # Each step runs even when one before it fails, and the summary lists every result.
 SUMMARY := $(BWM_BUILD)/signoff_summary.txt
@@ -280,6 +311,7 @@ signoff: $(RESULTS)/6_final.gds
 	rm -f $(SUMMARY)
 	for step in "signoff run signoff/bwm.toml -j $(NUM_CORES)" \
 	    "$(MAKE) --no-print-directory clock-report" \
+	    "$(MAKE) --no-print-directory macro-drc" \
 	    "$(MAKE) --no-print-directory check-floorplan PLACED=$(RESULTS)/6_final.odb" \
 	    "$(MAKE) --no-print-directory scan-sim ODB=$(RESULTS)/6_final.odb" \
 	    "$(MAKE) --no-print-directory reset-sim" \
