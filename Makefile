@@ -135,7 +135,7 @@ $(RESULTS)/4_4_shift_hold.odb: $(RESULTS)/4_3_cts_hold.odb flow/shift_hold.tcl c
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_4_shift_hold.odb flow/grt.tcl flow/macro_detour.tcl flow/settings_route.tcl $(LATE)
 	$(call stage,grt)
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route.tcl flow/settings_route.tcl $(LATE)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route.tcl flow/macro_detour.tcl flow/settings_route.tcl $(LATE)
 	$(call stage,route)
 
 # ECO on the routed database, one corner a session: slew, capacitance and setup at the slow corner, then hold

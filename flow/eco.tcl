@@ -131,6 +131,14 @@ foreach net [$block getNets] {
 }
 puts "eco: wires taken off $unwired nets"
 
+# Guides round the SRAMs, as in the route stage
+lassign [macro_guides $guide_inset $detour_channel $guide_approach] nets paths unresolved
+puts "eco: new guides for $nets nets, $paths paths round the SRAMs"
+foreach name $unresolved {
+  puts "eco: no path round the SRAMs for $name"
+}
+puts "eco: [macro_guide_crossing_count $guide_inset] nets with guides over $guide_inset um inside an SRAM"
+
 detailed_route -output_drc $reports/${eco_output}_drc.rpt -droute_end_iter $route_iterations \
   -drc_report_iter_step 5 -verbose 1
 global_connect

@@ -255,3 +255,183 @@ proc detour_legalize {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Guides round the SRAMs
+#
+# After the detours the global route still takes some connections into a macro's outline: pieces between
+# a detour buffer and its load that the incremental route lays across a macro when the channels beside
+# it are full, the clock trees' upper nets, which get no detour buffers, and nets at the block's ports.
+# The detailed router keeps to the guides, so each such net leaves shorts against the macro's
+# obstruction, and its cuts land beside the macro's own cuts, which sign-off's drc does not read (in run
+# r11, 1,807 of the router's 1,810 violations lay inside five crossbar SRAMs). macro_guides gives each
+# such net new guides: from its driver to each of its other pins along the path of detour_corners (one
+# corner of an L that misses every macro, or two corners in the channel beside one), horizontal pieces on
+# met3, vertical pieces on met2 and met4 (met4 alone for clock nets, which route on met3 and met4), and
+# at each pin and corner a stack of met1 to met4. The router snaps each guide to the gcells that it
+# touches. A net with a pin that no such path reaches keeps the global route's guides and is listed.
+
+# The points of a pin from which paths start or end: its centre, and for a pin of a macro first a point
+# approach um outside the macro's nearest edge, so that the path reaches the pin across that edge and
+# runs along no macro edge inside the gcells that straddle it.
+proc macro_guide_term_points {term dbu approach} {
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[string match *dbITerm* $term]} {
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set m [$inst getBBox]
+      set edges [list \
+        [expr {$x - [$m xMin] / double($dbu)}] [list [expr {[$m xMin] / double($dbu) - $approach}] $y] \
+        [expr {[$m xMax] / double($dbu) - $x}] [list [expr {[$m xMax] / double($dbu) + $approach}] $y] \
+        [expr {$y - [$m yMin] / double($dbu)}] [list $x [expr {[$m yMin] / double($dbu) - $approach}]] \
+        [expr {[$m yMax] / double($dbu) - $y}] [list $x [expr {[$m yMax] / double($dbu) + $approach}]]]
+      set best {}
+      set distance 1e30
+      foreach {d point} $edges {
+        if {$d < $distance} {
+          set distance $d
+          set best $point
+        }
+      }
+      return [concat $best [list $x $y]]
+    }
+  }
+  return [list $x $y]
+}
+
+proc macro_guide_box {net layers x0 y0 x1 y1 dbu} {
+  set xa [expr {round(min($x0, $x1) * $dbu)}]
+  set ya [expr {round(min($y0, $y1) * $dbu)}]
+  set xb [expr {max($xa + 1, round(max($x0, $x1) * $dbu))}]
+  set yb [expr {max($ya + 1, round(max($y0, $y1) * $dbu))}]
+  foreach layer $layers {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $xa $ya $xb $yb] 0
+  }
+}
+
+# Points {x y x y ...} in the reverse order of their pairs
+proc lreverse_pairs {points} {
+  set out {}
+  for {set i [expr {[llength $points] - 2}]} {$i >= 0} {incr i -2} {
+    lappend out [lindex $points $i] [lindex $points [expr {$i + 1}]]
+  }
+  return $out
+}
+
+# Returns {nets paths unresolved}
+proc macro_guides {inset channel approach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  foreach name {met1 met2 met3 met4} {
+    set layer($name) [$tech findLayer $name]
+  }
+  set macros [detour_macros $block]
+  set stack [list $layer(met1) $layer(met2) $layer(met3) $layer(met4)]
+  set fixed 0
+  set paths 0
+  set unresolved {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {![detour_guides_cross $net $macros $inset $dbu]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      set horizontal [list $layer(met3)]
+      set vertical [list $layer(met4)]
+      set corner [list $layer(met3) $layer(met4)]
+    } else {
+      set horizontal [list $layer(met3)]
+      set vertical [list $layer(met2) $layer(met4)]
+      set corner [list $layer(met2) $layer(met3) $layer(met4)]
+    }
+    # Driver first: an output pin of a cell, or an input port
+    set root {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {$root eq {} && [$iterm isOutputSignal]} {
+        set root $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {$root eq {} && [$bterm getIoType] eq "INPUT"} {
+        set root $bterm
+      } else {
+        lappend others $bterm
+      }
+    }
+    if {$root eq {}} {
+      set root [lindex $others 0]
+      set others [lrange $others 1 end]
+    }
+    set root_points [macro_guide_term_points $root $dbu $approach]
+    lassign $root_points xd yd
+    set routes {}
+    set missing 0
+    foreach term $others {
+      set term_points [macro_guide_term_points $term $dbu $approach]
+      lassign $term_points xl yl
+      if {![detour_piece_crosses $macros [expr {min($xd, $xl)}] [expr {min($yd, $yl)}] \
+              [expr {max($xd, $xl)}] [expr {max($yd, $yl)}] 1.0]} {
+        # The bounding box misses every macro: either L serves, the first one is taken.
+        set corners [list $xl $yd]
+      } else {
+        set corners [detour_corners $macros $xd $yd $xl $yl $channel]
+      }
+      if {$corners eq {}} {
+        set missing 1
+        break
+      }
+      # From the root's pin through its approach point, if any, to the pin through its own
+      set points [concat [lreverse_pairs $root_points] $corners $term_points]
+      lappend routes $points
+    }
+    if {$missing} {
+      lappend unresolved [$net getName]
+      continue
+    }
+    $net clearGuides
+    foreach points $routes {
+      set count [expr {[llength $points] / 2}]
+      for {set i 0} {$i < $count - 1} {incr i} {
+        lassign [lrange $points [expr {2 * $i}] [expr {2 * $i + 3}]] xa ya xb yb
+        if {$ya == $yb} {
+          macro_guide_box $net $horizontal $xa $ya $xb $yb $dbu
+        } elseif {$xa == $xb} {
+          macro_guide_box $net $vertical $xa $ya $xb $yb $dbu
+        } else {
+          error "macro_guides: piece ($xa, $ya) to ($xb, $yb) of [$net getName] is not straight"
+        }
+      }
+      for {set i 1} {$i < $count - 1} {incr i} {
+        lassign [lrange $points [expr {2 * $i}] [expr {2 * $i + 1}]] x y
+        macro_guide_box $net $corner $x $y $x $y $dbu
+      }
+      lassign [lrange $points end-1 end] x y
+      macro_guide_box $net $stack $x $y $x $y $dbu
+      incr paths
+    }
+    macro_guide_box $net $stack $xd $yd $xd $yd $dbu
+    incr fixed
+  }
+  return [list $fixed $paths $unresolved]
+}
+
+# Nets of any signal or clock type whose guides run more than inset um inside a macro
+proc macro_guide_crossing_count {inset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros [detour_macros $block]
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [detour_guides_cross $net $macros $inset $dbu]} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -4,6 +4,7 @@ set stage_corners {slow}
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/settings_clock_route.tcl
 source $root/flow/settings_route.tcl
+source $root/flow/macro_detour.tcl
 set ::clock_tree_built 1
 open_stage 5_1_grt.odb
 set_propagated_clock [all_clocks]
@@ -12,6 +13,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} {
   error "route: the database holds no global routes"
 }
+
+# Guides round the SRAMs (flow/macro_detour.tcl) for the nets that the global route still takes inside one
+puts "route: [macro_guide_crossing_count $guide_inset] nets with guides over $guide_inset um inside an SRAM"
+lassign [macro_guides $guide_inset $detour_channel $guide_approach] nets paths unresolved
+puts "route: new guides for $nets nets, $paths paths round the SRAMs"
+foreach name $unresolved {
+  puts "route: no path round the SRAMs for $name"
+}
+puts "route: [macro_guide_crossing_count $guide_inset] nets with guides over $guide_inset um inside an SRAM after"
 
 # The router stops after route_iterations; what is left stands in the DRC report and in sign-off's
 # routing check.

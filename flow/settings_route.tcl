@@ -29,3 +29,12 @@ set eco_antenna_diodes 0
 set detour_buffer sky130_fd_sc_hd__buf_8
 set detour_channel 30.0
 set detour_inset 10.0
+
+# Guides round the SRAMs before the detailed route (macro_guides in flow/macro_detour.tcl): a signal or
+# clock net whose guides run more than guide_inset um inside a macro gets new guides round it. The global
+# route's guides at an SRAM's pins reach up to 8.64 um inside its outline (the gcell past the one that
+# holds the pin; run r12's global route), so those nets stay as they are. A path to
+# a macro's pin comes in from a point guide_approach um outside the macro's edge, more than a gcell (6.9
+# um), so that it runs along no macro edge in the gcells that straddle it.
+set guide_inset 10.0
+set guide_approach 8.0
