@@ -284,24 +284,24 @@ macro-drc: $(MACRO_DRC_GDS)
 	$(MACRO_DRC) --gds $(MACRO_DRC_GDS) --out $(BWM_BUILD)/reports/macro_drc 2>&1 | tee $(LOGS)/macro_drc.log
 
 # The check must fail on a copy of the GDS with two via1 cuts 0.10 um apart and two overlapping via3 cuts
-# over the first SRAM (the south-west descriptor SRAM): that window must gain a via.2 and a via3.1 marker
-# against the same check on the GDS itself.
+# over each SRAM: every window must gain a via.2 and a via3.1 marker against the same check on the GDS
+# itself.
 FAULT_GDS := $(BWM_BUILD)/faults/macro_drc.gds
 macro-drc-fault: $(MACRO_DRC_GDS)
 	mkdir -p $(LOGS) $(BWM_BUILD)/faults
 	$(MACRO_DRC) --gds $(MACRO_DRC_GDS) --out $(BWM_BUILD)/faults/macro_drc_base > $(LOGS)/macro_drc_fault.log 2>&1 || true
 	$(MACRO_DRC) --gds $(MACRO_DRC_GDS) --out $(BWM_BUILD)/faults/macro_drc --fault $(FAULT_GDS) | tee -a $(LOGS)/macro_drc_fault.log
 	if $(MACRO_DRC) --gds $(FAULT_GDS) --out $(BWM_BUILD)/faults/macro_drc >> $(LOGS)/macro_drc_fault.log 2>&1; then \
-	  echo "macro-drc-fault: the check passed a GDS with cuts too close over an SRAM"; exit 1; fi
-	for rule in via.2 via3.1; do \
-	  base=$$(awk -v r="$$rule" '/^window/ { w = $$1 } w == "window0" && $$1 == r { print $$2 + 0 }' \
+	  echo "macro-drc-fault: the check passed a GDS with cuts too close over the SRAMs"; exit 1; fi
+	for window in 0 1 2 3 4 5 6 7; do for rule in via.2 via3.1; do \
+	  base=$$(awk -v r="$$rule" -v w="window$$window" '/^window/ { in_w = ($$1 == w) } in_w && $$1 == r { print $$2 + 0 }' \
 	    $(BWM_BUILD)/faults/macro_drc_base/macro_drc.rpt); \
-	  fault=$$(awk -v r="$$rule" '/^window/ { w = $$1 } w == "window0" && $$1 == r { print $$2 + 0 }' \
+	  fault=$$(awk -v r="$$rule" -v w="window$$window" '/^window/ { in_w = ($$1 == w) } in_w && $$1 == r { print $$2 + 0 }' \
 	    $(BWM_BUILD)/faults/macro_drc/macro_drc.rpt); \
-	  echo "macro-drc-fault: window0 $$rule: $${base:-0} markers on the GDS, $${fault:-0} on the faulty copy"; \
+	  echo "macro-drc-fault: window$$window $$rule: $${base:-0} markers on the GDS, $${fault:-0} on the faulty copy"; \
 	  test "$${fault:-0}" -gt "$${base:-0}" || exit 1; \
-	done
-	echo 'macro-drc-fault: MACRO DRC FAIL with via.2 and via3.1 over the first SRAM, as required'
+	done; done
+	echo 'macro-drc-fault: MACRO DRC FAIL with via.2 and via3.1 over every SRAM, as required'
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and our own checks.
 # Each step runs even when one before it fails, and the summary lists every result.

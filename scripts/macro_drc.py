@@ -14,8 +14,8 @@
 #     [--margin 10] [--edge 2] [--fault FAULTY.gds]
 #
 # --fault writes a copy of the GDS with two via1 cuts 0.10 um apart and two overlapping via3 cuts over
-# the first SRAM's outline, in the top cell, and stops; the check must fail on that copy with via.2 and
-# via3.1. The report (DIR/macro_drc.rpt) lists each window's markers by rule and their first places in
+# each SRAM's outline, in the top cell, and stops; on that copy every window must gain a via.2 and a
+# via3.1 marker. The report (DIR/macro_drc.rpt) lists each window's markers by rule and their first places in
 # die coordinates; the last line is MACRO DRC PASS or MACRO DRC FAIL. A window whose deck run leaves no
 # report, or a marker whose place cannot be read, fails the check.
 
@@ -56,23 +56,25 @@ def macro_instances(layout, top, macro, count):
     return sorted(boxes, key=lambda b: (b.bottom, b.left))
 
 
-def write_fault(layout, top, box, path):
-    """Two via1 cuts 0.10 um apart and two via3 cuts overlapping by half, over the macro's outline"""
+def write_fault(layout, top, boxes, path):
+    """Over each macro's outline, two via1 cuts 0.10 um apart and two via3 cuts overlapping by half"""
     dbu = layout.dbu
-    cx = (box.left + box.right) // 2
-    cy = (box.bottom + box.top) // 2
     via1 = layout.layer(*VIA1)
     via3 = layout.layer(*VIA3)
     s1 = round(0.15 / dbu)
     gap = round(0.10 / dbu)
-    top.shapes(via1).insert(kdb.Box(cx, cy, cx + s1, cy + s1))
-    top.shapes(via1).insert(kdb.Box(cx + s1 + gap, cy, cx + 2 * s1 + gap, cy + s1))
     s3 = round(0.20 / dbu)
-    y3 = cy + round(5.0 / dbu)
-    top.shapes(via3).insert(kdb.Box(cx, y3, cx + s3, y3 + s3))
-    top.shapes(via3).insert(kdb.Box(cx + s3 // 2, y3 + s3 // 2, cx + s3 // 2 + s3, y3 + s3 // 2 + s3))
+    for box in boxes:
+        cx = (box.left + box.right) // 2
+        cy = (box.bottom + box.top) // 2
+        top.shapes(via1).insert(kdb.Box(cx, cy, cx + s1, cy + s1))
+        top.shapes(via1).insert(kdb.Box(cx + s1 + gap, cy, cx + 2 * s1 + gap, cy + s1))
+        y3 = cy + round(5.0 / dbu)
+        top.shapes(via3).insert(kdb.Box(cx, y3, cx + s3, y3 + s3))
+        top.shapes(via3).insert(kdb.Box(cx + s3 // 2, y3 + s3 // 2, cx + s3 // 2 + s3, y3 + s3 // 2 + s3))
+        print(f"macro_drc: fault at ({cx * dbu:.3f}, {cy * dbu:.3f}) um: a via1 pair, and a via3 pair 5 um above")
     layout.write(path)
-    print(f"macro_drc: fault written to {path}: via1 pair and via3 pair at ({cx * dbu:.3f}, {cy * dbu:.3f}) um")
+    print(f"macro_drc: faults written to {path}")
 
 
 def cut_window(layout, top, clip, path, name):
@@ -82,7 +84,9 @@ def cut_window(layout, top, clip, path, name):
     out.dbu = layout.dbu
     out_top = out.create_cell(name)
     out_top.copy_tree(layout.cell(clipped))
-    layout.delete_cell_rec(clipped)
+    # The clipped cell's children that are not clip variants are the layout's own cells: remove only
+    # what nothing else uses.
+    layout.prune_cell(clipped, -1)
     for metal in METALS:
         drawing = out.layer(metal, DRAWING)
         for datatype in (PIN, FILL):
@@ -168,7 +172,7 @@ def main():
     top = tops[0]
     boxes = macro_instances(layout, top, args.macro, args.count)
     if args.fault:
-        write_fault(layout, top, boxes[0], args.fault)
+        write_fault(layout, top, boxes, args.fault)
         return
 
     dbu = layout.dbu

@@ -235,7 +235,7 @@ b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every
 | `make clock-report` | insertion, skew and crossing skew per clock, and the six inter-clock groups, at ss and ff |
 | `make clock-report-fault` | shows the clock report failing on a database without trees, on a missing or partial SPEF, and on an early launch register that starts no worst path |
 | `make macro-drc` | the kit's `sky130A_mr.drc` (front end, back end, grid) on a window round each SRAM cut out of the GDS, with pin and fill shapes counted as metal: the block's cuts and metal against the SRAM's own layout, which sign-off's `drc` reads as a black box |
-| `make macro-drc-fault` | shows that check failing with via.2 and via3.1 on a copy of the GDS with two via1 cuts 0.10 um apart and two overlapping via3 cuts over an SRAM |
+| `make macro-drc-fault` | shows that check failing with via.2 and via3.1 in every window on a copy of the GDS with two via1 cuts 0.10 um apart and two overlapping via3 cuts over each SRAM |
 | `make scan-sim`, `make scan-sim-fault` | shift through all eight chains, and the same failing on a broken chain |
 | `make reset-sim`, `make reset-sim-fault`, `make reset-sim-netlist` | four-state reset simulation, its failing case, and the netlist run |
 | `make early` | `signoff run --early` on the placed database |
