@@ -601,6 +601,12 @@ Known limitations
   markers, the kit's DRC deck 652 markers in 8 rules (m2.2 401, m1.2 188, m3.2 31, m4.2 24, m1.7 4, m1.1
   2, m2.7 1, m4.7 1), LVS 957 wires that touch the SRAMs' inner met1 and 1 short, all at the SRAMs that
   the routes cross; 6,085 pins miss the slew limit and 984 the capacitance limit at ss.
+* Sign-off's DRC reads the kit's SRAMs as black boxes, so it does not hold the block's cuts against the
+  macros' own. The kit's deck on windows round the SRAMs (``make macro-drc``) was not run on r10. On run
+  r12b, a route of the same flow at ac6f815 without the ECO, it finds 911 markers there, among them 13
+  via.2 (via1 spacing) markers inside XM3, and a GDS of ac6f815's whole flow broke via.2 inside XM3 and
+  via3.1 inside XD1. Run r12g, the route stage with guides round the SRAMs, leaves 9 metal spacing markers
+  there and no cut marker (runs: *Cuts over the SRAMs, and guides round them*).
 * Run r10's sign-off leaves setup in functional mode at ss open by
   5.676 ns (2,777 of 31,049 endpoints, ``u_counters/update_select[33]`` to
   ``u_counters/bytes_write[30]``), removal by 0.220 ns at ss (2 endpoints, the half reset synchronizer

@@ -40,10 +40,26 @@ proc drc_count {report} {
 }
 set violations [drc_count $reports/5_2_route_drc.rpt]
 puts "route: $violations violations listed in the DRC report"
-if {[check_antennas] && $violations <= $antenna_route_violations} {
+set antenna_nets [check_antennas -report_file $reports/5_2_antennas_first.rpt]
+# The antenna round's route stands only if it leaves no more violations than the first. On run r12g's
+# route (41 violations) its diodes (about 15,300 in five passes) and 1,800 jumpers took the second route
+# to 218,738 violations at iteration 0 and 15,312 after iteration 7, and it was stopped in the ninth.
+if {$antenna_nets > 0 && $violations <= $antenna_route_violations} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $reports/5_2_route_drc.rpt \
+  detailed_route -output_drc $reports/5_2_route_drc_antenna.rpt \
     -droute_end_iter $route_iterations -verbose 1
+  set after [drc_count $reports/5_2_route_drc_antenna.rpt]
+  puts "route: $after violations listed after the antenna round"
+  if {$after <= $violations} {
+    file copy -force $reports/5_2_route_drc_antenna.rpt $reports/5_2_route_drc.rpt
+    check_antennas -report_file $reports/5_2_antennas.rpt
+    write_db $results/5_2_route.odb
+  } else {
+    puts "route: the first route stands, with $antenna_nets nets over the antenna ratio"
+    file copy -force $reports/5_2_antennas_first.rpt $reports/5_2_antennas.rpt
+    file copy -force $results/5_2_route_first.odb $results/5_2_route.odb
+  }
+} else {
+  file copy -force $reports/5_2_antennas_first.rpt $reports/5_2_antennas.rpt
+  write_db $results/5_2_route.odb
 }
-check_antennas -report_file $reports/5_2_antennas.rpt
-write_db $results/5_2_route.odb

@@ -741,3 +741,33 @@ area beside the eight SRAMs. A dash means that the run did not reach the stage t
      - 890 (kit deck); routing check 92 shorts, 1,898 markers
      - 1.170
      - *Picks in flight across a quarter reset, the clock report's crossing sets, and run r11*
+   * - r12, ``make grt`` with an empty build folder (8 threads)
+     - 19fcd65 (the flow of ac6f815)
+     - global route
+     - -4.54 (global route)
+     - -
+     - -
+     - 11,061
+     - -
+     - -
+     - *Cuts over the SRAMs, and guides round them*
+   * - r12b, r12's global route with the route stage of ac6f815, ``final`` and the GDS without the ECO (6 threads)
+     - 19fcd65, r12's ``5_1_grt.odb``
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - 1,810 router violations; ``make macro-drc`` 911 markers over five SRAMs, 13 via.2 inside XM3
+     - -
+     - *Cuts over the SRAMs, and guides round them*
+   * - r12g, r12's global route with guides round the SRAMs (``make route``, 8 threads); its first route through ``final`` and the GDS without the ECO, signed off (5 threads)
+     - 79312d5, r12's ``5_1_grt.odb``; sign-off at 19fcd65
+     - sign-off
+     - -5.848 (sign-off)
+     - -5,537
+     - -0.106 (sign-off, func at ff)
+     - -
+     - 41 router violations; 12 (kit deck); routing check 12 shorts, 37 markers; ``make macro-drc`` 9 markers, no cut marker
+     - 1.170
+     - *Cuts over the SRAMs, and guides round them*

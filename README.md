@@ -8,7 +8,7 @@ framers' packet credits. It is one flat sky130hd block with eight `sky130_sram_2
 macros, clocked by clk_core at 81.92 MHz with clk_half and clk_quarter divided on the block, in a
 functional and a scan shift mode.
 
-![Routed bwm, run r11 (fd7f6d6, the route stage)](runs/img/33_r11_routed.png)
+![Routed bwm, run r12g (the route stage with guides round the SRAMs, before its antenna round)](runs/img/34_r12g_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the design
 review in `doc/design_review.rst`, the notes for chip integration in `doc/integration.rst`, and the
@@ -16,33 +16,35 @@ release note of version 1.0 in `doc/release_1.0.rst`.
 
 ## Status
 
-The block is **not signed off**. The latest run is r11, from a clean checkout of fd7f6d6 on 8 threads
-(`NUM_CORES=8 make gds`, every stage from synthesis; the release stage's `rel_fire` without reset). Its
-route stage ended after 3 h 50 min on this machine (synthesis 316 and 461 s side by side, repair 1,003 s,
-`cts_repair` 2,440 s, `grt` 935 s, `route` 7,897 s), and the ECO's slow session, which routes the whole
-block once more, was stopped in its first minutes, since it would not have ended in the time left for
-sign-off. Run r11r is r11's routed database (`5_2_route.odb`) taken through `flow/final.tcl` and the GDS
-in a scratch build, without the ECO, and signed off there at 54df616 (the bench, scripts and documents of
-this commit; RTL and flow equal fd7f6d6's) with `signoff run signoff/bwm.toml -j 6`, beside the own checks
-of `make signoff` (*Picks in flight across a quarter reset, the clock report's crossing sets, and run
-r11*):
+The block is **not signed off**. The latest runs are r12, r12b and r12g (*Cuts over the SRAMs, and
+guides round them*). Run r12 is `NUM_CORES=8 make grt` with an empty build folder (the flow of ac6f815;
+synthesis 155 and 210 s side by side, placement 215 s, repair 693 s, `grt` 608 s); its global route
+equals r11's. Run r12b routes it with ac6f815's route stage (6 threads): 1,810 violations after iteration
+12, 1,807 inside five crossbar SRAMs, as in r11. Run r12g routes it with this flow's route stage (8
+threads), whose guides take the 60 nets that the global route left more than 10 um inside an SRAM round
+the macros: 41 violations after iteration 12, none inside an SRAM's outline beyond XM2's south-east
+corner. Its antenna round then ran and its second route did not converge (15,312 violations after iteration 7; stopped in the ninth), so the route
+stage now keeps the first route. r12g's first route was taken through `flow/final.tcl` and the GDS in a
+scratch build, without the ECO, and signed off in a checkout of 19fcd65 with `signoff run
+signoff/bwm.toml -j 5`, beside the kit's deck over the SRAMs:
 
 ```
-SIGNOFF FAIL bwm (not signed off): 21 passed; failed: record; open: routing, antenna, drc, lvs, slack,
-clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
-FAIL  clock report at ss    (9 misses: insertion and skew of every clock, 3 crossings)
-pass  clock report at ff    (0 misses)
-pass  check-floorplan on 6_final.odb    (81 passed, 0 failed, 0 skipped)
-pass  scan-sim on 6_final.odb    (SCAN PASS, 278 s)
-pass  reset-sim    (RESET PASS, on the RTL of fd7f6d6)
-not run  views: only the SPEF at ss and ff (for the clock report); no abstract LEF or timing model of r11r
+SIGNOFF OPEN bwm (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical;
+not applicable: lock, frozen, rebuilt, levels, faults
+FAIL  macro-drc on r12g's GDS    (9 markers: m2.2 5, m4.2 2, m1.2 2; no cut marker)
+FAIL  macro-drc on r12b's GDS    (911 markers over five crossbar SRAMs, 13 of them via.2 inside XM3)
+not run on r12g: clock report, check-floorplan, scan-sim, reset-sim, views (r11r's results stand below)
 ```
 
-`record` failed because `runs/signoff.csv` then held run e1's figures (setup -5.842 ns against e1's
-recorded -3.502 ns); `signoff run signoff/bwm.toml --only bench,size,placement,routing,power,slack,constrained,exceptions
---record -j 4` in the same folder then wrote r11r's 17 figures into it. Each open item is a row of `signoff/pending` with its figure.
-Release 1.0 was handed off with listed
-misses from its release run r10 (`doc/release_1.0.rst`, whose release bars and figures stay r10's).
+Against r11r (r11's route, the same global route without the new guides): DRC 12 markers against 890,
+the router's rule check 12 shorts and 37 markers against 92 and 1,898, LVS 5 shorts and no wire on an
+SRAM's inner met1 against 1 short and 3,768 wires; setup -5.848 against -5.842 ns. New in r12g are
+hold misses at all three corners from `u_xbar/map_port0_slot[6]` to XM0's `addr0[6]` (-0.232 ns at ss)
+and removal misses of 0.05 to 0.07 ns into `u_xbar/xb_rdata[20]`. `record` passed against
+`runs/signoff.csv`, which holds run r11r's figures. Each open item is a row of `signoff/pending` with its
+figure; the `macro_drc` row stands for the kit's deck over the SRAMs, which sign-off's `drc` reads as
+black boxes. Release 1.0 was handed off with listed misses from its release run r10
+(`doc/release_1.0.rst`, whose release bars and figures stay r10's).
 
 The main cause of the misses is still the global route's overflow, in the counters' region and across
 the crossbar array's middle column. r11's netlist differs from r10's by one flop's reset, and its
@@ -50,7 +52,8 @@ placement moved: placed clk_core -1.012 ns (68 endpoints, TNS -32.0 ns; r10 -0.6
 11,061 overflowing segments after the trees (r10 7,841), 57 nets across SRAMs before the detours and 54
 after (r10 61 and 47), clk_core -4.541 ns on the global route (r10 -4.256 ns). The router left 1,810
 violations after iteration 12 (116,093 at iteration 0, 50,318 at 2; r10 106,776, 45,701 and 1,253), 1,807
-of them inside five crossbar SRAMs that nets cross. Without the ECO, setup at ss misses by 5.842 ns
+of them inside five crossbar SRAMs that nets cross; with the route stage's guides round the SRAMs the
+same global route leaves 41 (run r12g), while its overflow stays. Without the ECO, setup at ss misses by 5.842 ns
 (3,455 endpoints, a bucket's class index through a picker into the queue's `nonempty` flags) and 6,181
 pins are over the slew limit. The ECO's slow session has run to its end on r10's route only (run e1: setup
 -5.676 -> -3.502 ns, slew pins 6,085 -> 2,908, *Counters' placement density, and the ECO on extracted
@@ -79,9 +82,10 @@ the records, and `runs/signoff.csv` the recorded sign-off figures (run r11r).
 | insertion 3.5 / 4.0 / 4.0 ns within 0.2 ns | 3.887 / 4.388 / 4.487 ns at ss (all three **open**); e1: 4.004 / 4.744 / 4.014 | clock report on the final database and each corner's view SPEF, run r11r; run e1 (r10's route and the ECO's slow session) |
 | skew 0.6 ns in each domain | 1.027 / 1.110 / 1.000 ns at ss (**open**), 0.411 / 0.439 / 0.394 ns at ff | same run, r11r |
 | crossing skew 0.7 ns, every launch register in the fan-in of each crossing's capture registers | at ss core to half 0.266, half to core 0.708, half to quarter 0.449, quarter to core 1.564, quarter to half 0.955 ns (three **open**); at ff 0.090 to 0.490 ns | same run, r11r |
-| setup and hold in both modes at ss and ff (sign-off) | func: setup -5.842 ns at ss (3,455 of 31,039 endpoints, a bucket's class index through a picker into the queue's `nonempty` flags), hold -0.041 ns at tt and -0.124 ns at ff (`quarter_phase` to the crossbar's `phase_seen`), removal passes; shift: hold -0.526 / -0.345 / -0.241 ns at ss / tt / ff (scan_in[7] and rst_quarter_n into the quarter reset synchronizer) (**open**); with the ECO's slow session on r10's route setup was -3.502 ns (run e1), and its hold session there passed every hold and removal item (run h1) | sign-off of run r11r (no ECO); runs e1 and h1 |
+| setup and hold in both modes at ss and ff (sign-off) | r12g: func setup -5.848 ns at ss, hold -0.232 / -0.195 / -0.106 ns at ss / tt / ff (`map_port0_slot[6]` to XM0's `addr0[6]`), removal -0.057 / -0.052 / -0.061 ns (`xb_rdata[20]`); shift hold -0.534 / -0.344 / -0.234 ns (**open**); r11r: func: setup -5.842 ns at ss (3,455 of 31,039 endpoints, a bucket's class index through a picker into the queue's `nonempty` flags), hold -0.041 ns at tt and -0.124 ns at ff (`quarter_phase` to the crossbar's `phase_seen`), removal passes; shift: hold -0.526 / -0.345 / -0.241 ns at ss / tt / ff (scan_in[7] and rst_quarter_n into the quarter reset synchronizer) (**open**); with the ECO's slow session on r10's route setup was -3.502 ns (run e1), and its hold session there passed every hold and removal item (run h1) | sign-off of runs r12g and r11r (no ECO); runs e1 and h1 |
 | global routing with no overflow on met1 to met4 | 11,061 overflowing segments after 8 extra iterations (**open**); r10 and d8 7,841 | run r11 (fd7f6d6); release run r10 |
-| detailed routing, antennas, DRC and LVS clean | router: 1,810 violations after iteration 12, 1,807 inside five crossbar SRAMs; antenna: 2,069 nets; sign-off: routing 92 shorts and 1,898 rule markers, DRC 890 markers in 8 rules and no met3 minimum-area marker, LVS 1 short and 3,768 wires on the SRAMs' obstructed met1 (**open**) | run r11; sign-off of run r11r |
+| detailed routing, antennas, DRC and LVS clean | router: 41 violations after iteration 12 (24 outside every macro, 17 at XM2's south-east corner); antenna: 2,101 nets; sign-off: routing 12 shorts and 37 rule markers, DRC 12 markers in 3 rules (m1.2 5, m2.2 5, m4.2 2), LVS 5 shorts (**open**); r11r: 1,810 router violations (1,807 inside five crossbar SRAMs), 92 shorts, 890 DRC markers, LVS 1 short and 3,768 wires on the SRAMs' obstructed met1 | run r12g (route stage with guides round the SRAMs, before its antenna round; sign-off without the ECO); sign-off of run r11r |
+| the kit's deck over the SRAMs, which sign-off's DRC reads as black boxes | 9 markers (m2.2 5, m4.2 2, m1.2 2) at XM2's south-east corner and beside XM1, no cut marker (**open**); r12b (ac6f815's route stage): 911 markers, 13 of them via.2 inside XM3 | `make macro-drc` on the GDS of runs r12g and r12b |
 | static IR drop 3% per rail | 0.47% on VDD, 0.47% on VSS, 157.7 mW (an estimate: the SRAM's power is the specification's figure) | sign-off of run r11r |
 | slew, capacitance and clock slew limits | 6,181 pins over the slew limit and 965 over capacitance at ss; clock pins over 150 ps at tt: 2,816 of 13,592 (worst 309.0 ps in the counters) (**open**); e1 (ECO): 2,908 and 258 | sign-off of run r11r; run e1 |
 
@@ -114,7 +118,14 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   estimate from a SPEF file over placement estimates lets it finish (run rb, in a scratch `grt`), but
   `grt` leaves it out until a detailed route has judged it.
 - The router stops after iteration 12 (`flow/settings_route.tcl`, from run dr30's counts), and its
-  antenna round runs only on a route with at most 1,000 violations left (run r11: 1,810 violations).
+  antenna round runs only on a route with at most 1,000 violations left, and stands only if its second
+  route leaves no more violations than the first. In run r12g (41 violations) the round's diodes took the
+  second route to 218,738 violations at iteration 0 and 15,312 after iteration 7, where it was stopped, so no routed run has diodes yet.
+- The guides round the SRAMs have run in the route stage only (run r12g). The ECO's slow session lays
+  the same guides before its detailed route, but has not run since; the reported via3.1 inside XD1 came
+  from a GDS with the ECO's route, and r12b, without it, does not show that marker.
+- `make macro-drc` counts markers within 8 um of each SRAM's outline; the outer 2 um of each 10 um
+  window, where the cut makes shapes that the deck flags, lie where sign-off's DRC reads the layout.
 - The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
   and the area mapping first ran to the global route only (runs ctr, r3, b8 and c8); runs rel and r10
   route and sign off the flow with all of them.
@@ -151,7 +162,8 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 - `make signoff` has run to its end from a clean checkout twice, at 1ada5cf and at 84c132e (run r10,
   the release run), both before the ECO's slow session joined the chain. Run r11 ran the chain of
   fd7f6d6 from a clean checkout to the detailed route only; its sign-off (run r11r) judges that route
-  without the ECO.
+  without the ECO. Run r12 ran the chain of ac6f815 with an empty build folder to the global route, and
+  the sign-off of run r12g judges this flow's first detailed route on it without the ECO.
 - The flow gives the scan enable's own paths two core periods (`flow/setup.tcl`), since sign-off holds
   scan_en low in func mode and times it at scan_clk in shift mode. This exception lives in the flow
   alone, not in the sign-off constraints.
