@@ -237,7 +237,7 @@ b8 placed one netlist alike on 7 and 8 threads, but the pinned count keeps every
 |---|---|
 | `make synth` | two ORFS syntheses side by side, merged by module into `build/flow/results/1_synth.v` |
 | `make floorplan pins scan pdn place stitch repair detail` | the Tcl stages to detailed placement, each saving its database under `build/flow/results/` |
-| `make cts cts_trim cts_repair cts_hold shift_hold grt route final gds` | clock trees, root delay, setup and hold repair, hold repair in shift mode, global routing with detours round the SRAMs, detailed routing, fill (after `eco_setup`), GDS |
+| `make cts cts_trim cts_repair cts_hold shift_hold grt route final gds` | clock trees, root delay, setup and hold repair, hold repair in shift mode, global routing with detours round the SRAMs, detailed routing with new guides round the SRAMs for the nets that the global route takes across one, fill (after `eco_setup`), GDS |
 | `make eco_setup eco_hold` | ECO on the routed database: repair on extracted parasitics, then a whole second detailed route; `final` reads `eco_setup`'s database, and `eco_hold` is not yet part of `make signoff` |
 | `make route-violations` | the router's violations by place: inside each SRAM's outline or outside every macro |
 | `make views` | hand-off views of the final block in `build/flow/views/`: abstract LEF, a timing model for each corner, netlist, SPEF and the SDC of both modes |
