@@ -75,7 +75,7 @@ m1.7 58, ...) and besides them 13 via.2 markers inside XM3 and 8 more m1.2:
    total: m2.2 419, m1.2 361, m1.7 58, m3.2 25, m4.2 18, m2.7 13, via.2 13, via.1a_b 2, m1.1 2
    MACRO DRC FAIL
 
-The via.2 markers stand 0.6 um from the x of the reported one, on the same nets' crossing of XM3. The
+The via.2 markers lie 0.6 um from the x of the reported one and 55 um below it, inside XM3. The
 reported via3.1 was not reproduced: it came from a GDS with the ECO's second detailed route, which r12b
 does not have.
 
