@@ -36,11 +36,8 @@ check.
 
 ``make macro-drc-fault`` writes a copy of the GDS with two via1 cuts 0.10 um apart and two via3 cuts that
 overlap by half over each SRAM, in the top cell, and requires every window to gain a via.2 and a via3.1
-marker against the check on the GDS itself. The first version of the script removed each clipped cell
-with its children after writing its window, which deleted the via and standard cells that the clipped
-cell shared with the top, so the later windows lost them; a fault in the first window alone did not show
-that. With faults in every window and the cells pruned instead, on the power grid stage's GDS of run r12
-(``2_4_pdn.odb`` streamed with the Makefile's recipe):
+marker against the check on the GDS itself. On the power grid stage's GDS of run r12 (``2_4_pdn.odb``
+streamed with the Makefile's recipe):
 
 .. code-block:: text
 
