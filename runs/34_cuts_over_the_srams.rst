@@ -179,6 +179,15 @@ first route's antenna report (``flow/route.tcl``); on r12g that is the first rou
 the antenna ratio. This rule has not run as a whole: r12g ran the stage before it, and its files were set
 to what the rule writes from the first route's database and reports.
 
+The ECO on the new guides
+-------------------------
+
+The ECO's slow session (``flow/eco.tcl`` of 6562237) ran on r12g's first route in a scratch build on 6
+threads. After its repair (354 cells added, 3,431 resized, 72 detour buffers for 11 nets that the repair
+took across SRAMs) and its incremental global route, no net had guides more than 10 um inside an SRAM, so
+``macro_guides`` changed none. Its detailed route had 128,450 and 63,787 violations after iterations 0
+and 1 when it was stopped at the end of the session, so it gives no GDS and no figure of the ECO path.
+
 .. figure:: img/34_r12g_routed.png
 
    Run r12g routed (the route stage's database before its antenna round, through ``final``; cell

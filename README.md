@@ -121,9 +121,11 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
   antenna round runs only on a route with at most 1,000 violations left, and stands only if its second
   route leaves no more violations than the first. In run r12g (41 violations) the round's diodes took the
   second route to 218,738 violations at iteration 0 and 15,312 after iteration 7, where it was stopped, so no routed run has diodes yet.
-- The guides round the SRAMs have run in the route stage only (run r12g). The ECO's slow session lays
-  the same guides before its detailed route, but has not run since; the reported via3.1 inside XD1 came
-  from a GDS with the ECO's route, and r12b, without it, does not show that marker.
+- The guides round the SRAMs have a finished run in the route stage only (run r12g). The ECO's slow
+  session lays the same guides before its detailed route; on r12g's route its incremental global route
+  left no net inside an SRAM, and its detailed route was stopped after iteration 1 (63,787 violations)
+  at the end of the session, so the ECO path has no GDS yet. The reported via3.1 inside XD1 came from a
+  GDS with the ECO's route, and r12b, without it, does not show that marker.
 - `make macro-drc` counts markers within 8 um of each SRAM's outline; the outer 2 um of each 10 um
   window, where the cut makes shapes that the deck flags, lie where sign-off's DRC reads the layout.
 - The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
