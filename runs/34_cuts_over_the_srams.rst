@@ -4,8 +4,8 @@ Cuts over the SRAMs, and guides round them (runs r12, r12b and r12g)
 The faults
 ----------
 
-The GDS of ac6f815's flow from a clean checkout breaks two rules of the kit's ``sky130A_mr.drc`` inside
-SRAM outlines: via.2 (via1 spacing, 0.17 um) at (2848.885, 1393.843) um, inside XM3
+The GDS of ac6f815's whole flow from a clean checkout (with the ECO's slow session; not one of this
+record's runs) breaks two rules of the kit's ``sky130A_mr.drc`` inside SRAM outlines: via.2 (via1 spacing, 0.17 um) at (2848.885, 1393.843) um, inside XM3
 (``u_xbar/u_xm3/u_macro``), and via3.1 (a via3 that is not a rectangle) at (1890.880, 1646.635) um,
 inside XD1, 6.26 um from its west edge on the macro's own met4 supply ring. Sign-off's ``drc`` did not
 show them: its help (*decks*) says that it reads the kit's macros as black boxes, checking the spacing of
@@ -72,8 +72,8 @@ m1.7 58, ...) and besides them 13 via.2 markers inside XM3 and 8 more m1.2:
    total: m2.2 419, m1.2 361, m1.7 58, m3.2 25, m4.2 18, m2.7 13, via.2 13, via.1a_b 2, m1.1 2
    MACRO DRC FAIL
 
-The via.2 markers lie 0.6 um from the x of the reported one and 55 um below it, inside XM3. The
-reported via3.1 was not reproduced: it came from a GDS with the ECO's second detailed route, which r12b
+The via.2 markers lie 0.6 um from the x of the one in ac6f815's GDS and 55 um below it, inside XM3. The
+via3.1 marker was not reproduced: that GDS's final database comes from the ECO's second detailed route, which r12b
 does not have.
 
 The markers lie where the router left its violations: inside the SRAM outlines, on nets whose global

@@ -124,8 +124,8 @@ What is open is listed in `signoff/pending`, each row with its figure. Known wea
 - The guides round the SRAMs have a finished run in the route stage only (run r12g). The ECO's slow
   session lays the same guides before its detailed route; on r12g's route its incremental global route
   left no net inside an SRAM, and its detailed route was stopped after iteration 1 (63,787 violations)
-  at the end of the session, so the ECO path has no GDS yet. The reported via3.1 inside XD1 came from a
-  GDS with the ECO's route, and r12b, without it, does not show that marker.
+  at the end of the session, so the ECO path has no GDS yet. The via3.1 marker inside XD1 in the GDS of
+  ac6f815's whole flow came with the ECO's route, and r12b, without it, does not show that marker.
 - `make macro-drc` counts markers within 8 um of each SRAM's outline; the outer 2 um of each 10 um
   window, where the cut makes shapes that the deck flags, lie where sign-off's DRC reads the layout.
 - The shift-mode hold stage, the scan port buffers, the class decode, the pin stretches, the word selects
