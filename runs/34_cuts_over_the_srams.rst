@@ -5,8 +5,8 @@ The faults
 ----------
 
 The GDS of ac6f815's whole flow from a clean checkout (with the ECO's slow session; not one of this
-record's runs) breaks two rules of the kit's ``sky130A_mr.drc`` inside SRAM outlines: via.2 (via1 spacing, 0.17 um) at (2848.885, 1393.843) um, inside XM3
-(``u_xbar/u_xm3/u_macro``), and via3.1 (a via3 that is not a rectangle) at (1890.880, 1646.635) um,
+record's runs) breaks two rules of the kit's ``sky130A_mr.drc`` inside SRAM outlines: via.2 (via1
+spacing, 0.17 um) at (2848.885, 1393.843) um, inside XM3 (``u_xbar/u_xm3/u_macro``), and via3.1 (a via3 that is not a rectangle) at (1890.880, 1646.635) um,
 inside XD1, 6.26 um from its west edge on the macro's own met4 supply ring. Sign-off's ``drc`` did not
 show them: its help (*decks*) says that it reads the kit's macros as black boxes, checking the spacing of
 the block's metal to theirs and shorts. A rule between the block's cuts and the macro's own cuts, or the
@@ -55,7 +55,8 @@ Run r12 is ``NUM_CORES=8 make grt`` in this checkout with an empty build folder 
 synthesis 155 and 210 s side by side, placement 215 s, repair 693 s, ``grt`` 608 s). Its global route
 equals r11's: 57 nets across SRAMs before the detours and 54 after. Run r12b routes that database with the
 route stage of ac6f815 on 6 threads (5,990 s): 116,093, 55,379 and 50,318 violations after iterations 0,
-1 and 2 and 1,810 after iteration 12, as r11 on 8 threads, 1,807 of them inside five crossbar SRAMs; the
+1 and 2 and 1,810 after iteration 12, as r11 on 8 threads, 1,807 of them inside five crossbar SRAMs
+(``scripts/route_violations.py``: XM3 468, XD1 429, XM2 402, XD0 267, XM1 241); the
 antenna round does not run. Taken through ``flow/final.tcl`` (without the ECO) and the GDS, its windows
 give 911 markers, the same rules and counts that sign-off's ``drc`` gave on r11r (m2.2 419, m1.2 353,
 m1.7 58, ...) and besides them 13 via.2 markers inside XM3 and 8 more m1.2:
