@@ -258,9 +258,10 @@ proc detour_legalize {} {
 
 # Guides round the SRAMs
 #
-# After the detours the global route still takes some connections into a macro's outline: pieces between
-# a detour buffer and its load that the incremental route lays across a macro when the channels beside
-# it are full, the clock trees' upper nets, which get no detour buffers, and nets at the block's ports.
+# After the detours the global route still takes some connections into a macro's outline: pieces of a
+# detoured connection (from its driver to a detour buffer, or from a buffer on) that the incremental route
+# lays across a macro again when the channels beside it are full, and the clock trees' upper nets, which
+# get no detour buffers.
 # The detailed router keeps to the guides, so each such net leaves shorts against the macro's
 # obstruction, and its cuts land beside the macro's own cuts, which sign-off's drc does not read (in run
 # r11, 1,807 of the router's 1,810 violations lay inside five crossbar SRAMs). macro_guides gives each

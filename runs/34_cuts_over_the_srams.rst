@@ -80,8 +80,9 @@ does not have.
 The markers lie where the router left its violations: inside the SRAM outlines, on nets whose global
 route guides run across a macro. The detailed router keeps to the guides, so such a net gets wires and
 cuts on the macro's obstructed met1 to met3 and beside its ring on met4. On r12's global route 60 nets have
-guides more than 10 um inside an SRAM: the 54 signal nets that the detours leave (pieces between a detour
-buffer and its load that the incremental route lays across a macro, and nets at ports), and 6 upper
+guides more than 10 um inside an SRAM: 54 signal nets, each a piece of a detoured connection (from its
+driver to a detour buffer, or from a buffer on) that the incremental global route lays across a macro
+again, since the grt log names no connection without a detour, and 6 upper
 clock tree nets (``clk_core_upper5_14_0_net`` runs 249 um into XM3, ``clk_core_upper4_6_0_net`` 234 um into
 XM2), which get no detour buffers. The guides at an SRAM's pins reach at most 8.64 um inside it.
 
@@ -96,7 +97,7 @@ horizontal pieces on met3, vertical pieces on met2 and met4 (met4 alone for cloc
 to met4 at each pin and corner, and a macro's pin reached from 8 um outside the macro's nearest edge.
 On r12's global route it gives 60 nets 146 paths in 24 s and leaves none inside a macro.
 
-Run r12g is the route stage of this commit on r12's global route (``make route``, 8 threads):
+Run r12g is the route stage of 79312d5 on r12's global route (``make route``, 8 threads):
 
 .. code-block:: text
 
